@@ -1,0 +1,155 @@
+Design review
+=============
+
+The plan was read against the requirements by reviewers who had no part in
+it. Each row gives the failing case they showed, its severity, the fix taken
+into the specification, and the test or run that covers it. Bench runs are
+named by their ``+test`` value. Rows 15 to 19 come from a second reading of the
+plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 31 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Four slices sending to random banks with one held request each
+       saturate at 0.66 lines per slice per cycle by head-of-line blocking,
+       and a throughput run with one bank per slice would hide it.
+     - serious
+     - Two-entry queue per slice and bank in the top, two-iteration round
+       robin allocator, ``RAYS`` of at least 25. The goal run keeps each
+       slice on its own bank, and a random-bank run reports the contended
+       figure beside it.
+     - bench runs ``hits`` and ``hits_random``
+   * - 2
+     - A 60 um spine offers about 1,540 east-west tracks against about
+       2,750 wires that cross the die's centre line.
+     - serious
+     - Spine of about 100 um, derived from the cut in the floorplan
+       section, to be confirmed at the top's first global route.
+     - top floorplan and global route
+   * - 3
+     - A miss matches entry 5 in CAM stage 1 as entry 5 is freed, and stage
+       2 adds the ray as a waiter on the free entry, which the next miss
+       reuses for another line.
+     - serious
+     - Stage 2 requalifies the match against the entry's valid bit and
+       address. A match on a freed entry counts as no match.
+     - bank pipeline model, bench run ``misses`` (install race)
+   * - 4
+     - A node picked from a stack entry pushed in treelet 3, after the ray
+       entered treelet 9, has its children formed from treelet 9's base.
+     - serious
+     - Each ray keeps the treelet of the node in flight, written at each
+       pick, and each stack entry its group's treelet.
+     - bench run ``treelet``
+   * - 5
+     - A single-port fill buffer that is written for every R beat and read
+       for every install and delivery caps fills at a half to a third of a
+       line a cycle.
+     - serious
+     - Install and first delivery go straight from the R register when the
+       return slot and the bank are free in time. The virus run prints the
+       R duty that the block reaches.
+     - bench run ``virus`` (R duty)
+   * - 6
+     - Port registers far from the clock pin and near it, balanced with
+       buffers at SS, part by about 85 ps at FF.
+     - serious
+     - Wire-balanced tree from the die centre with matched branches on a
+       double-width, double-spacing rule, arrivals stated at SS and FF.
+     - sign-off clocks check at SS and FF, flat insertion and skew script
+   * - 7
+     - With its line credits spent and a hit result held for a descriptor,
+       a slice receives two fill deliveries that the fixed-latency return
+       path cannot stall, and one is lost.
+     - serious
+     - A miss returns its line credit, the slice grants delivery credits out
+       of spare line credits, and the top sends a delivery only against one.
+     - bench run ``misses`` (every line checked, watchdog)
+   * - 8
+     - A reset of the block alone reuses ARID 0 while the L1 still holds an
+       old read, and partners keep old credits.
+     - serious
+     - ``rst_n`` is the reset of every link partner, the L1 included.
+       Resetting the block alone is not supported.
+     - bench run ``reset`` (partners reset with the block)
+   * - 9
+     - Tag valid bits are unknown after reset, and scan shift writes the
+       SRAMs.
+     - serious
+     - Reset starts an invalidate sweep, ray-start credits wait for it, and
+       SRAM enables are held low while ``scan_en`` is high.
+     - bench run ``reset`` (no unknown control output), four-state
+       simulation
+   * - 10
+     - A push at depth 16 writes the next ray's words or the newest entry.
+     - moderate
+     - A bottom pointer per ray and its 16 words used as a ring.
+     - bench run ``overflow``
+   * - 11
+     - A ray retrying for a fill entry can lose every time to other misses.
+     - moderate
+     - Parked misses wait in a queue and are woken oldest first.
+     - miss protocol model, bench run ``misses``
+   * - 12
+     - Receiving flops on both sides of each of three crossings make the hit
+       path 13 cycles.
+     - moderate
+     - A partition port is driven from a flop or ends at a flop or SRAM pin,
+       and each crossing's budget is split between the levels.
+     - bench run ``hits`` (``hit_to_line_cycles``), slice budgets in the
+       constraints
+   * - 13
+     - Choosing ``RAYS`` by size alone can pick 24 and lose throughput.
+     - moderate
+     - ``RAYS`` is chosen within 25 to 32, nearest 23,000 slice cells.
+     - trial synthesis counts in the specification
+   * - 14
+     - Hits at distances t1 < t2 < t0 in slots 0, 1, 2 have no 3-bit key that
+       orders them.
+     - moderate
+     - None to the design. The interface defines the near-to-far order as
+       the octant order, because a full sort needs 24 bits a group.
+     - interface definition, bench's box-test model
+   * - 15
+     - The slice's internal reset lags its box-test unit's by three cycles,
+       so three of the unit's twelve credit grants are lost for good.
+     - serious
+     - No receiver, inside the block or outside, grants a credit before
+       cycle 17 after ``rst_n`` rises. Partners leave reset by cycle 16,
+       and ``rst_n`` is low for at least 8 cycles.
+     - bench run ``reset`` (no grant before cycle 17)
+   * - 16
+     - With all rays waiting on fills, an invalidate holds lookups, hit
+       results fill a 12-deep queue, the box-test unit stops returning line
+       credits, and the last deliveries never get a credit.
+     - serious
+     - The hit-result buffer has ``RAYS`` entries and the slice grants
+       ``RAYS`` credits, so the box-test unit can always drain.
+     - bench run ``registers`` (invalidate under traffic)
+   * - 17
+     - A parked ray that is woken cannot repeat its lookup, because nothing
+       keeps the address of its node in flight.
+     - serious
+     - Each ray keeps the 34-bit line address of its node in flight, 1,088
+       flops a slice.
+     - bench run ``misses`` (full fill buffer)
+   * - 18
+     - Rays parked after the last freeing event are never woken.
+     - serious
+     - A parked ray is woken whenever the parked queue is not empty and an
+       entry is free.
+     - miss protocol model, bench run ``misses``
+   * - 19
+     - Clock gates forced open by ``test_mode`` in capture leave their enable
+       logic untested by scan.
+     - moderate
+     - The clock gates' test enable is ``scan_en``, so they follow their
+       functional enables in capture. Gating checks are timed in capture.
+     - constraints (capture mode), scan shift simulation

@@ -1,0 +1,82 @@
+# node addresser: the specification's targets at the top level
+kind = "block"
+kit = "asap7"
+cells = 34000                      # ceiling: twice the top's own 17,000-cell estimate
+
+[limits]
+ir_drop_pct = 1.8                  # top share of 2.4% at virus power (3% of 0.7 V at 1.25 times)
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw.fakeram7_128x64 = 1.4
+macro_mw.fakeram7_64x256 = 2.6
+
+# core clock in functional and at-speed capture modes
+[[timing.clock]]
+name = ["clk"]
+modes = ["func", "capture"]
+period_ns = 1.111
+uncertainty_ns = [0.008, 0.030]
+
+# scan shift on the same tree
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# box-test units
+[[timing.port]]
+name = ["bt*"]
+modes = ["func", "capture"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+# dispatcher and primitive unit
+[[timing.port]]
+name = ["disp_*", "prim*"]
+modes = ["func", "capture"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+# register port and reset
+[[timing.port]]
+name = ["cfg_*", "rst_n"]
+modes = ["func", "capture"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+
+# AXI read manager
+[[timing.port]]
+name = ["axi_*"]
+modes = ["func", "capture"]
+input_ns = [0.0, 0.610]
+output_ns = [0.0, 0.610]
+
+# test ports in every mode
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["func", "capture", "shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+# every port in shift mode
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+# drivers and loads of every port, the clock included
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# sustained hit throughput, from the testbench's hits run
+[[goal]]
+figure = "bench_lines_per_slice_cycle"
+min = 0.99

@@ -1,0 +1,30 @@
+# traversal slice: the specification's targets at the partition level
+kind = "block"
+kit = "asap7"
+cells = 46000                      # ceiling: twice the 23,000-cell estimate
+
+[limits]
+ir_drop_pct = 0.6                  # slice share of 2.4% at virus power (3% of 0.7 V at 1.25 times)
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeram_256x128 = 3.2
+macro_mw.fakeram_256x64 = 1.8
+macro_mw.fakeram7_128x64 = 1.4
+
+# core clock in functional and at-speed capture modes
+[[timing.clock]]
+name = ["clk"]
+modes = ["func", "capture"]
+period_ns = 1.111
+uncertainty_ns = [0.008, 0.030]
+
+# scan shift on the same tree
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
