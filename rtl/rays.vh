@@ -1,0 +1,2 @@
+`define RAYS 32
+`define SLOT_BITS 5
