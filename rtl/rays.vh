@@ -1,2 +1,2 @@
-`define RAYS 32
+`define RAYS 25
 `define SLOT_BITS 5
