@@ -1,0 +1,14 @@
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage 2_scan_swap
+
+global_placement -timing_driven -routability_driven -density $place_density
+
+# electrical repair
+# Long nets of the placement get their buffers before timing is read, or
+# unrepaired slews hide the real paths.
+estimate_parasitics -placement
+repair_design
+
+report_stage 3_global_place
+save_stage 3_global_place

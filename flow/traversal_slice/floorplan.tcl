@@ -1,0 +1,55 @@
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_left [microns [$core xMin]]
+set core_bottom [microns [$core yMin]]
+set core_right [microns [$core xMax]]
+set core_top [microns [$core yMax]]
+
+# cache bank
+# Four data SRAMs in the south-east corner, in two mirrored pairs whose pins
+# face a channel each, with the tag SRAM back to back with the western pair.
+set data [instances_of fakeram_256x128]
+set sram_width [microns [[[lindex $data 0] getMaster] getWidth]]
+set bank_bottom [expr {$core_bottom + $south_band}]
+set x [expr {$core_right - $sram_width}]
+foreach inst [lreverse $data] orient {R0 MY R0 MY} {
+  place_macro -macro_name [$inst getName] -location [list $x $bank_bottom] -orientation $orient
+  if {$orient eq "R0"} {
+    set x [expr {$x - $pin_channel - $sram_width}]
+  } else {
+    set x [expr {$x - 2 * $macro_halo - $sram_width}]
+  }
+}
+set tag [lindex [instances_of fakeram7_128x64] 0]
+set tag_width [microns [[$tag getMaster] getWidth]]
+place_macro -macro_name [$tag getName] -location [list [expr {$x + $sram_width - $tag_width}] $bank_bottom] \
+  -orientation R0
+
+# stack
+# The two stack SRAMs face each other above the western end of the bank,
+# next to the ray state and the box-test pins.
+set stack [instances_of fakeram_256x64]
+set data_height [microns [[[lindex $data 0] getMaster] getHeight]]
+set stack_bottom [expr {$bank_bottom + $data_height + 2 * $macro_halo}]
+set x [expr {$core_left + $macro_halo}]
+foreach inst $stack orient {MY R0} {
+  place_macro -macro_name [$inst getName] -location [list $x $stack_bottom] -orientation $orient
+  set x [expr {$x + $sram_width + $pin_channel}]
+}
+
+# pins
+# Box-test ports on the north edge. On the south (spine) edge, the bank's
+# output and the return port take the eastern half, the request, lookup and
+# miss ports lie next to the middle and the slower links further west.
+set middle [expr {[microns [[$block getDieArea] xMax]] / 2}]
+set_io_pin_constraint -pin_names [ports_matching bt_*] -region top:*
+set_io_pin_constraint -pin_names [ports_matching {bank_valid bank_src* bank_slot* bank_data* ret_*}] \
+  -region bottom:[expr {$middle + 2}]-[expr {$core_right - 1}]
+set_io_pin_constraint -pin_names [ports_matching {req_* lk_* miss_* bank_hit_*}] \
+  -region bottom:[expr {$middle - 36}]-[expr {$middle - 2}]
+set_io_pin_constraint -pin_names [ports_matching {rst_n link_up start_* done_* leaf_* tl_* mrsp_* dlv_credit inv_*
+  overflow_event scan_* test_mode}] -region bottom:[expr {$core_left + 1}]-[expr {$middle - 36}]
+place_pin -pin_name clk -layer M5 -location [list $middle 0] -force_to_die_boundary
+# Pins may stand on adjacent M5 tracks, because the bank's output and the
+# return port bring 1,046 pins to 81 um of edge.
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 1 -min_distance_in_tracks

@@ -1,0 +1,86 @@
+include = "signoff/traversal_slice.limits.toml"
+design = "designs/traversal_slice.json"
+
+[files]
+synth = "build/traversal_slice/synth/netlist.v"
+def = "build/traversal_slice/layout/final.def"
+gds = "build/traversal_slice/layout/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/traversal_slice_func.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/traversal_slice_capture.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/traversal_slice_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by placement after synthesis"
+
+# port budgets of the partition, split with the top as the specification's
+# partition budgets say
+[[timing.port]]
+name = ["bt_*"]
+modes = ["func", "capture"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = ["req_valid", "req_line", "req_slot"]
+modes = ["func", "capture"]
+output_ns = [0.0, 0.830]
+
+[[timing.port]]
+name = ["bank_hit_*", "miss_*", "bank_valid", "bank_src", "bank_slot", "bank_data"]
+modes = ["func", "capture"]
+output_ns = [0.0, 0.780]
+
+[[timing.port]]
+name = ["lk_*", "ret_*"]
+modes = ["func", "capture"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["func", "capture"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func", "capture"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.680]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[power]
+workload = "test=virus"
