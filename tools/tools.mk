@@ -32,10 +32,14 @@ VERILATE = poppy verilate
 EQCHECK = $(TOOL_ENV) $(TOOLS_DIR)/eqcheck.sh
 
 # per top, the calling makefile sets RTL_<top>, SDC_<top> and may set
-# INCLUDE_<top>, DEFINES_<top>, BLACKBOXES_<top> and MACRO_LIBS_<top>
+# INCLUDE_<top>, DEFINES_<top>, BLACKBOXES_<top>, MACRO_LIBS_<top> and
+# SYNTH_INPUTS_<top>, what the netlist depends on (by default the sources,
+# constraints and views themselves)
 .SECONDEXPANSION:
 
-$(BUILD_DIR)/%/synth/netlist.v: $$(RTL_$$*) $$(SDC_$$*) $$(MACRO_LIBS_$$*) $(TOOLS_DIR)/synth.tcl
+synth_inputs = $(if $(SYNTH_INPUTS_$(1)),$(SYNTH_INPUTS_$(1)),$(RTL_$(1)) $(SDC_$(1)) $(MACRO_LIBS_$(1)) $(TOOLS_DIR)/synth.tcl)
+
+$(BUILD_DIR)/%/synth/netlist.v: $$(call synth_inputs,$$*)
 	@mkdir -p $(@D)
 	TOP=$* BUILD_DIR=$(@D) NETLIST=$@ SDC_FILE=$(SDC_$*) RTL_FILES="$(RTL_$*)" \
 	RTL_INCLUDE="$(INCLUDE_$*)" RTL_DEFINES="$(DEFINES_$*)" BLACKBOXES="$(BLACKBOXES_$*)" \
