@@ -5,7 +5,7 @@ The node addresser has one clock, ``clk``, and one reset, ``rst_n``, which is
 synchronous and active low. Every other port is sampled or driven on the rising
 edge of ``clk``. Every input is captured by a flop behind the pin, and every
 output is driven by a flop, with only buffers between pin and flop.
-``RAYS`` is the number of ray slots in each traversal slice and is 32.
+``RAYS`` is the number of ray slots in each traversal slice and is 25.
 
 Ports
 -----
@@ -199,8 +199,8 @@ the north edge, slices 2 and 3 on the south edge.
      - 1 in capture and shift
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 36, 36
-     - chains: bits 8N to 8N+7 in slice N, bits 32 to 35 in the top
+     - 38, 38
+     - chains: bits 8N to 8N+7 in slice N, bits 32 to 37 in the top
 
 Formats
 -------
@@ -336,6 +336,13 @@ Cycle 1 is the first cycle in which ``rst_n`` is high at the pin. ``rst_n``
 must be low for at least 8 cycles. Inside the block the reset of the top logic
 ends 2 cycles after ``rst_n`` rises and that of the slices 4 cycles after.
 
+While ``rst_n`` is low the block's outputs follow its internal reset. The top
+logic's outputs are defined from the third cycle with ``rst_n`` low and the
+slices' from the fifth, and until then the block may still send transfers and
+credits left over from before the reset, which partners in reset ignore. After
+power-up, outputs are unknown until those cycles. A partner drives every valid
+and ready low from its own fifth cycle with ``rst_n`` low.
+
 Every link partner shares ``rst_n``, must leave its own reset by cycle 16, and
 must grant no credit before cycle 17. The block grants no credit before cycle
 17, and every credit count on both sides starts at zero. A grant therefore
@@ -419,7 +426,9 @@ in reset is acknowledged after that reset ends.
      - RW
      - descriptor i, bits [63:32]
 
-Counters are 32 bits and wrap. A write of any value to a counter clears it. A
+Counters are 32 bits and wrap. A write of any value to a counter clears it,
+and events in the cycle of the clear are not counted. Rays in flight are the
+ray starts taken at the pins less the done records sent. A
 write to TREELET_LO is held in a staging register, and a write to TREELET_HI
 writes the whole descriptor, its high word from the write and its low word from
 the staging register, so software writes the low word first. A descriptor

@@ -2,7 +2,7 @@ Specification
 =============
 
 The node addresser turns box-test results into node-line addresses for one GPU
-ray core. It keeps up to 4 x ``RAYS`` rays in flight (``RAYS`` = 32), walks each
+ray core. It keeps up to 4 x ``RAYS`` rays in flight (``RAYS`` = 25), walks each
 ray's compressed 8-wide BVH, holds node lines in a 64 KB cache of four banks,
 and fetches misses from the ray core's L1 over an AXI4 read port. It is built
 in ASAP7 for 0.9 GHz (1.111 ns) as one hardened partition, ``traversal_slice``,
@@ -85,6 +85,37 @@ its line credits, even while lookups are stopped. A result whose ray waits for
 a treelet descriptor or a stack refill stays in the buffer and does not block
 others. With no result waiting, the input register feeds edge 2 directly.
 
+Size and ``RAYS``
+~~~~~~~~~~~~~~~~~~
+
+``RAYS`` is set, within 25 to 32, to the value whose slice cell count is
+nearest the planned 23,000, because a slice sustains min(1, ``RAYS``/25) lines
+a cycle and 25 is the round trip through the box-test unit. The first trial
+synthesis of the whole slice, bank included, at the slow corner gave these
+counts.
+
+.. list-table:: Slice cells by ``RAYS`` (trial synthesis)
+   :header-rows: 1
+
+   * - ``RAYS``
+     - Cells
+     - Flops
+   * - 25
+     - 23,465
+     - 9,943
+   * - 28
+     - 25,740
+     - 10,753
+   * - 32
+     - 28,051
+     - 11,833
+
+``RAYS`` is therefore 25. A slot costs about 720 cells, more than the plan's
+300, because each slot also keeps its hit result (83 bits) and the line address
+of its node in flight (34 bits), and is clock gated in eight groups. At 25 the
+round trip is covered exactly, so the hit path must not lose a cycle anywhere
+in steady state.
+
 Stack
 ~~~~~
 
@@ -93,6 +124,9 @@ owns the 16 words from (r div 2) x 16 in SRAM r mod 2, used as a ring from its
 bottom pointer. A push writes the old current group to the SRAM. When a pick
 empties the current group and the stack is not empty, the next entry is read
 back during the ray's round trip, so a pop costs no cycle on the hit path.
+Pushes take priority over refill reads. A stack word holds the base in bits
+[33:0], the remaining mask in [41:34], the internal mask in [49:42], the
+treelet in [56:50] and the order key in [59:57], and bits [63:60] are zero.
 
 Requests and credits
 ~~~~~~~~~~~~~~~~~~~~
@@ -100,9 +134,15 @@ Requests and credits
 The request register sends at most one request a cycle to the top, under a
 credit for the line's bank (two a bank). Every request takes a node-line
 credit when it issues, and a miss returns it. The slice grants the top delivery
-credits out of spare node-line credits, at most two outstanding, and the top
-sends a fill delivery only against one. A node line therefore never leaves
-without a credit, and the return path never stalls.
+credits out of spare node-line credits, at most two outstanding and never more
+than the rays that wait on fills, and the top sends a fill delivery only against
+one. A node line therefore never leaves without a credit, and the return path
+never stalls. An error answer on the miss-response port needs no credit,
+because it carries no line.
+
+A request held back for want of a credit waits in one held-request register,
+which also carries the repeated lookups of woken rays, and alternates priority
+with new picks.
 
 Leaf queue
 ~~~~~~~~~~
@@ -186,11 +226,25 @@ and slot, and whenever that queue is not empty and an entry is free, the
 oldest parked ray is woken and repeats its lookup. The slice learns each outcome
 on its miss-response port.
 
+Each freed entry wakes the oldest parked ray. Because a woken ray whose repeated
+lookup hits takes no entry, the oldest parked ray is also woken when the parked
+queue is not empty, an entry is free and no ray has been woken for 32 cycles, so
+no parked ray waits for ever. Waking a ray in every cycle in which an entry is
+free was tried and rejected, because woken rays then outnumbered the free
+entries and parked again out of order. An entry that received an error
+response is never matched again, and a later miss on its line allocates
+afresh.
+
 An R beat is written into its entry. Its install and first delivery go
 straight from the R register where a return slot and the bank are free in
 time, and otherwise from the fill buffer later. The entry is freed when the
 install and every delivery are done. An error response sends an error to each
 waiter and installs nothing.
+
+``axi_arready`` is the one input that drives logic ahead of its flop. It
+enables the load of the read-address register, because AXI4 requires
+``axi_arvalid`` to stay high until the handshake and forbids a repeated
+transfer, so the next address cannot wait for a registered copy of the ready.
 
 Treelet table and register port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -199,6 +253,20 @@ The treelet table is the 128x64 SRAM. It serves one slice lookup a cycle,
 round robin, and the register port's reads and writes. An invalidate stops new
 lookups, waits until no fill entry is in use and the bank pipelines are empty,
 sweeps the sets of all four banks, and then lets lookups resume.
+
+Size of the top
+~~~~~~~~~~~~~~~
+
+The first synthesis of the top at the slow corner, with the slices as black
+boxes, gave 35,332 cells, 10,806 of them flops, against a planned 17,000. About
+8,700 flops are storage that the plan requires: return registers (2,048),
+fill entries (2,688), request queues (1,248), the per-ray miss records, the
+miss queues and the R and beat registers. ASAP7 flops drive only an inverted
+output, so most flops also cost an inverter. The planned size of the top is
+therefore corrected to about 35,000 cells, and the block to about 130,000
+(4 x 23,800 + 35,300). The sign-off ceiling of 34,000 cells for the top allows
+1.5 times that in the synthesized netlist, so the corrected size stays within
+it.
 
 Partition interface
 -------------------
@@ -314,7 +382,12 @@ the slice sends the line for one of its rays waiting on that entry (the lowest
 slot). A miss response of kind wait or park names the slot, and for wait the
 entry too. A wake names the slot. An error names the entry, and ends one ray
 waiting on it. The top sends one delivery or one error for each waiter that a
-slice has on the entry.
+slice has on the entry, and the wait answer for a ray always reaches the slice
+at least one cycle before any delivery or error for it.
+
+A descriptor answer with the valid bit clear ends the ray once its outstanding
+hit result, if any, has arrived. That result is dropped without leaf requests
+and its credit is returned, so a late result never lands on a reused slot.
 
 Clocking, reset and test
 ------------------------
@@ -353,7 +426,7 @@ macro tree and hung on the register tree.
      - 10 ns
 
 Scan is full, with mux-D flops and synchronous resets only, since no ASAP7 scan
-flop has an asynchronous reset. Each slice has eight chains and the top four,
+flop has an asynchronous reset. Each slice has eight chains and the top six,
 each of 2,000 flops or fewer, stitched by placement. Clock gates are ICG cells
 behind a wrapper whose test enable is ``scan_en``. They are open in shift and
 follow their functional enables in capture, so scan tests the enable logic.
@@ -366,36 +439,124 @@ credit grants of every link inside the block in cycle 17.
 Floorplan
 ---------
 
-The slice outline follows from 52% utilization of its core. Its macros take
-7,384 um2 (four 16.72 x 84, one 16.72 x 21.6 and two 16.72 x 42), and its cells
-about 4,700 um2 after scan, tree and repair, so the core needs (7,384 + 4,700)
-/ 0.52 = 23,240 um2, a square of about 152 um. The outline is fixed at RTL
-freeze from the placed area.
+Slice outline
+~~~~~~~~~~~~~
 
-.. list-table:: First floorplan
+The slice core is sized for 52% utilization, counting the macros and every
+placed cell (taps included) over the core. The cell area comes from the placed
+slice and grows through the layout as follows.
+
+.. list-table::
    :header-rows: 1
 
    * - Item
-     - Size
-   * - slice
-     - about 152 x 152 um
-   * - spine
-     - about 100 um tall, full width
-   * - channels
-     - 10 um between the slices of a row, 6 um between a slice and the die edge
-   * - die
-     - 6 + 152 + 10 + 152 + 6 = 326 um wide, 6 + 152 + 100 + 152 + 6 = 416 um tall
+     - Area (um2)
+   * - seven SRAMs (4 x 16.72 x 84, 16.72 x 21.6, 2 x 16.72 x 42)
+     - 7,384
+   * - cells after synthesis (23,819 cells, 9,943 flops)
+     - 4,246
+   * - cells after scan swap, taps, port buffers, repair and detailed placement
+     - 5,646
+   * - cells after clock tree and hold repair (8% allowed)
+     - 6,100
+
+The core is therefore 160.92 x 160.92 um (2,980 sites by 596 rows, 25,895
+um2): 50% after detailed placement and 52% with the allowance. The die is
+163.944 x 163.62 um. Its width is an odd multiple of 24 nm, half the M5 pitch,
+so that the M5 pins of a copy mirrored about the y axis land on the top's M5
+tracks. For the same reason every slice pin is on M5. The outline is fixed at
+RTL freeze from the placed area. The figures are from the placed slice of the
+trial netlist (make place-traversal_slice).
+
+Slice macros and pins
+~~~~~~~~~~~~~~~~~~~~~
+
+The macros are found by their cell names and placed relative to the core. Every
+SRAM has its pins on its west edge on M4, so it is only ever mirrored, never
+turned, and its pins face a channel of 20 um that holds rows for the drivers
+and hold buffers of its pins. Rows are kept 2 um from every macro.
+
+.. list-table:: Slice macros (slice 0 frame, lower-left corners)
+   :header-rows: 1
+
+   * - Macros
+     - Orientation
+     - Lower-left (um)
+   * - data SRAMs 0 and 1 (``fakeram_256x128``)
+     - MY, R0
+     - (51.552, 13.392), (88.272, 13.392)
+   * - data SRAMs 2 and 3
+     - MY, R0
+     - (108.992, 13.392), (145.712, 13.392)
+   * - tag SRAM (``fakeram7_128x64``)
+     - R0
+     - (30.832, 13.392)
+   * - stack SRAMs (``fakeram_256x64``)
+     - MY, R0
+     - (3.512, 101.376), (40.232, 101.376)
+
+The bank stands on a band of 12 um along the spine edge that holds the bank
+output registers and the request register. The data SRAMs' read data leave at
+their southern ends, next to that band. The stack SRAMs stand above the western
+end of the bank, and the north-east part of the core is left to the ray state,
+the hit path and the node-line register.
+
+.. list-table:: Slice pins
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - north, whole edge
+     - ``bt_*``
+   * - south, eastern half
+     - ``bank_valid``, ``bank_src``, ``bank_slot``, ``bank_data``, ``ret_*``
+   * - south, middle
+     - ``clk``
+   * - south, 36 um west of the middle
+     - ``req_*``, ``lk_*``, ``miss_*``, ``bank_hit_*``
+   * - south, western part
+     - ``rst_n``, ``link_up``, ``start_*``, ``done_*``, ``leaf_*``, ``tl_*``,
+       ``mrsp_*``, ``dlv_credit``, ``inv_*``, ``overflow_event``, ``scan_*``,
+       ``test_mode``
+
+Pins on the south edge may stand on adjacent M5 tracks, because the bank and
+return ports bring 1,046 pins to about 80 um of edge.
+
+Top
+~~~
 
 The slices sit in a 2x2: slice 0 north-west (R0), slice 1 north-east (MY),
-slice 2 south-west (MX), slice 3 south-east (R180). In slice 0's own frame the
-box-test pins are on the north edge and every other pin on the south (spine)
-edge. The bank sits in the south-east corner: the four data SRAMs in two
-mirrored pairs, each pair facing one pin channel, with the tag SRAM beside
-them. The bank's output and the return port are pinned on the eastern half of
-the spine edge. Mirroring brings all four banks to the die centre, where the
-crossbars are. The stack SRAMs, ray state and child pick lie in the outer half
-near the box-test pins, and the return path crosses the slice to the line
-register on the outer edge, over the macros on M5 and M6.
+slice 2 south-west (MX), slice 3 south-east (R180). Mirroring brings all four
+banks to the die centre, where the crossbars are, and turns every box-test
+edge outward.
+
+.. list-table:: Top floorplan
+   :header-rows: 1
+
+   * - Item
+     - Size or place (um)
+   * - die
+     - 6 + 163.944 + 10.008 + 163.944 + 6.024 = 349.92 wide,
+       6 + 163.62 + 102 + 163.62 + 6 = 441.24 tall
+   * - slice 0 (R0), slice 1 (MY)
+     - (6, 271.62), (179.952, 271.62)
+   * - slice 2 (MX), slice 3 (R180)
+     - (6, 6), (179.952, 6)
+   * - spine
+     - y = 169.62 to 271.62, 102 high
+   * - fill buffer halves (``fakeram7_64x256``)
+     - MY at (241.908, 197.232) and R0 at (295.158, 197.232), facing a 20 um
+       channel, with 20 um to the east edge for the AXI manager
+   * - treelet table (``fakeram7_128x64``)
+     - MY at (29.512, 209.856), pins toward the spine
+   * - ``clk``
+     - west edge, on the spine centre line
+
+The eastern slices start on a multiple of the M5 pitch (48 nm). Each box-test
+pin of the top is placed on the die edge straight out from its slice's pin, on
+the same M5 track. The dispatcher, primitive-unit, register port, reset and
+scan pins lie on the west edge and the AXI pins on the east edge, all within
+the spine.
 
 The spine height is set by the horizontal wires that cross the die's
 north-south centre line, because the slices own M1 to M6 and the top's M7 runs
@@ -405,14 +566,47 @@ about 700. M4 has a 48 nm pitch and M6 64 nm, so 100 um offers 2,083 M4 and
 1,562 M6 tracks, and at 75% use 2,734 wires. The spine holds the crossbars and
 the CAM at the centre, the fill-buffer SRAMs, miss queue and AXI manager at the
 east end with the R register at the east edge, and the register port,
-treelet table, ray dispatch and leaf pipelines at the west end.
+treelet table, ray dispatch and leaf pipelines at the west end. The first
+global route of the top must confirm the height.
 
 Power
 -----
 
 Slices use M1 to M6, with rails on M1 and M2, straps on M5 and M6, and supply
 pins on the M6 straps. The top uses M7 for signals and straps, and M8 and M9 for
-power only. The bumps are a 50 um array with centres at (25 + 50i, 25 + 50j) um
+power only.
+
+.. list-table:: Power grid
+   :header-rows: 1
+
+   * - Level
+     - Layer
+     - Straps
+   * - slice, spine
+     - M1, M2
+     - rails along the rows
+   * - slice, spine
+     - M5
+     - 0.12 um, VDD and VSS every 5.4 um
+   * - slice, spine
+     - M6
+     - 0.288 um, VDD and VSS every 5.4 um, the slice's supply pins
+   * - slice, top
+     - M4 to M5
+     - each SRAM's M4 supply bars, joined by the M5 straps over it
+   * - top
+     - M7
+     - 0.544 um, a VDD and a VSS strap in every 10.8 um, and a second set
+       between them over the middle third of the die
+   * - top
+     - M8 (horizontal), M9 (vertical)
+     - 1.6 um, VDD at 18.75 + 25k um and VSS 12.5 um further on
+
+Every bump covers one M9 strap and one M8 strap of its own net, 6.25 um from its
+centre in x and in y, and their crossing is the bump's feed point. Vias between
+M6 and M7 take a cut pitch of 0.078 um and those between M8 and M9 0.114 um,
+because the default arrays break the via spacing rule and the top's own
+wires. The bumps are a 50 um array with centres at (25 + 50i, 25 + 50j) um
 from the die's lower-left corner, VDD where i + j is even and VSS where it is
 odd. Every bump lands on M9 straps, and the feed points of the IR analysis are
 the strap crossings under each bump.
@@ -424,6 +618,138 @@ count at 3.2 mW per 256x128, 1.8 mW per 256x64, 1.4 mW per 128x64 and 2.6 mW per
 64x256, 77.8 mW in all. These are estimates, because the SRAM views have no
 power model. The virus load peaks at the die centre, so the M7 to M9 straps
 are densest over the crossbars and the four banks.
+
+Partition budgets
+-----------------
+
+Every path between a slice and the top runs from a flop on one side to a flop
+or SRAM pin on the other. Each crossing has the period less the setup
+uncertainty, 1,081 ps, and the two levels share it. The slice's constraints
+give the top's share as the port delay, counted from the mean clock arrival
+at the slice's registers, and the slice keeps the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 10 10 46
+
+   * - Ports
+     - Dir
+     - Top (ps)
+     - Slice (ps)
+     - Reason
+   * - ``bt_*``
+     - in, out
+     - 445
+     - 636
+     - the block's box-test budget, as the top adds only the wire across a
+       6 um channel
+   * - ``req_valid``, ``req_line``, ``req_slot`` (edges 4 to 5)
+     - out
+     - 830
+     - 251
+     - the request register sits at the spine edge, and the per-bank queues,
+       the allocator and the bypass need most of the cycle
+   * - ``bank_hit_*``, ``miss_*`` (edge 7), ``bank_*`` (edges 8 to 9)
+     - out
+     - 780
+     - 301
+     - driven from the bank's registers near the spine edge, and followed by
+       the install and delivery decision, the miss queues and the return
+       multiplexer
+   * - ``lk_*`` (edges 5 to 6)
+     - in
+     - 300
+     - 781
+     - from the lookup register at the spine centre. In the slice the address
+       passes the sweep multiplexer to the tag SRAM, whose setup is 55 ps
+       with its margin
+   * - ``ret_*`` (edges 9 to 10)
+     - in
+     - 300
+     - 781
+     - from the return register at the spine centre. The line crosses the
+       slice to the node-line register, a delivery looks up the lowest
+       waiting slot, and an install feeds the data SRAMs
+   * - other inputs (``rst_n``, ``link_up``, ray start, credits, ``tl_rsp_*``,
+       ``mrsp_*``, ``inv_start``)
+     - in
+     - 400
+     - 681
+     - from top flops, some at the west end of the spine; in the slice they
+       end at credit counters, ray-state writes and the reset tree
+   * - other outputs (``start_credit``, ``done_*``, ``leaf_*``, ``tl_req_*``,
+       ``dlv_credit``, ``inv_busy``, ``overflow_event``)
+     - out
+     - 680
+     - 401
+     - from registers anywhere in the slice, carried by the top to the
+       dispatcher, treelet table and leaf pipelines at the west end
+   * - ``scan_*``, ``test_mode``
+     - in, out
+     - 50%
+     - 50%
+     - 40% outside the block and 10% for the top's wire from the west edge
+
+In shift mode every slice port and every block port takes 40% of the 10 ns
+period.
+
+Layout flow
+-----------
+
+Each stage is a script in ``flow/`` that reads the previous stage's database
+from ``build/LEVEL/layout`` and writes its own as ``.odb`` and ``.def``. The
+slice is built first, because the top reads its views. ``make place-LEVEL``
+runs synthesis and every stage below, and redoes a stage only when the content
+of its inputs has changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+   * - floorplan: die, tracks, macros, pins, rows, taps, power grid
+     - ``floorplan.tcl``, ``LEVEL/floorplan.tcl``, ``LEVEL/power.tcl``
+   * - scan flop swap
+     - ``scan_swap.tcl``
+   * - global placement and electrical repair
+     - ``global_place.tcl``
+   * - scan stitching by location
+     - ``scan_stitch.tcl``
+   * - port buffers, repair, detailed placement
+     - ``detail_place.tcl``
+   * - check of constraints, macros and supplies
+     - ``check.tcl``
+   * - timing model and abstract, one corner a session
+     - ``views.tcl``
+
+The flow's own constraints leave ``scan_en`` and ``test_mode`` free, so that
+placement and repair see both the functional and the shift paths, and give
+paths from them nine cycles for setup, because they change only while
+shifting at 10 ns. The sign-off modes hold them by case analysis and time
+shift at its own period, so this exception never reaches sign-off.
+
+Each plain flop is replaced by its scan twin of the same drive and threshold
+after the floorplan. The chains are stitched after the first global placement:
+the core is cut into one strip of equal flop count for each chain, and each
+chain runs up the western half of its strip and down the eastern half in bands
+ten rows high, so that it starts and ends near the spine edge. ``SDFH`` has
+only ``QN``, so every flop inverts the shifted data.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Level
+     - Scan flops
+     - Chains
+     - Ports
+   * - slice
+     - 9,943
+     - 8 of about 1,243
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+   * - top
+     - 10,806
+     - 6 of about 1,801
+     - ``scan_in[37:32]``, ``scan_out[37:32]``
 
 Verification
 ------------
