@@ -27,7 +27,8 @@ TOOL_ENV = THREADS=$(THREADS) \
 # tools
 SYNTH = $(TOOL_ENV) gatesyn $(TOOLS_DIR)/synth.tcl
 PNR = laypnr -no_splash -threads $(THREADS) -exit
-SIM = poppy sim --threads $(THREADS)
+SIM = poppy sim --threads $(THREADS) --seed 1
+SIM_TOP = --top
 VERILATE = poppy verilate
 EQCHECK = $(TOOL_ENV) $(TOOLS_DIR)/eqcheck.sh
 
