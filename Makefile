@@ -97,3 +97,18 @@ picture-%: $(BUILD_DIR)/%/layout/5_detail_place.odb
 FORCE:
 
 .PHONY: synth FORCE
+
+# four-state runs
+# Every bench run in the four-state simulator, the reset run among them, in
+# which no control output may be unknown once the reset has acted.
+FOUR_STATE_DIR = $(BUILD_DIR)/four_state
+four-state: $(TB_FILES) $(TB_MODELS) $(wildcard rtl/*.v rtl/*.vh)
+	@mkdir -p $(FOUR_STATE_DIR)
+	@for run in $(TB_RUNS); do \
+	  $(SIM) $(SIM_TOP) $(TB_TOP) +incdir+rtl $(TB_FILES) $(wildcard rtl/*.v) $(TB_MODELS) \
+	    +test=$$run +period_ns=$(TB_PERIOD_NS) > $(FOUR_STATE_DIR)/$$run.log 2>&1; \
+	  tail -1 $(FOUR_STATE_DIR)/$$run.log | sed "s/^/$$run: /"; \
+	done
+	@for run in $(TB_RUNS); do tail -1 $(FOUR_STATE_DIR)/$$run.log | grep -qx "BENCH PASS" || exit 1; done
+
+.PHONY: four-state
