@@ -30,6 +30,11 @@ model = ["tb/models/fakeram_256x64.v"]
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.v"]
 
+# the top's fill buffer, for the bench that tests the slice where it stands
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.v"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

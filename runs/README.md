@@ -1,0 +1,20 @@
+# Runs
+
+Each run is named in the table, and a record (`.rst`) is kept for each run that
+decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV,
+30 ps setup and 8 ps hold uncertainty and ideal clocks, as the placement
+stages report it; sign-off has not been run on a layout yet. Area is the
+design area (cells and macros) of the placed level, the slices counted as
+macros at the top.
+
+| Run | Commit | Level | Stage reached | WNS (ps) | TNS (ps) | Hold WNS (ps) | Overflow | DRC | Area (um2) | Record |
+|---|---|---|---|---|---|---|---|---|---|---|
+| `synth-1` | before `84aeee5` | slice | synthesis, RAYS = 25, 28, 32 | | | | | | | [synth.rst](synth.rst) |
+| `synth-2` | `84aeee5` | slice, top | synthesis, RAYS = 25 | -5 (estimate) | | | | | 11,630; 9,284 | [synth.rst](synth.rst) |
+| `place-1` | before `c6e6780` | slice | detailed placement, RAYS = 32, 167.45 um core | -55.8 | | | | | 14,035 | [place.rst](place.rst) |
+| `place-1` | before `c6e6780` | top | detailed placement | -1.9 | | | | | | [place.rst](place.rst) |
+| `place-2` | `c6e6780` | slice | detailed placement, RAYS = 25, 160.92 um core | -3.7 | -3.7 | +1.6 | not routed | not routed | 13,030 | [place.rst](place.rst) |
+| `place-2` | `c6e6780` | top | detailed placement | +32.1 | 0 | +17.9 | not routed | not routed | 118,627 | [place.rst](place.rst) |
+| `bench-1` | before `84aeee5` | top | bench, RAYS = 32 | | | | | | | [bench.rst](bench.rst) |
+| `bench-2` | `cde81bf` | top | sign-off bench check, 8 runs pass | | | | | | | [bench.rst](bench.rst) |
+| `mutants-1` | `cde81bf` | top | sign-off mutants check, passed | | | | | | | [mutants.rst](mutants.rst) |
