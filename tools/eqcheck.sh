@@ -57,13 +57,14 @@ if [ -n "${STAGES:-}" ] && [ -d "$STAGES" ]; then
   hints="hints: ['in/stages']"
 fi
 
-# the ASAP7 flops store the complement of D (state IQN is !D, read out on QN),
-# so pairing register by register needs polarity either, which in turn needs
-# plain controls. MODE names a mode with free registers instead.
-registers="polarity: either
+# Registers are free by default (mode replace), because the layout's scan
+# swap and repair keep no one-to-one pairing that the checker can follow on
+# the slice. MODE=paired pairs them by name instead: the ASAP7 flops store
+# the complement of D, so that needs polarity either and plain controls.
+registers="mode: ${MODE:-replace}"
+if [ "${MODE:-}" = "paired" ]; then
+  registers="polarity: either
 controls: plain"
-if [ -n "${MODE:-}" ]; then
-  registers="mode: $MODE"
 fi
 
 quoted_libs=$(printf "'%s', " $libs)
