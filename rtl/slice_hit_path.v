@@ -69,23 +69,46 @@ module slice_hit_path (
     genvar slot;
 
     // per-slot views of the ray state
-    wire [9:0] ray_of [0:RAYS-1];
-    wire [82:0] held_of [0:RAYS-1];
-    wire [59:0] group_of [0:RAYS-1];
-    wire [3:0] depth_of [0:RAYS-1];
-    wire [3:0] bottom_of [0:RAYS-1];
-    wire [6:0] treelet_of [0:RAYS-1];
-    wire [33:0] base_of [0:RAYS-1];
+    // The views span every slot code, those at or above RAYS reading 0, so
+    // that no read by a slot register can pass the end of an array.
+    localparam CODES = 1 << `SLOT_BITS;
+
+    wire [9:0] ray_of [0:CODES-1];
+    wire [82:0] held_of [0:CODES-1];
+    wire [59:0] group_of [0:CODES-1];
+    wire [3:0] depth_of [0:CODES-1];
+    wire [3:0] bottom_of [0:CODES-1];
+    wire [6:0] treelet_of [0:CODES-1];
+    wire [33:0] base_of [0:CODES-1];
+    wire [CODES-1:0] base_ok_of;
+    wire [CODES-1:0] refill_of;
+    wire [CODES-1:0] failed_of;
 
     generate
-        for (slot = 0; slot < RAYS; slot = slot + 1) begin : g_view
-            assign ray_of[slot] = ray[slot * 10 +: 10];
-            assign held_of[slot] = held_hit[slot * 83 +: 83];
-            assign group_of[slot] = group[slot * 60 +: 60];
-            assign depth_of[slot] = depth[slot * 4 +: 4];
-            assign bottom_of[slot] = bottom[slot * 4 +: 4];
-            assign treelet_of[slot] = treelet[slot * 7 +: 7];
-            assign base_of[slot] = treelet_base[slot * 34 +: 34];
+        for (slot = 0; slot < CODES; slot = slot + 1) begin : g_view
+            if (slot < RAYS) begin : g_ray
+                assign ray_of[slot] = ray[slot * 10 +: 10];
+                assign held_of[slot] = held_hit[slot * 83 +: 83];
+                assign group_of[slot] = group[slot * 60 +: 60];
+                assign depth_of[slot] = depth[slot * 4 +: 4];
+                assign bottom_of[slot] = bottom[slot * 4 +: 4];
+                assign treelet_of[slot] = treelet[slot * 7 +: 7];
+                assign base_of[slot] = treelet_base[slot * 34 +: 34];
+                assign base_ok_of[slot] = base_ok[slot];
+                assign refill_of[slot] = refill[slot];
+                assign failed_of[slot] = failed[slot];
+            end else begin : g_none
+                assign ray_of[slot] = 10'd0;
+                assign held_of[slot] = 83'd0;
+                assign group_of[slot] = 60'd0;
+                assign depth_of[slot] = 4'd0;
+                assign bottom_of[slot] = 4'd0;
+                assign treelet_of[slot] = 7'd0;
+                assign base_of[slot] = 34'd0;
+                assign base_ok_of[slot] = 1'b0;
+                assign refill_of[slot] = 1'b0;
+                assign failed_of[slot] = 1'b0;
+            end
         end
     endgenerate
 
@@ -180,8 +203,8 @@ module slice_hit_path (
     assign select_base = base_of[select_slot];
     assign select_depth = depth_of[select_slot];
     assign select_bottom = bottom_of[select_slot];
-    assign select_ready = base_ok[select_slot] & ~refill[select_slot];
-    assign kill = failed[select_slot];
+    assign select_ready = base_ok_of[select_slot] & ~refill_of[select_slot];
+    assign kill = failed_of[select_slot];
 
     // a root start runs as a hit on slot 0 of a one-child node whose child
     // base is the root offset

@@ -35,9 +35,13 @@ module slice_return (
 
     genvar slot;
 
-    wire [9:0] ray_of [0:RAYS-1];
-    wire [6:0] treelet_of [0:RAYS-1];
-    wire [6:0] flight_treelet_of [0:RAYS-1];
+    // views over every slot code, those at or above RAYS reading 0, so that
+    // no read by a slot can pass the end of an array
+    localparam CODES = 1 << `SLOT_BITS;
+
+    wire [9:0] ray_of [0:CODES-1];
+    wire [6:0] treelet_of [0:CODES-1];
+    wire [6:0] flight_treelet_of [0:CODES-1];
     wire [RAYS-1:0] match;
     wire [RAYS-1:0] line_onehot;
     wire [RAYS-1:0] first;
@@ -46,10 +50,21 @@ module slice_return (
     wire [9:0] first_ray;
 
     generate
+        for (slot = 0; slot < CODES; slot = slot + 1) begin : g_code
+            if (slot < RAYS) begin : g_ray
+                assign ray_of[slot] = ray[slot * 10 +: 10];
+                assign treelet_of[slot] = treelet[slot * 7 +: 7];
+                assign flight_treelet_of[slot] = flight_treelet[slot * 7 +: 7];
+            end else begin : g_none
+                assign ray_of[slot] = 10'd0;
+                assign treelet_of[slot] = 7'd0;
+                assign flight_treelet_of[slot] = 7'd0;
+            end
+        end
+    endgenerate
+
+    generate
         for (slot = 0; slot < RAYS; slot = slot + 1) begin : g_view
-            assign ray_of[slot] = ray[slot * 10 +: 10];
-            assign treelet_of[slot] = treelet[slot * 7 +: 7];
-            assign flight_treelet_of[slot] = flight_treelet[slot * 7 +: 7];
             assign match[slot] = waiting[slot] & (entry[slot * 6 +: 6] == ret_entry);
             assign line_onehot[slot] = bt_line_slot == slot;
             assign first[slot] = first_found & (first_slot == slot);
