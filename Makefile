@@ -80,7 +80,7 @@ place-%: $(BUILD_DIR)/%/layout/5_detail_place.odb
 
 # partition views, one corner a session
 VIEW_CORNERS := slow typical fast
-VIEW_STAGE ?= 5_detail_place
+VIEW_STAGE ?= final
 $(BUILD_DIR)/$(SLICE)/views/$(SLICE)_slow.lib $(BUILD_DIR)/$(SLICE)/views/$(SLICE).lef: \
     $(BUILD_DIR)/$(SLICE)/layout/$(VIEW_STAGE).odb flow/views.tcl
 	@mkdir -p $(@D)
@@ -112,3 +112,156 @@ four-state: $(TB_FILES) $(TB_MODELS) $(wildcard rtl/*.v rtl/*.vh)
 	@for run in $(TB_RUNS); do tail -1 $(FOUR_STATE_DIR)/$$run.log | grep -qx "BENCH PASS" || exit 1; done
 
 .PHONY: four-state
+
+# checks of the placed design and CI
+# ci-flow builds the slice through detailed placement, checks its constraints,
+# macros and supplies on the stitched database, holds both placed stages to
+# the specification's targets and proves the stitched netlist equal to the RTL.
+ci-flow: place-$(SLICE) targets-$(SLICE) eqcheck-placed-$(SLICE)
+
+TARGET_STAGES := 4_scan_stitch 5_detail_place
+targets-%: $(BUILD_DIR)/%/layout/5_detail_place.odb flow/targets.tcl
+	@status=0; \
+	for stage in $(TARGET_STAGES); do \
+	  log=$(BUILD_DIR)/$*/layout/$$stage.targets.log; \
+	  if ! DESIGN=$* STAGE=$$stage $(PNR) flow/targets.tcl > $$log 2>&1; then \
+	    status=1; \
+	    grep -q '^utilization' $$log || tail -20 $$log; \
+	  fi; \
+	  sed -n '/^utilization/,$$p' $$log; \
+	done; \
+	exit $$status
+
+define netlist_rule
+$(BUILD_DIR)/$(1)/layout/%.v: $(BUILD_DIR)/$(1)/layout/%.odb flow/netlist.tcl
+	DESIGN=$(1) STAGE=$$* $$(PNR) flow/netlist.tcl > $$(@D)/$$*.netlist.log 2>&1 || (tail -20 $$(@D)/$$*.netlist.log; false)
+endef
+$(foreach level,$(LEVELS),$(eval $(call netlist_rule,$(level))))
+.PRECIOUS: $(LEVELS:%=$(BUILD_DIR)/%/layout/%.v)
+
+# The scan enable is held low and the chain outputs leave both sides, so the
+# proof covers the function that the scan swap, stitching and repair kept.
+eqcheck-placed-%: $(BUILD_DIR)/%/layout/4_scan_stitch.v
+	@start=$$(date +%s); \
+	RTL_INCLUDE="$(INCLUDE_$*)" RTL_DEFINES="$(DEFINES_$*)" BLACKBOXES="$(BLACKBOXES_$*)" \
+	MACRO_LIBERTY_FILES="$(SRAM_LIBERTY_FILES) $(MACRO_LIBS_$*)" STAGES=$(BUILD_DIR)/$*/synth/stages \
+	CONSTANTS="scan_en=0" REMOVE_PORTS="scan_out" \
+	$(EQCHECK) $* $< $(BUILD_DIR)/$*/layout/equivalence $(RTL_$*) > $(BUILD_DIR)/$*/layout/equivalence.log 2>&1; \
+	status=$$?; \
+	tail -5 $(BUILD_DIR)/$*/layout/equivalence.log; \
+	echo "equivalence of $* after 4_scan_stitch: exit $$status in $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+# sign-off's early checks of the stitched databases, one level after the other
+early: $(LEVELS:%=$(BUILD_DIR)/%/layout/4_scan_stitch.odb)
+	@status=0; \
+	for level in $(LEVELS); do \
+	  start=$$(date +%s); \
+	  signoff run signoff/$$level.toml -j $(THREADS) --early $(BUILD_DIR)/$$level/layout/4_scan_stitch.def || status=1; \
+	  echo "early checks of $$level: $$(( $$(date +%s) - start )) s"; \
+	done; \
+	exit $$status
+
+# faults
+# Each row of the list names a broken input on which the check must fail
+# with the line given.
+define run_faults
+	@passed=0; failed=0; \
+	while read -r name level stage input expected; do \
+	  case $$name in ''|'#'*) continue;; esac; \
+	  if PNR="$(PNR)" tests/run_faults.sh $$name $(1) $$level $$stage $$input "$$expected" < /dev/null; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done < $<; \
+	echo "$@: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+endef
+
+check-targets-faults: tests/cases/faults/targets.txt flow/targets.tcl \
+    $(BUILD_DIR)/$(SLICE)/layout/5_detail_place.odb $(BUILD_DIR)/$(TOP)/layout/4_scan_stitch.odb
+	$(call run_faults,targets)
+
+check-flow-faults: tests/cases/faults/check.txt flow/check.tcl $(BUILD_DIR)/$(SLICE)/layout/4_scan_stitch.odb
+	$(call run_faults,check)
+
+.PHONY: ci-flow early check-targets-faults check-flow-faults
+
+# layout from the clock tree to the final database
+# The router and placer run on eight threads from here on, whatever the
+# caller's THREADS, so that a run repeats exactly. The stage rules take the
+# value when they are defined.
+CALLER_THREADS := $(THREADS)
+override THREADS := 8
+$(foreach level,$(LEVELS),\
+  $(eval $(call layout_stage,$(level),6_cts,cts,5_detail_place))\
+  $(eval $(call layout_stage,$(level),7_global_route,global_route,6_cts))\
+  $(eval $(call layout_stage,$(level),8_detail_route,detail_route,7_global_route))\
+  $(eval $(call layout_stage,$(level),9_eco,eco,8_detail_route))\
+  $(eval $(call layout_stage,$(level),final,finish,9_eco)))
+override THREADS := $(CALLER_THREADS)
+
+route-%: $(BUILD_DIR)/%/layout/final.odb ;
+
+# GDS merge
+# KLayout streams the final DEF with the platform's technology and fills
+# each cell from the first GDS file that holds it. The SRAMs have no layout
+# and stay empty.
+GDS_LEFS := $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)
+GDS_CELLS := $(foreach vt,$(VT_ORDER),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
+GDS_LEFS_$(SLICE) := $(GDS_LEFS)
+GDS_CELLS_$(SLICE) := $(GDS_CELLS)
+GDS_LEFS_$(TOP) := $(GDS_LEFS) $(BUILD_DIR)/$(SLICE)/views/$(SLICE).lef
+GDS_CELLS_$(TOP) := $(GDS_CELLS) $(BUILD_DIR)/$(SLICE)/layout/final.gds
+
+$(BUILD_DIR)/%/layout/final.gds: $(BUILD_DIR)/%/layout/final.odb flow/gds.py $$(GDS_CELLS_$$*)
+	klayout -zz -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def_file=$(@D)/final.def \
+	  -rd lefs="$(GDS_LEFS_$*)" -rd cells="$(GDS_CELLS_$*)" -rd allow_empty='fakeram.*' \
+	  -rd out=$@ -r flow/gds.py > $(@D)/gds.log 2>&1 || (tail -20 $(@D)/gds.log; false)
+
+gds-%: $(BUILD_DIR)/%/layout/final.gds ;
+
+# The top is synthesized with the routed slice's slow view.
+MACRO_LIBS_$(TOP) := $(BUILD_DIR)/$(SLICE)/views/$(SLICE)_slow.lib
+SYNTH_STAMP_$(TOP) += $(MACRO_LIBS_$(TOP))
+
+# Murphi models of the miss protocol and the bank pipeline, outside CI
+model:
+	command -v rumur > /dev/null || (apt-get update && apt-get install -y rumur)
+	$(MAKE) -C model BUILD=$(abspath $(BUILD_DIR))/model
+
+.PHONY: model
+
+# clock gate test
+# The gate must follow its enable in capture and be open in shift; the same
+# test must fail on a wrapper that holds the gate open in capture.
+CLOCK_GATE_DIR = $(BUILD_DIR)/clock_gate
+define clock_gate_run
+	@rm -rf $(CLOCK_GATE_DIR)/$(1)
+	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module clock_gate_tb \
+	  tests/clock_gate_tb.sv $(2) tb/models/ICGx1_ASAP7_75t_R.v --Mdir $(CLOCK_GATE_DIR)/$(1) -o sim \
+	  > $(CLOCK_GATE_DIR)/$(1).log 2>&1
+	@$(CLOCK_GATE_DIR)/$(1)/sim | grep -v '^- ' > $(CLOCK_GATE_DIR)/$(1).out
+endef
+
+test-clock-gate: tests/clock_gate_tb.sv rtl/clock_gate.v tests/cases/faults/clock_gate_open.v
+	@mkdir -p $(CLOCK_GATE_DIR)
+	$(call clock_gate_run,design,rtl/clock_gate.v)
+	$(call clock_gate_run,fault,tests/cases/faults/clock_gate_open.v)
+	@cat $(CLOCK_GATE_DIR)/design.out
+	@grep -qx 'CLOCK GATE PASS' $(CLOCK_GATE_DIR)/design.out
+	@grep -q '^FAIL capture, enable low' $(CLOCK_GATE_DIR)/fault.out
+	@echo "the open gate fails as it should"
+
+# continuous integration
+# The top is placed on views of the placed slice, so CI needs no routing.
+ci:
+	signoff run signoff/$(SLICE).toml --only lock,design,bench
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants
+	$(MAKE) four-state test-clock-gate
+	$(MAKE) ci-flow
+	$(MAKE) early check-flow-faults check-targets-faults VIEW_STAGE=5_detail_place
+	@echo "ci: 5 passed, 0 failed"
+
+.PHONY: test-clock-gate ci

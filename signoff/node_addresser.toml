@@ -53,3 +53,25 @@ reason = "single-beat reads of one 64-byte line: AXI4 wants the burst fields dri
 
 [power]
 workload = "test=virus"
+# bump feed points: the crossing of each bump's own M9 and M8 straps, 6.25 um
+# from its centre, for bumps at (25 + 50i, 25 + 50j) um, VDD where i + j is even
+sources.VDD = [
+  ["M9", 18.75, 18.75], ["M9", 18.75, 118.75], ["M9", 18.75, 218.75], ["M9", 18.75, 318.75],
+  ["M9", 18.75, 418.75], ["M9", 68.75, 68.75], ["M9", 68.75, 168.75], ["M9", 68.75, 268.75],
+  ["M9", 68.75, 368.75], ["M9", 118.75, 18.75], ["M9", 118.75, 118.75], ["M9", 118.75, 218.75],
+  ["M9", 118.75, 318.75], ["M9", 118.75, 418.75], ["M9", 168.75, 68.75], ["M9", 168.75, 168.75],
+  ["M9", 168.75, 268.75], ["M9", 168.75, 368.75], ["M9", 218.75, 18.75], ["M9", 218.75, 118.75],
+  ["M9", 218.75, 218.75], ["M9", 218.75, 318.75], ["M9", 218.75, 418.75], ["M9", 268.75, 68.75],
+  ["M9", 268.75, 168.75], ["M9", 268.75, 268.75], ["M9", 268.75, 368.75], ["M9", 318.75, 18.75],
+  ["M9", 318.75, 118.75], ["M9", 318.75, 218.75], ["M9", 318.75, 318.75], ["M9", 318.75, 418.75]
+]
+sources.VSS = [
+  ["M9", 31.25, 81.25], ["M9", 31.25, 181.25], ["M9", 31.25, 281.25], ["M9", 31.25, 381.25],
+  ["M9", 81.25, 31.25], ["M9", 81.25, 131.25], ["M9", 81.25, 231.25], ["M9", 81.25, 331.25],
+  ["M9", 81.25, 431.25], ["M9", 131.25, 81.25], ["M9", 131.25, 181.25], ["M9", 131.25, 281.25],
+  ["M9", 131.25, 381.25], ["M9", 181.25, 31.25], ["M9", 181.25, 131.25], ["M9", 181.25, 231.25],
+  ["M9", 181.25, 331.25], ["M9", 181.25, 431.25], ["M9", 231.25, 81.25], ["M9", 231.25, 181.25],
+  ["M9", 231.25, 281.25], ["M9", 231.25, 381.25], ["M9", 281.25, 31.25], ["M9", 281.25, 131.25],
+  ["M9", 281.25, 231.25], ["M9", 281.25, 331.25], ["M9", 281.25, 431.25], ["M9", 331.25, 81.25],
+  ["M9", 331.25, 181.25], ["M9", 331.25, 281.25], ["M9", 331.25, 381.25]
+]

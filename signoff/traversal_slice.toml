@@ -87,5 +87,15 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
+# The box-test unit copies the whole header into the hit result, but the
+# slice takes the children's treelet from the node line as it leaves, so the
+# child-treelet field of the hit result is not read. The clock gates follow
+# scan_en, so test_mode is not read either.
+[[allow]]
+what = "unread_input"
+names = ["bt_hit_node[72]", "bt_hit_node[73]", "bt_hit_node[74]", "bt_hit_node[75]",
+  "bt_hit_node[76]", "bt_hit_node[77]", "bt_hit_node[78]", "bt_hit_node[79]", "test_mode"]
+reason = "fields that the interface carries and the slice takes elsewhere"
+
 [power]
 workload = "test=virus"

@@ -19,3 +19,29 @@ set place_density 0.62
 
 # scan
 set scan_ports {32 33 34 35 36 37}
+
+# clock tree
+set tree_buffers BUFx12_ASAP7_75t_L
+set tree_root_buffer BUFx12_ASAP7_75t_L
+set tree_max_skew 30
+set tree_ndr root_only
+
+# repair
+# Sign-off reads long nets' slews about a fifth above the flow's extraction.
+set slew_margin 20
+set setup_margin 10
+set hold_margin 15
+set eco_setup_margin 5
+set eco_hold_margin 5
+
+# routing
+# Signals reach M7, and M8 and M9 carry only the bump straps.
+set top_signal_layer M7
+set route_adjustment 0.25
+
+# views and checks
+# A stage read after the clock tree is timed with the tree, so that its
+# checks count the port budgets from the mean arrival at the registers.
+if {[info exists env(STAGE)] && $env(STAGE) in {6_cts 7_global_route 8_detail_route 9_eco final}} {
+  set ::clock_tree_built 1
+}

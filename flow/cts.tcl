@@ -1,0 +1,196 @@
+source [file join [file dirname [info script]] common.tcl]
+
+# slow and fast corners
+# Hold is repaired at both, because the SRAM views are typical only and
+# their hold needs do not shrink at the fast corner as the flops do.
+define_corners slow fast
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach sram {fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeram7_64x256} {
+  read_lef $platform/lef/$sram.lef
+}
+foreach block $block_views {
+  read_lef $build/$block/views/$block.lef
+}
+foreach corner {slow fast} {
+  set kit [dict get {slow SS fast FF} $corner]
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      read_liberty -corner $corner [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${kit}_nldm_*.lib*]
+    }
+  }
+  foreach sram {fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeram7_64x256} {
+    read_liberty -corner $corner $platform/lib/NLDM/$sram.lib
+  }
+  foreach block $block_views {
+    read_liberty -corner $corner $build/$block/views/${block}_$corner.lib
+  }
+}
+read_db $results/5_detail_place.odb
+read_constraints
+set block [ord::get_db_block]
+
+# clock wires
+# The platform's clock estimate (51 ohm/um) is far above the M5 that the
+# tree is routed on.
+set_wire_rc -clock -layer M5
+
+# SRAM clock pins
+# The tree builder would put the SRAMs on a tree of their own, far ahead of
+# the registers, so their clock pins leave the net here and join the
+# register tree once it stands. Partitions stay on the tree, which balances
+# them by the latency of their views.
+set clock_net [$block findNet clk]
+set macro_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[string match fakeram* [[[$iterm getInst] getMaster] getName]]} {
+    lappend macro_pins $iterm
+    $iterm disconnect
+  }
+}
+puts "SRAM clock pins taken off the tree: [llength $macro_pins]"
+
+# tree
+clock_tree_synthesis -buf_list $tree_buffers -root_buf $tree_root_buffer \
+  -max_skew $tree_max_skew -apply_ndr $tree_ndr
+
+# leaves for the SRAMs
+# A leaf is a net of the ungated tree that drives registers. Each SRAM gets
+# a copy of the leaf buffer that stands nearest its clock pin, fed from the
+# same net and placed at the pin, so that it is clocked with the registers.
+proc leaf_nets {net} {
+  set leaves {}
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[regexp {^(DFF|SDF)} [$master getName]]} {
+      incr registers
+      continue
+    }
+    if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend leaves {*}[leaf_nets [$output getNet]]
+        }
+      }
+    }
+  }
+  if {$registers} {
+    lappend leaves $net
+  }
+  return $leaves
+}
+
+set drivers {}
+foreach net [leaf_nets $clock_net] {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers $iterm
+    }
+  }
+}
+puts "register leaves: [llength $drivers]"
+
+set count 0
+foreach iterm $macro_pins {
+  lassign [$iterm getAvgXY] -> x y
+  set best ""
+  foreach driver $drivers {
+    lassign [$driver getAvgXY] -> driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+  set leaf [$best getInst]
+  foreach input [$leaf getITerms] {
+    if {[$input isInputSignal]} {
+      set parent [$input getNet]
+    }
+  }
+  set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_macro_$count]
+  set net [odb::dbNet_create $block clknet_macro_$count]
+  $net setSigType CLOCK
+  foreach pin [$buffer getITerms] {
+    if {[$pin isInputSignal]} {
+      $pin connect $parent
+    } elseif {[$pin isOutputSignal]} {
+      $pin connect $net
+    }
+  }
+  $iterm connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "%s hangs on %s, copy of %s %.1f um away" [[$iterm getInst] getName] [$parent getName] \
+    [$leaf getName] [microns $best_distance]]
+  incr count
+}
+detailed_placement
+
+# trunk to the partitions
+# Every net between the clock port and a partition's clock pin is routed at
+# double width and spacing.
+proc trunk_nets {net} {
+  global block_views
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[[[$iterm getInst] getMaster] getName] in $block_views} {
+      return [list $net]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend found {*}[trunk_nets [$output getNet]]
+      }
+    }
+  }
+  if {[llength $found]} {
+    lappend found $net
+  }
+  return $found
+}
+set trunk [lsort -unique [trunk_nets $clock_net]]
+if {[llength $trunk]} {
+  create_ndr -name clock_trunk -width *2 -spacing *2
+  foreach net $trunk {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
+  puts "trunk nets with the double rule: [llength $trunk]"
+}
+
+# constraints after the tree
+# Port budgets count from the mean arrival at the registers, which exists
+# only now, so the constraints are read again.
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+foreach corner {slow fast} {
+  report_clock_latency -corner $corner -digits 1
+}
+report_clock_skew -digits 1
+report_clock_skew -hold -digits 1
+
+# repair
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+repair_timing -setup -hold -hold_margin $hold_margin -setup_margin $setup_margin
+detailed_placement
+check_placement -verbose
+
+report_stage 6_cts
+report_clock_latency -digits 1 >> $results/6_cts.summary.rpt
+report_clock_skew -digits 1 >> $results/6_cts.summary.rpt
+report_clock_skew -hold -digits 1 >> $results/6_cts.summary.rpt
+report_worst_slack -min -digits 1 >> $results/6_cts.summary.rpt
+save_stage 6_cts

@@ -1,0 +1,12 @@
+source [file join [file dirname [info script]] common.tcl]
+
+set ::clock_tree_built 1
+load_stage 7_global_route
+set_propagated_clock [all_clocks]
+
+detailed_route -bottom_routing_layer M2 -top_routing_layer $top_signal_layer \
+  -output_drc $results/8_detail_route.drc.rpt -verbose 1
+
+check_antennas -report_file $results/8_detail_route.antenna.rpt
+
+save_stage 8_detail_route

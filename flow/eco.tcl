@@ -1,0 +1,83 @@
+source [file join [file dirname [info script]] common.tcl]
+
+# slow and fast corners
+# Hold is repaired at both, because the SRAM views are typical only and
+# their hold needs do not shrink at the fast corner as the flops do.
+define_corners slow fast
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach sram {fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeram7_64x256} {
+  read_lef $platform/lef/$sram.lef
+}
+foreach block $block_views {
+  read_lef $build/$block/views/$block.lef
+}
+foreach corner {slow fast} {
+  set kit [dict get {slow SS fast FF} $corner]
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      read_liberty -corner $corner [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${kit}_nldm_*.lib*]
+    }
+  }
+  foreach sram {fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeram7_64x256} {
+    read_liberty -corner $corner $platform/lib/NLDM/$sram.lib
+  }
+  foreach block $block_views {
+    read_liberty -corner $corner $build/$block/views/${block}_$corner.lib
+  }
+}
+read_db $results/8_detail_route.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+proc extract {name} {
+  global platform results
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $results/$name.spef
+  read_spef $results/$name.spef
+}
+
+proc report_routed {name} {
+  global results
+  report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} \
+    -digits 1 > $results/$name.paths.rpt
+  report_checks -path_delay min -group_path_count 10 -digits 1 > $results/$name.hold.rpt
+  set summary [open $results/$name.summary.rpt w]
+  foreach corner {slow fast} {
+    puts $summary [format "%s setup %.1f hold %.1f" $corner \
+      [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+  }
+  close $summary
+  report_tns -digits 1 >> $results/$name.summary.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $results/$name.summary.rpt
+  report_design_area >> $results/$name.summary.rpt
+  foreach corner {slow fast} {
+    report_clock_latency -corner $corner -digits 1 >> $results/$name.summary.rpt
+    report_clock_skew -corner $corner -digits 1 >> $results/$name.summary.rpt
+  }
+}
+
+extract 8_detail_route
+report_routed 8_detail_route
+puts [format "routed: setup %.1f hold %.1f" [worst_slack -max] [worst_slack -min]]
+
+# repair on the extracted wires
+# Sign-off reads the slews of long nets about a fifth above this
+# extraction, so the limits are kept with a margin here too.
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+repair_timing -setup -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+detailed_placement
+global_route -end_incremental
+detailed_route -bottom_routing_layer M2 -top_routing_layer $top_signal_layer \
+  -output_drc $results/9_eco.drc.rpt -verbose 1
+
+# The database is saved ahead of the extraction, which may drop the
+# router's patches.
+save_stage 9_eco
+extract 9_eco
+puts [format "after repair: setup %.1f hold %.1f" [worst_slack -max] [worst_slack -min]]
+report_routed 9_eco

@@ -1,0 +1,3 @@
+
+# deliberate test bug: a halo wider than the one the floorplan was built with
+set macro_halo 3
