@@ -19,6 +19,7 @@ MAX_NODES = 32768
 MAX_LEAVES = 32768
 MAX_ERRORS = 64
 MAX_PHASES = 8
+MAX_READS = 256
 
 
 # functions shared with the testbench's box-test units
@@ -118,6 +119,7 @@ class Trace:
         self.invalid_descriptor = False
         self.treelet_reads = 0
         self.foreign_pops = 0
+        self.leaf_nodes = 0
 
     @property
     def status(self):
@@ -166,12 +168,15 @@ def traverse(ray, treelet, root, image, table, error_lines):
         mask = occupied & hit_hash(ray, line)
 
         leaf_hits = mask & ~internal & 0xFF
+        leaves_before = len(trace.leaves)
         for slot in near_to_far(key):
             if (leaf_hits >> slot) & 1 and leaf_lines[slot]:
                 below = sum(leaf_lines[lower] for lower in range(slot)
                             if not (internal >> lower) & 1)
                 first = (current_base + prim_base + below) & MASK34
                 trace.leaves.append((first, leaf_lines[slot]))
+        if len(trace.leaves) > leaves_before:
+            trace.leaf_nodes += 1
 
         internal_hits = mask & internal
         if internal_hits:
@@ -258,6 +263,7 @@ class Case:
         self.error_lines = set()
         self.jobs = []
         self.regions = {}
+        self.reads = []
 
     def new_phase(self, table=None):
         self.tables.append(list(table if table is not None else self.tables[-1]))
@@ -288,6 +294,23 @@ class Case:
 
     def trace(self, ray, treelet, root, phase):
         return traverse(ray, treelet, root, self.image, self.tables[phase], self.error_lines)
+
+    def expect_reads(self, phase):
+        # Rays of the phase run one after another, each on a single line, in
+        # banks that an invalidate has just emptied.
+        cache = Cache()
+        counts = {}
+        for job in self.jobs:
+            if job["phase"] != phase:
+                continue
+            lines = self.trace(job["ray"], job["treelet"], job["root"], phase).lines
+            assert len(lines) == 1
+            if not cache.access(lines[0]):
+                counts[lines[0]] = counts.get(lines[0], 0) + 1
+            else:
+                counts.setdefault(lines[0], 0)
+        for line, count in sorted(counts.items()):
+            self.reads.append((phase, self.image.index(line), count))
 
     def finish(self):
         for job in self.jobs:
@@ -349,14 +372,17 @@ class Case:
         emit("nodes.hex", node_rows or [["%09x" % 0]])
         emit("leaves.hex", leaf_rows or [["0", "%09x" % 0]])
         emit("phases.hex", [["%04x" % first, "%04x" % count] for first, count in phases])
+        emit("reads.hex", [["%x" % phase, "%04x" % index, "%02x" % count]
+                           for phase, index, count in self.reads] or [["0", "0000", "00"]])
 
         setup = [self.image.base, self.image.size, len(self.jobs), len(node_rows),
-                 len(leaf_rows), len(self.error_lines), len(self.tables)]
+                 len(leaf_rows), len(self.error_lines), len(self.tables), len(self.reads)]
         emit("setup.hex", [["%09x" % word] for word in setup])
 
         assert self.image.size <= IMAGE_LINES and len(self.jobs) <= MAX_JOBS
         assert len(node_rows) <= MAX_NODES and len(leaf_rows) <= MAX_LEAVES
         assert len(self.error_lines) <= MAX_ERRORS and len(self.tables) <= MAX_PHASES
+        assert len(self.reads) <= MAX_READS
 
 
 # tree builders
@@ -594,6 +620,30 @@ def make_misses():
         case.add_job(phase, 400 + 3 * pair, 22, case.offset(22, shared_index), 150)
         case.add_job(phase, 401 + 3 * pair, 22, case.offset(22, shared_index), pair)
         case.add_job(phase, 402 + 3 * pair, 22, case.offset(22, other_index), 0)
+
+    # every slot of every slice waits on one line, first one that errs, then
+    # one that arrives
+    for first_ray, errs in ((600, True), (700, False)):
+        phase = case.new_phase()
+        index = case.take(22, 1)
+        single_node(case, case.image.line(index))
+        if errs:
+            case.error_lines.add(case.image.line(index))
+        for number in range(SLICES * RAYS):
+            case.add_job(phase, first_ray + number, 22, case.offset(22, index))
+
+    # a full fill buffer again, then rays that park in pairs on one line
+    phase = case.new_phase()
+    for number in range(64):
+        index = case.take(22, 1)
+        single_node(case, case.image.line(index))
+        case.add_job(phase, 800 + number, 22, case.offset(22, index))
+    for pair in range(8):
+        index = case.take(22, 1)
+        single_node(case, case.image.line(index))
+        for member in range(2):
+            delay = 100 if pair == 0 and member == 0 else 16
+            case.add_job(phase, 864 + 2 * pair + member, 22, case.offset(22, index), delay)
     return case
 
 
@@ -667,9 +717,12 @@ def chain(case, ray, treelet, levels):
 
 
 def make_overflow():
-    case = Case("overflow", 0x0000F0000, 2048, 6)
+    case = Case("overflow", 0x0000F0000, 8192, 6)
     case.treelet(7, 0, 1536, pad=3)
     case.treelet(8, 1536, 512)
+    case.treelet(9, 2048, 4736, pad=40)
+    case.treelet(10, 6784, 384)
+    case.treelet(11, 7168, 1024)
     for number, pushes in enumerate([14, 15, 16, 17, 20, 31]):
         ray = 0x3F0 + number
         root = chain(case, ray, 7, pushes + 1)
@@ -678,11 +731,36 @@ def make_overflow():
     roots = forest(case, 8, 4, shape, 6)
     for ray in range(10):
         case.add_job(0, ray, 8, case.rng.choice(roots))
+
+    # every slot of every slice overflows, each ray by its own count
+    phase = case.new_phase()
+    for number in range(SLICES * RAYS):
+        ray = 100 + number
+        root = chain(case, ray, 9, 16 + number % 9 + 1)
+        case.add_job(phase, ray, 9, root)
+
+    # rays whose leaf hits fill the leaf queues, then rays without leaf hits
+    phase = case.new_phase()
+    shape = Shape([1, 2], leaf_chance=0.9)
+    candidates = [(10, root) for root in forest(case, 10, 3, shape, 24)]
+    for number in range(32):
+        ray = 300 + number
+        choices = [(treelet, root) for treelet, root in candidates
+                   if case.trace(ray, treelet, root, phase).leaf_nodes >= 3]
+        treelet, root = case.rng.choice(choices)
+        case.add_job(phase, ray, treelet, root)
+    phase = case.new_phase()
+    roots = forest(case, 11, 4, Shape([1, 2, 3], leaf_chance=0.0), 10)
+    for number in range(40):
+        ray = 400 + number
+        root = case.rng.choice(roots)
+        assert not case.trace(ray, 11, root, phase).leaves
+        case.add_job(phase, ray, 11, root)
     return case
 
 
 def make_registers():
-    case = Case("registers", 0x155500000, 2048, 7)
+    case = Case("registers", 0x155500000, 4096, 7)
     case.treelet(5, 0, 1024)
     case.treelet(6, 1024, 1024)
     shape = Shape([1, 2, 2])
@@ -706,6 +784,20 @@ def make_registers():
     phase = case.new_phase()
     for ray in range(12):
         case.add_job(phase, 300 + ray, 5, case.rng.choice(roots))
+
+    # replacement in two sets of every bank, one line at a time: A B A B C A B
+    phase = case.new_phase()
+    case.treelet(4, 2048, 2048, phase=phase)
+    places = [case.rng.randrange(128) * 4 + bank for bank in range(SLICES) for _ in range(2)]
+    assert len(set(places)) == len(places)
+    for step, which in enumerate([0, 1, 0, 1, 2, 0, 1]):
+        for number, place in enumerate(places):
+            index = 2048 + 512 * which + place
+            if index not in case.image.nodes:
+                case.image.put(case.image.line(index), pack_header(0, 0, 0, [0] * 8, 0), 0)
+            case.add_job(phase, 320 + 8 * step + number, 4, case.offset(4, index),
+                         300 if number == 0 else 0)
+    case.expect_reads(phase)
     return case
 
 

@@ -12,6 +12,7 @@ package bench_pkg;
   localparam int MAX_LEAVES = 32768;
   localparam int MAX_ERRORS = 64;
   localparam int MAX_PHASES = 8;
+  localparam int MAX_READS = 256;
   localparam int JOB_FIELDS = 12;
 
   // register map

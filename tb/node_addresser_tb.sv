@@ -184,6 +184,7 @@ module node_addresser_tb;
   int accept_percent = 100;
   int beat_gap = 0;
   logic hold = 0;
+  logic leaf_hold = 0;
 
   wire [31:0] partner_errors [11];
   int memory_outstanding;
@@ -227,7 +228,7 @@ module node_addresser_tb;
     primitive_unit prim (
       .clk(clk), .rst_n(rst_n), .cycle(cycle), .number(n),
       .leaf_credits(leaf_credits), .credit_delay(leaf_credit_delay), .seed(seed_of(test, 7 + n)),
-      .leaf_valid(prim_valid[n]), .leaf_ready(prim_ready[n]), .leaf_ray(prim_ray[n]),
+      .hold(leaf_hold), .leaf_valid(prim_valid[n]), .leaf_ready(prim_ready[n]), .leaf_ray(prim_ray[n]),
       .errors(partner_errors[7 + n])
     );
   end
@@ -258,6 +259,7 @@ module node_addresser_tb;
   logic [33:0] node_words [MAX_NODES];
   logic [33:0] leaf_words [2 * MAX_LEAVES];
   logic [31:0] phase_words [2 * MAX_PHASES];
+  logic [15:0] read_words [3 * MAX_READS];
   logic [33:0] image_base;
   int image_size;
 
@@ -441,7 +443,10 @@ module node_addresser_tb;
           job = ray_job[ray];
           lines_seen++;
           last_progress = ticks;
-          if (job < 0) begin
+          if (slot >= RAYS) begin
+            fail($sformatf("bt%0d: node line for ray %0d in slot %0d, beyond the slice's %0d slots",
+                           n, ray, slot, RAYS));
+          end else if (job < 0) begin
             fail($sformatf("bt%0d slot %0d: node line for ray %0d, which is not in flight, %s",
                            n, slot, ray, describe(bt_line_data[n])));
           end else begin
@@ -873,8 +878,47 @@ module node_addresser_tb;
     clear_reads();
     push_phase(phase);
     wait_rays();
+    check_reads(phase, where);
     check_counters(where);
   endtask
+
+  // reads that the model expects of a phase, where it can know them
+  function automatic void check_reads(int phase, string where);
+    for (int row = 0; row < int'(setup[7]); row++) begin
+      int index;
+      if (int'(read_words[3 * row]) != phase)
+        continue;
+      index = int'(read_words[3 * row + 1]);
+      if (read_count[index] != int'(read_words[3 * row + 2]))
+        fail($sformatf("%s: line %h read %0d times, expected %0d", where, image_base + 34'(index),
+                       read_count[index], read_words[3 * row + 2]));
+    end
+  endfunction
+
+  function automatic logic [33:0] root_line(int job);
+    return table_word[field(job, TREELET)][33:0] + 34'(field(job, ROOT));
+  endfunction
+
+  function automatic bit phase_finished(int phase);
+    for (int job = phase_first(phase); job < phase_first(phase) + phase_jobs(phase); job++)
+      if (job_state[job] != FINISHED)
+        return 0;
+    return 1;
+  endfunction
+
+  // Every ray of the phase is in flight at once, so each slice must hold
+  // exactly RAYS of them.
+  function automatic void check_spread(int phase, string where);
+    int held [SLICES];
+    foreach (held[n])
+      held[n] = 0;
+    for (int job = phase_first(phase); job < phase_first(phase) + phase_jobs(phase); job++)
+      if (job_port[job] >= 0)
+        held[job_port[job]]++;
+    foreach (held[n])
+      if (held[n] != RAYS)
+        fail($sformatf("%s: bt%0d carried %0d of the rays, expected %0d", where, n, held[n], RAYS));
+  endfunction
 
   function automatic int phase_first(int phase);
     return int'(phase_words[2 * phase]);
@@ -1047,6 +1091,80 @@ module node_addresser_tb;
       if (read_count[root_index(job)] > 1)
         reread++;
     $display("misses: %0d of 32 race pairs read their line twice, %0d merged", reread, merges_after - merges_before);
+
+    // every slot of every slice waits on one line
+    latency_min = 600;
+    latency_max = 600;
+    run_shared_line(4, "every slot on an erring line");
+    run_shared_line(5, "every slot on one line");
+
+    // The second ray of each parked pair joins its partner's entry when it
+    // is woken and leaves the freed entry unclaimed, so the next parked ray
+    // is woken by the 32-cycle rule rather than by a freed entry.
+    beat_gap = 40;
+    read_register(PARKS, parks_before);
+    read_register(MERGES, merges_before);
+    run_phase(6, "parked pairs");
+    read_register(PARKS, parks_after);
+    read_register(MERGES, merges_after);
+    if (parks_after - parks_before != 16)
+      fail($sformatf("parked pairs: PARKS rose by %0d, expected 16", parks_after - parks_before));
+    if (merges_after - merges_before != 8)
+      fail($sformatf("parked pairs: MERGES rose by %0d, expected 8", merges_after - merges_before));
+    for (int job = phase_first(6) + 64; job < phase_first(6) + 80; job += 2) begin
+      if (read_count[root_index(job)] != 1)
+        fail($sformatf("parked pairs: line %h read %0d times, expected once", node_words[field(job, NODE_FIRST)],
+                       read_count[root_index(job)]));
+      if (job > phase_first(6) + 64 && read_order[root_index(job)] <= read_order[root_index(job - 2)])
+        fail($sformatf("parked pairs: line %h parked after line %h but was read first",
+                       node_words[field(job, NODE_FIRST)], node_words[field(job - 2, NODE_FIRST)]));
+    end
+  endtask
+
+  task automatic run_shared_line(input int phase, input string where);
+    logic [31:0] merges_before, merges_after;
+    int index;
+    read_register(MERGES, merges_before);
+    run_phase(phase, where);
+    read_register(MERGES, merges_after);
+    index = index_of(root_line(phase_first(phase)));
+    if (read_count[index] != 1)
+      fail($sformatf("%s: line %h read %0d times, expected once", where, root_line(phase_first(phase)),
+                     read_count[index]));
+    if (merges_after - merges_before != phase_jobs(phase) - 1)
+      fail($sformatf("%s: MERGES rose by %0d, expected %0d", where, merges_after - merges_before,
+                     phase_jobs(phase) - 1));
+    if (field(phase_first(phase), NODE_COUNT) > 0)
+      check_spread(phase, where);
+  endtask
+
+  task automatic run_leaf_stall();
+    int waited, blocked;
+    leaf_hold = 1;
+    program_table(2);
+    clear_reads();
+    push_phase(2);
+    repeat (1500) @(negedge clk);
+    program_table(3);
+    push_phase(3);
+    waited = 0;
+    while (!phase_finished(3) && waited < 4000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!phase_finished(3))
+      fail("rays without leaf hits stopped while the primitive units held their leaf credits");
+    blocked = 0;
+    for (int job = phase_first(2); job < phase_first(2) + phase_jobs(2); job++)
+      if (job_state[job] != FINISHED)
+        blocked++;
+    $display("overflow: %0d rays without leaf hits finished in %0d cycles, %0d rays with leaf hits held",
+             phase_jobs(3), waited, blocked);
+    if (blocked == 0)
+      fail("every ray with leaf hits finished while the primitive units held their leaf credits");
+    leaf_hold = 0;
+    wait_rays();
+    check_counters("leaf queues full");
   endtask
 
   task automatic run_registers();
@@ -1172,6 +1290,17 @@ module node_addresser_tb;
     write_register(CONTROL, 32'h1);
     wait_rays();
     check_counters("enable");
+
+    // replacement order in emptied sets
+    write_register(CONTROL, 32'h3);
+    waited = 0;
+    do begin
+      read_register(CONTROL, data);
+      waited++;
+    end while (data[1] !== 1'b0 && waited < 100);
+    if (data[1] !== 1'b0)
+      fail("the invalidate before the replacement phase did not end");
+    run_phase(5, "replacement");
   endtask
 
   task automatic run_reset();
@@ -1204,6 +1333,7 @@ module node_addresser_tb;
     $readmemh({"tests/cases/", test, "/nodes.hex"}, node_words);
     $readmemh({"tests/cases/", test, "/leaves.hex"}, leaf_words);
     $readmemh({"tests/cases/", test, "/phases.hex"}, phase_words);
+    $readmemh({"tests/cases/", test, "/reads.hex"}, read_words);
     image_base = setup[0];
     image_size = int'(setup[1]);
     foreach (job_state[i]) begin
@@ -1249,7 +1379,7 @@ module node_addresser_tb;
         tick_limit = 40000;
       end
       "treelet": begin
-        line_credits = 12;
+        line_credits = 2;
         line_credit_delay = 2;
         leaf_credits = 6;
         leaf_credit_delay = 3;
@@ -1302,7 +1432,12 @@ module node_addresser_tb;
         run_phase(0, "first table");
         run_phase(1, "second table");
       end
-      "overflow": run_phase(0, "overflow");
+      "overflow": begin
+        run_phase(0, "overflow");
+        run_phase(1, "every slot overflows");
+        check_spread(1, "every slot overflows");
+        run_leaf_stall();
+      end
       "registers": run_registers();
       "reset": run_reset();
       default: ;

@@ -10,6 +10,7 @@ module primitive_unit
   input  int          leaf_credits,
   input  int          credit_delay,
   input  logic [31:0] seed,
+  input  logic        hold,
 
   input  logic        leaf_valid,
   output logic        leaf_ready,
@@ -52,12 +53,12 @@ module primitive_unit
       if (leaf_ready)
         held_credits++;
 
-      // credits for the next cycle
+      // credits for the next cycle, kept back while the unit is held
       if (cycle == 16)
         owed += leaf_credits;
       owed += returns[(cycle + 1) % 256];
       returns[(cycle + 1) % 256] = 0;
-      if (cycle >= 16 && owed > 0) begin
+      if (cycle >= 16 && owed > 0 && !hold) begin
         leaf_ready <= 1;
         owed--;
       end else begin
