@@ -221,6 +221,7 @@ $(BUILD_DIR)/%/layout/final.gds: $(BUILD_DIR)/%/layout/final.odb flow/gds.py $$(
 	  -rd out=$@ -r flow/gds.py > $(@D)/gds.log 2>&1 || (tail -20 $(@D)/gds.log; false)
 
 gds-%: $(BUILD_DIR)/%/layout/final.gds ;
+.PRECIOUS: $(BUILD_DIR)/%/layout/final.gds
 
 # The top is synthesized with the routed slice's slow view.
 MACRO_LIBS_$(TOP) := $(BUILD_DIR)/$(SLICE)/views/$(SLICE)_slow.lib
@@ -265,3 +266,76 @@ ci:
 	@echo "ci: 5 passed, 0 failed"
 
 .PHONY: test-clock-gate ci
+
+# own sign-off checks
+# Scan shift, flat timing, SLVT share and flat static IR, each on whatever
+# final databases, netlists and sign-off outputs the build holds. None of
+# them rebuilds a layout, so each fails when an input is missing.
+SCAN_FLUSH = SIM="$(SIM)" SIM_TOP="$(SIM_TOP)" BUILD_DIR=$(BUILD_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+  python3 scripts/scan_flush.py
+
+scan-flush: scripts/scan_flush.py tests/scan_flush_tb.sv
+	@mkdir -p $(BUILD_DIR)/scan_flush
+	@$(SCAN_FLUSH) > $(BUILD_DIR)/scan_flush/scan_flush.log 2>&1; status=$$?; \
+	cat $(BUILD_DIR)/scan_flush/scan_flush.log; exit $$status
+
+# Each broken copy of the slice netlist must fail on chain 3, where it was
+# broken.
+define scan_flush_fault
+	@mkdir -p $(BUILD_DIR)/scan_flush
+	@if $(SCAN_FLUSH) --fault $(1) > $(BUILD_DIR)/scan_flush/$(1).log 2>&1; then \
+	  echo "$(1): passed on a broken netlist"; exit 1; fi
+	@grep -q '$(2)' $(BUILD_DIR)/scan_flush/$(1).log || (tail -5 $(BUILD_DIR)/scan_flush/$(1).log; exit 1)
+	@echo "$(1): fails as it should ($$(grep -m1 '$(2)' $(BUILD_DIR)/scan_flush/$(1).log))"
+endef
+
+scan-flush-faults: scripts/scan_flush.py tests/scan_flush_tb.sv
+	$(call scan_flush_fault,cut_link,chain 3: not traced)
+	$(call scan_flush_fault,scan_enable_low,chain 3: cycle)
+
+# flat timing, one mode and corner a session
+FLAT_MODES := func capture shift
+FLAT_CORNERS := SS FF
+FLAT_TIMING_DIR = $(BUILD_DIR)/flat_timing
+
+flat-timing: scripts/flat_timing.tcl
+	@mkdir -p $(FLAT_TIMING_DIR)
+	@rm -f $(FLAT_TIMING_DIR)/*.txt
+	@for level in $(LEVELS); do \
+	  LEVEL=$$level $(PNR) scripts/flat_timing.tcl > $(FLAT_TIMING_DIR)/$$level.log 2>&1 \
+	    || { tail -20 $(FLAT_TIMING_DIR)/$$level.log; exit 1; }; \
+	  grep ' parasitics: ' $(FLAT_TIMING_DIR)/$$level.log; \
+	done
+	@status=0; \
+	for corner in $(FLAT_CORNERS); do \
+	  for mode in $(FLAT_MODES); do \
+	    start=$$(date +%s); \
+	    CORNER=$$corner MODE=$$mode $(PNR) scripts/flat_timing.tcl > $(FLAT_TIMING_DIR)/$${mode}_$$corner.log 2>&1 || status=1; \
+	    test -s $(FLAT_TIMING_DIR)/$${mode}_$$corner.txt \
+	      || { echo "$$mode $$corner did not finish"; tail -5 $(FLAT_TIMING_DIR)/$${mode}_$$corner.log; status=1; }; \
+	    echo "$$mode $$corner: $$(( $$(date +%s) - start )) s"; \
+	  done; \
+	done; \
+	{ echo "times in ps; skew is the spread of the late clock arrivals over the sinks"; \
+	  echo "| mode    | corner | setup WNS | setup TNS | hold WNS | hold TNS | insertion max | insertion min |   skew |  sinks | parasitics | result"; \
+	  for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do \
+	    cat $(FLAT_TIMING_DIR)/$${mode}_$$corner.txt 2>/dev/null; done; done; } > $(FLAT_TIMING_DIR)/summary.txt; \
+	cat $(FLAT_TIMING_DIR)/summary.txt; \
+	exit $$status
+
+# SLVT share, the slice first because the top counts its copies
+vt-share: scripts/vt_share.tcl
+	@mkdir -p $(BUILD_DIR)/vt_share
+	@rm -f $(BUILD_DIR)/vt_share/*.txt
+	@for level in $(LEVELS); do \
+	  DESIGN=$$level $(PNR) scripts/vt_share.tcl > $(BUILD_DIR)/vt_share/$$level.log 2>&1; status=$$?; \
+	  grep -E 'cells|PASS|FAIL|rror' $(BUILD_DIR)/vt_share/$$level.log; \
+	  test $$status -eq 0 || exit 1; \
+	done
+
+# flat static IR through the slices, with sign-off's per-instance power at
+# virus load and fixed SRAM estimates
+flat-ir: scripts/flat_ir.py scripts/flat_ir.tcl signoff/$(TOP).toml
+	@PNR="$(PNR)" BUILD_DIR=$(BUILD_DIR) PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/flat_ir.py
+
+.PHONY: scan-flush scan-flush-faults flat-timing vt-share flat-ir

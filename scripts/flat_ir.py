@@ -1,0 +1,380 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import shlex
+import struct
+import subprocess
+import sys
+import time
+import tomllib
+import zlib
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+SLICE = "traversal_slice"
+TOP = "node_addresser"
+SUPPLY_VOLTS = 0.7
+LIMIT_PCT = 3.0
+POWER_SCALE = 1.25
+SRAM_MILLIWATTS = {"fakeram_256x128": 3.2, "fakeram_256x64": 1.8, "fakeram7_128x64": 1.4, "fakeram7_64x256": 2.6}
+PHYSICAL_CLASSES = {"CORE SPACER", "CORE WELLTAP", "CORE ANTENNACELL", "ENDCAP", "ENDCAP PRE", "ENDCAP POST"}
+PIXEL_UM = 2.0
+ZOOM = 2
+
+# whether x and whether y is mirrored
+ORIENTATIONS = {"N": (0, 0), "FN": (1, 0), "FS": (0, 1), "S": (1, 1)}
+NAMES = {flips: name for name, flips in ORIENTATIONS.items()}
+
+
+class Failure(Exception):
+    pass
+
+
+def read(path):
+    try:
+        return Path(path).read_text()
+    except OSError as error:
+        raise Failure(f"cannot read {path}: {error}")
+
+
+def read_masters(lefs):
+    masters = {}
+    for lef in lefs:
+        text = read(lef)
+        for name, body in re.findall(r"^MACRO\s+(\S+)\s*\n(.*?)^END\s+\1\b", text, re.M | re.S):
+            size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body, re.M)
+            kind = re.search(r"^\s*CLASS\s+([^;]+);", body, re.M)
+            if not size or not kind:
+                raise Failure(f"{lef}: {name} has no SIZE or CLASS")
+            masters[name] = (float(size.group(1)), float(size.group(2)), " ".join(kind.group(1).split()))
+    return masters
+
+
+def section(text, name, path):
+    match = re.search(rf"^{name}\b[^\n]*\n(.*?)^END {name}\b", text, re.M | re.S)
+    if not match:
+        raise Failure(f"{path} has no {name} section")
+    return match.group(1)
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+# DEF reading
+def read_def(path):
+    text = read(path)
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+    die = [int(value) for value in re.search(r"^DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text, re.M).groups()]
+    vias = {}
+    for name, body in re.findall(r"^\s*-\s+(\S+)\s+(.*?);", section(text, "VIAS", path), re.M | re.S):
+        vias[name] = " ".join(body.split())
+    components = []
+    pattern = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+(.*?)\+\s*(PLACED|FIXED)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)(.*?);", re.M | re.S)
+    body = section(text, "COMPONENTS", path)
+    for match in pattern.finditer(body):
+        name, master, _, status, x, y, orientation, _ = match.groups()
+        components.append((name, master, status, int(x), int(y), orientation))
+    if len(components) != body.count(";"):
+        raise Failure(f"{path}: {body.count(';') - len(components)} components are not placed or not read")
+    nets = {}
+    for name, body in re.findall(r"^\s*-\s+(\S+)\s+(.*?);", section(text, "SPECIALNETS", path), re.M | re.S):
+        header, _, wiring = body.partition("+ ROUTED")
+        if "+ FIXED" in header or "+ COVER" in header or "+ POLYGON" in body or "+ RECT" in body:
+            raise Failure(f"{path}: special net {name} holds wiring that is not read")
+        nets[name] = [line.strip() for line in ("+ ROUTED" + wiring).splitlines() if line.strip()]
+    return units, die, vias, components, nets
+
+
+# placement of a slice copy
+def transform(point, origin, size, flips):
+    x, y = point
+    return (origin[0] + (size[0] - x if flips[0] else x), origin[1] + (size[1] - y if flips[1] else y))
+
+
+def check_symmetric(name, definition):
+    if re.search(r"\+\s*(OFFSET|ORIGIN|PATTERN|MASK)\b", definition):
+        raise Failure(f"via {name} is offset or patterned, so a mirrored copy would move it")
+    rects = re.findall(r"\+\s*RECT\s+(\S+)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", definition)
+    shapes = {(layer, int(x0), int(y0), int(x1), int(y1)) for layer, x0, y0, x1, y1 in rects}
+    for layer, x0, y0, x1, y1 in shapes:
+        if (layer, -x1, y0, -x0, y1) not in shapes or (layer, x0, -y1, x1, -y0) not in shapes:
+            raise Failure(f"via {name} is not symmetric, so a mirrored copy would move it")
+
+
+def copy_wiring(lines, origin, size, flips, via_prefix, own_vias):
+    copied = []
+    for line in lines:
+        line = re.sub(r"^\+ ROUTED\s+", "NEW ", line)
+        points = re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+        if re.search(r"\(\s*[^()]*\*", line) or re.search(r"\(\s*-?\d+\s+-?\d+\s+-?\d+\s*\)", line):
+            raise Failure(f"special wiring not read: {line}")
+        head = line.split("(")[0]
+        moved = [transform((int(x), int(y)), origin, size, flips) for x, y in points]
+        tail = line.rsplit(")", 1)[1].strip()
+        via = f" {via_prefix}{tail}" if tail in own_vias else f" {tail}" if tail else ""
+        copied.append(head + " ".join(f"( {x} {y} )" for x, y in moved) + via)
+    return copied
+
+
+def build_flat_def(build, masters, path):
+    top_units, top_die, top_vias, top_components, top_nets = read_def(build / TOP / "layout" / "final.def")
+    slice_units, slice_die, slice_vias, slice_components, slice_nets = read_def(build / SLICE / "layout" / "final.def")
+    if top_units != slice_units:
+        raise Failure("the slice and the top differ in DEF units")
+    slice_size = (slice_die[2] - slice_die[0], slice_die[3] - slice_die[1])
+    if slice_die[0] or slice_die[1]:
+        raise Failure("the slice's die does not start at its origin")
+    for name, definition in slice_vias.items():
+        check_symmetric(name, definition)
+
+    components = []
+    copies = []
+    for name, master, status, x, y, orientation in top_components:
+        if master == SLICE:
+            if orientation not in ORIENTATIONS:
+                raise Failure(f"{name} is placed {orientation}, which is not read")
+            copies.append((name, (x, y), ORIENTATIONS[orientation]))
+            continue
+        if master not in masters:
+            raise Failure(f"no LEF gives {master}")
+        if masters[master][2] in PHYSICAL_CLASSES:
+            continue
+        components.append(f"- {name} {master} + {status} ( {x} {y} ) {orientation} ;")
+    if len(copies) != 4:
+        raise Failure(f"{len(copies)} slice copies in the top, not 4")
+
+    units = top_units
+    wiring = {net: list(lines) for net, lines in top_nets.items()}
+    for copy, origin, flips in copies:
+        for name, master, status, x, y, orientation in slice_components:
+            if master not in masters:
+                raise Failure(f"no LEF gives {master}")
+            width, height, kind = masters[master]
+            if kind in PHYSICAL_CLASSES:
+                continue
+            if orientation not in ORIENTATIONS:
+                raise Failure(f"{name} is placed {orientation}, which is not read")
+            corners = [transform(corner, origin, slice_size, flips)
+                       for corner in ((x, y), (x + round(width * units), y + round(height * units)))]
+            lower = (min(corners[0][0], corners[1][0]), min(corners[0][1], corners[1][1]))
+            cell_flips = ORIENTATIONS[orientation]
+            turned = NAMES[(cell_flips[0] ^ flips[0], cell_flips[1] ^ flips[1])]
+            components.append(f"- {copy}/{name} {master} + {status} ( {lower[0]} {lower[1]} ) {turned} ;")
+        for net, lines in slice_nets.items():
+            if net not in wiring:
+                raise Failure(f"the top has no special net {net}")
+            wiring[net] += copy_wiring(lines, origin, slice_size, flips, f"{copy}_", slice_vias)
+
+    vias = [f"- {name} {definition} ;" for name, definition in top_vias.items()]
+    for copy, origin, flips in copies:
+        vias += [f"- {copy}_{name} {definition} ;" for name, definition in slice_vias.items()]
+
+    uses = {"VDD": "POWER", "VSS": "GROUND"}
+    with open(path, "w") as out:
+        out.write('VERSION 5.8 ;\nDIVIDERCHAR "/" ;\nBUSBITCHARS "[]" ;\n')
+        out.write(f"DESIGN {TOP} ;\nUNITS DISTANCE MICRONS {units} ;\n")
+        out.write(f"DIEAREA ( {top_die[0]} {top_die[1]} ) ( {top_die[2]} {top_die[3]} ) ;\n")
+        out.write(f"VIAS {len(vias)} ;\n" + "\n".join(vias) + "\nEND VIAS\n")
+        out.write(f"COMPONENTS {len(components)} ;\n" + "\n".join(components) + "\nEND COMPONENTS\n")
+        out.write(f"SPECIALNETS {len(wiring)} ;\n")
+        for net, lines in wiring.items():
+            if net not in uses:
+                raise Failure(f"special net {net} is not a supply of the block")
+            out.write(f"- {net} ( * {net} ) + USE {uses[net]}\n  + ROUTED " + lines[0][len("+ ROUTED"):].strip() + "\n")
+            out.write("\n".join(f"  {line}" for line in lines[1:]) + " ;\n")
+        out.write("END SPECIALNETS\nEND DESIGN\n")
+    return units, top_die, [copy for copy, origin, flips in copies], top_components, slice_components
+
+
+# power
+# Each slice copy draws the power of the one that the workload names, cell
+# by cell. The SRAMs draw fixed estimates, since their views have no power
+# model.
+def read_power(path, components, masters, level):
+    text = read(path)
+    rows = [line.split("\t") for line in text.splitlines()]
+    if not rows or rows[0][:2] != ["instance", "cell"] or rows[0][5] != "total_w":
+        raise Failure(f"{path}: not a table of instance power")
+    table = {row[0]: float(row[5]) for row in rows[1:] if len(row) >= 6}
+    logic = {plain(name) for name, master, *_ in components
+             if master in masters and masters[master][2] not in PHYSICAL_CLASSES and masters[master][2] != "BLOCK"}
+    missing = logic - table.keys()
+    if missing:
+        raise Failure(f"{path} has no power for {len(missing)} cells of the {level} layout (first {sorted(missing)[0]}); it is older than the layout")
+    return table
+
+
+def write_power(path, top_components, slice_components, copies, masters, top_power, slice_power):
+    rows = []
+    sram_watts = 0.0
+    cell_watts = 0.0
+    for prefix, components, table in [("", top_components, top_power)] + [(f"{copy}/", slice_components, slice_power) for copy in copies]:
+        for name, master, *_ in components:
+            if master == SLICE or masters[master][2] in PHYSICAL_CLASSES:
+                continue
+            if master in SRAM_MILLIWATTS:
+                watts = SRAM_MILLIWATTS[master] / 1e3
+                sram_watts += watts
+            elif master.startswith("fakeram"):
+                raise Failure(f"no power figure for the SRAM {master}")
+            else:
+                watts = table[plain(name)]
+                cell_watts += watts
+            rows.append(f"{prefix}{plain(name)}\t{watts * POWER_SCALE:.6e}")
+    Path(path).write_text("\n".join(rows) + "\n")
+    return cell_watts, sram_watts
+
+
+# feed points
+def write_sources(config, net, path):
+    try:
+        sources = tomllib.loads(read(config))["power"]["sources"][net]
+    except KeyError:
+        raise Failure(f"{config} gives no [power] sources for {net}")
+    # Each feed point is a square of the M9 strap width at the crossing.
+    lines = []
+    for layer, x, y in sources:
+        if layer != "M9":
+            raise Failure(f"{config}: a source of {net} on {layer}, not on the M9 bump straps")
+        lines.append(f"{x}, {y}, 1.6, {0.0 if net == 'VSS' else SUPPLY_VOLTS}")
+    Path(path).write_text("\n".join(lines) + "\n")
+    return len(lines)
+
+
+# IR maps
+# Each pixel holds the worst drop of the cells in it, on a scale from none
+# to the limit, so that the two rails and later runs read alike.
+def colour(fraction):
+    stops = [(0.0, (20, 40, 140)), (0.35, (30, 160, 200)), (0.6, (90, 190, 60)), (0.8, (240, 210, 40)), (1.0, (220, 30, 30))]
+    fraction = min(max(fraction, 0.0), 1.0)
+    for (low, low_colour), (high, high_colour) in zip(stops, stops[1:]):
+        if fraction <= high:
+            share = (fraction - low) / (high - low)
+            return tuple(round(a + (b - a) * share) for a, b in zip(low_colour, high_colour))
+    return stops[-1][1]
+
+
+def write_png(path, width, height, pixels):
+    raw = b"".join(b"\x00" + bytes(value for pixel in pixels[row * width:(row + 1) * width] for value in pixel) for row in range(height))
+
+    def chunk(kind, data):
+        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
+
+    Path(path).write_bytes(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0))
+                          + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
+
+
+def read_voltages(path, net):
+    text = read(path)
+    lines = text.splitlines()
+    if not lines or not lines[0].startswith("Instance,Terminal,Layer,X location,Y location,Voltage"):
+        raise Failure(f"{path}: not a voltage file")
+    drops = []
+    for line in lines[1:]:
+        parts = line.rsplit(",", 5)
+        if len(parts) != 6:
+            raise Failure(f"{path}: cannot read {line}")
+        instance, terminal, layer, x, y, volts = parts
+        drop = SUPPLY_VOLTS - float(volts) if net == "VDD" else float(volts)
+        drops.append((drop, plain(instance), float(x), float(y)))
+    if not drops:
+        raise Failure(f"{path} holds no voltages")
+    return drops
+
+
+def draw(drops, die_um, limit, path):
+    width = int(die_um[0] / PIXEL_UM) + 1
+    height = int(die_um[1] / PIXEL_UM) + 1
+    worst = [None] * (width * height)
+    for drop, instance, x, y in drops:
+        column = min(int(x / PIXEL_UM), width - 1)
+        row = height - 1 - min(int(y / PIXEL_UM), height - 1)
+        index = row * width + column
+        if worst[index] is None or drop > worst[index]:
+            worst[index] = drop
+    pixels = [(40, 40, 40) if value is None else colour(value / limit) for value in worst]
+    scaled = []
+    for row in range(height):
+        line = [pixel for pixel in pixels[row * width:(row + 1) * width] for _ in range(ZOOM)]
+        scaled += line * ZOOM
+    write_png(path, width * ZOOM, height * ZOOM, scaled)
+    return width * ZOOM, height * ZOOM
+
+
+def main():
+    parser = argparse.ArgumentParser(description="flat static IR of the block through the slices")
+    parser.add_argument("--build", default=os.environ.get("BUILD_DIR", str(ROOT / "build")))
+    parser.add_argument("--slice-power", help="per-instance power of the slice (default: its sign-off run)")
+    parser.add_argument("--top-power", help="per-instance power of the top (default: its sign-off run)")
+    args = parser.parse_args()
+    build = Path(args.build).resolve()
+    platform = Path(os.environ.get("PLATFORM_DIR", Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"))
+    work = build / "flat_ir"
+    work.mkdir(parents=True, exist_ok=True)
+    for pattern in ("*.csv", "*.png", "*.txt", "*.tsv", "*.vsrc", "*.def", "*.log"):
+        for stale in work.glob(pattern):
+            stale.unlink()
+
+    try:
+        layout_tool = os.environ.get("PNR")
+        if not layout_tool:
+            raise Failure("PNR must name the layout tool")
+        lefs = [platform / "lef" / f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")]
+        lefs += [platform / "lef" / f"{sram}.lef" for sram in SRAM_MILLIWATTS]
+        masters = read_masters(lefs)
+
+        slice_def = build / SLICE / "layout" / "final.def"
+        top_def = build / TOP / "layout" / "final.def"
+        if slice_def.exists() and top_def.exists() and slice_def.stat().st_mtime > top_def.stat().st_mtime:
+            print(f"note: {slice_def} is newer than {top_def}, so the top may have been laid out on an earlier slice")
+        start = time.time()
+        units, die, copies, top_components, slice_components = build_flat_def(build, masters, work / "flat.def")
+        print(f"flat layout: {len(copies)} slice copies merged into the top in {time.time() - start:.0f} s")
+
+        slice_power = read_power(args.slice_power or build / "signoff" / SLICE / "power" / "instances.tsv", slice_components, masters, SLICE)
+        top_power = read_power(args.top_power or build / "signoff" / TOP / "power" / "instances.tsv", top_components, masters, TOP)
+        cell_watts, sram_watts = write_power(work / "power.tsv", top_components, slice_components, copies, masters, top_power, slice_power)
+        print(f"power at virus load: cells {cell_watts * 1e3:.1f} mW, SRAMs {sram_watts * 1e3:.1f} mW, "
+              f"analysed at {POWER_SCALE} times: {(cell_watts + sram_watts) * POWER_SCALE * 1e3:.1f} mW")
+
+        config = ROOT / "signoff" / f"{TOP}.toml"
+        for net in ("VDD", "VSS"):
+            count = write_sources(config, net, work / f"{net}.vsrc")
+            print(f"{net}: {count} feed points")
+
+        command = shlex.split(layout_tool) + [str(ROOT / "scripts" / "flat_ir.tcl")]
+        environment = dict(os.environ, FLAT_IR_DIR=str(work), SUPPLY_VOLTS=str(SUPPLY_VOLTS))
+        start = time.time()
+        with open(work / "analysis.log", "w") as log:
+            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, env=environment, cwd=ROOT)
+        print(f"analysis: exit {result.returncode} in {time.time() - start:.0f} s ({work / 'analysis.log'})")
+        if result.returncode != 0:
+            raise Failure("the analysis did not finish: " + " / ".join(read(work / "analysis.log").splitlines()[-3:]))
+
+        limit = LIMIT_PCT / 100 * SUPPLY_VOLTS
+        die_um = ((die[2] - die[0]) / units, (die[3] - die[1]) / units)
+        failed = False
+        rows = []
+        for net in ("VDD", "VSS"):
+            drops = read_voltages(work / f"{net}.csv", net)
+            drop, instance, x, y = max(drops)
+            width, height = draw(drops, die_um, limit, work / f"ir_{net}.png")
+            percent = 100 * drop / SUPPLY_VOLTS
+            verdict = "pass" if percent <= LIMIT_PCT else "FAIL"
+            failed |= verdict != "pass"
+            rows.append(f"| {net} | {len(drops)} | {drop * 1e3:.2f} mV | {percent:.2f}% | {LIMIT_PCT:.1f}% | {instance} ({x:.1f}, {y:.1f}) | {verdict}")
+            print(f"{net}: map {work / f'ir_{net}.png'} ({width} x {height} pixels, {PIXEL_UM} um a square, full scale {limit * 1e3:.0f} mV)")
+        summary = ["| rail | cell pins | worst drop | of 0.7 V | limit | where | result"] + rows
+        (work / "summary.txt").write_text("\n".join(summary) + "\n")
+        print("\n".join(summary))
+        print(f"FLAT IR {'FAIL' if failed else 'PASS'}")
+        return 1 if failed else 0
+    except Failure as error:
+        print(f"FLAT IR FAIL: {error}")
+        return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
