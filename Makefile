@@ -117,7 +117,7 @@ four-state: $(TB_FILES) $(TB_MODELS) $(wildcard rtl/*.v rtl/*.vh)
 # ci-flow builds the slice through detailed placement, checks its constraints,
 # macros and supplies on the stitched database, holds both placed stages to
 # the specification's targets and proves the stitched netlist equal to the RTL.
-ci-flow: place-$(SLICE) targets-$(SLICE) eqcheck-placed-$(SLICE)
+ci-flow: place-$(SLICE) targets-$(SLICE) equivalence-placed-$(SLICE)
 
 TARGET_STAGES := 4_scan_stitch 5_detail_place
 targets-%: $(BUILD_DIR)/%/layout/5_detail_place.odb flow/targets.tcl
@@ -141,7 +141,7 @@ $(foreach level,$(LEVELS),$(eval $(call netlist_rule,$(level))))
 
 # The scan enable is held low and the chain outputs leave both sides, so the
 # proof covers the function that the scan swap, stitching and repair kept.
-eqcheck-placed-%: $(BUILD_DIR)/%/layout/4_scan_stitch.v
+equivalence-placed-%: $(BUILD_DIR)/%/layout/4_scan_stitch.v
 	@start=$$(date +%s); \
 	RTL_INCLUDE="$(INCLUDE_$*)" RTL_DEFINES="$(DEFINES_$*)" BLACKBOXES="$(BLACKBOXES_$*)" \
 	MACRO_LIBERTY_FILES="$(SRAM_LIBERTY_FILES) $(MACRO_LIBS_$*)" STAGES=$(BUILD_DIR)/$*/synth/stages \
@@ -259,7 +259,7 @@ test-clock-gate: tests/clock_gate_tb.sv rtl/clock_gate.v tests/cases/faults/cloc
 # The top is placed on views of the placed slice, so CI needs no routing.
 ci:
 	signoff run signoff/$(SLICE).toml --only lock,design,bench
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants
 	$(MAKE) four-state test-clock-gate
 	$(MAKE) ci-flow
 	$(MAKE) early check-flow-faults check-targets-faults VIEW_STAGE=5_detail_place
@@ -339,3 +339,15 @@ flat-ir: scripts/flat_ir.py scripts/flat_ir.tcl signoff/$(TOP).toml
 	@PNR="$(PNR)" BUILD_DIR=$(BUILD_DIR) PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/flat_ir.py
 
 .PHONY: scan-flush scan-flush-faults flat-timing vt-share flat-ir
+
+# sign-off of every level from a clean checkout, outside CI
+# Each level is built to GDS and signed off whole, the slice first because
+# the top reads its views and its run; the project's own checks follow.
+signoff:
+	$(MAKE) gds-$(SLICE) $(BUILD_DIR)/$(SLICE)/views/$(SLICE)_slow.lib
+	signoff run signoff/$(SLICE).toml
+	$(MAKE) gds-$(TOP)
+	signoff run signoff/$(TOP).toml
+	$(MAKE) four-state scan-flush scan-flush-faults flat-timing vt-share flat-ir
+
+.PHONY: signoff

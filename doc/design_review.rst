@@ -132,24 +132,28 @@ plan.
      - serious
      - The hit-result buffer has ``RAYS`` entries and the slice grants
        ``RAYS`` credits, so the box-test unit can always drain.
-     - bench run ``registers`` (invalidate under traffic)
+     - bench run ``registers`` (invalidate under traffic), bench run
+       ``misses`` (every slot waits on one line)
    * - 17
      - A parked ray that is woken cannot repeat its lookup, because nothing
        keeps the address of its node in flight.
      - serious
      - Each ray keeps the 34-bit line address of its node in flight, 1,088
        flops a slice.
-     - bench run ``misses`` (full fill buffer)
+     - bench run ``misses`` (full fill buffer, parked pairs)
    * - 18
      - Rays parked after the last freeing event are never woken.
      - serious
-     - A parked ray is woken whenever the parked queue is not empty and an
-       entry is free.
-     - miss protocol model, bench run ``misses``
+     - Each freed entry wakes the oldest parked ray, and the oldest is also
+       woken whenever the queue is not empty, an entry is free and no wake
+       has been sent for 32 cycles.
+     - bank pipeline model (counterexample D), bench run ``misses`` (parked
+       pairs, which reach the 32-cycle wake)
    * - 19
      - Clock gates forced open by ``test_mode`` in capture leave their enable
        logic untested by scan.
      - moderate
      - The clock gates' test enable is ``scan_en``, so they follow their
        functional enables in capture. Gating checks are timed in capture.
-     - constraints (capture mode), scan shift simulation
+     - clock-gate test (make test-clock-gate, which fails on a gate held
+       open in capture), constraints (capture mode), scan shift simulation

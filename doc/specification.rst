@@ -596,11 +596,13 @@ power only.
      - each SRAM's M4 supply bars, joined by the M5 straps over it
    * - top
      - M7
-     - 0.544 um, a VDD and a VSS strap in every 10.8 um, and a second set
-       between them over the middle third of the die
+     - 1.2 um, a VDD and a VSS strap in every 5.4 um over the whole die,
+       because the slices draw their current through the M6 straps that M7
+       crosses
    * - top
      - M8 (horizontal), M9 (vertical)
-     - 1.6 um, VDD at 18.75 + 25k um and VSS 12.5 um further on
+     - 2.0 um (the widest the layers allow), VDD at 18.75 + 25k um and VSS
+       12.5 um further on
 
 Every bump covers one M9 strap and one M8 strap of its own net, 6.25 um from its
 centre in x and in y, and their crossing is the bump's feed point. Vias between
@@ -750,6 +752,22 @@ only ``QN``, so every flop inverts the shifted data.
      - 10,806
      - 6 of about 1,801
      - ``scan_in[37:32]``, ``scan_out[37:32]``
+
+RTL freeze
+----------
+
+The RTL is frozen at the first full pass, with the slot views of commit
+``67bbf0f`` as its last change. From here on an RTL change needs a reason from
+a report, a review or a failing test, stated in its commit, and coverage is
+part of every CI run.
+
+The outlines follow from the placed area. The slice's cells take 6,453 um2
+after the clock tree, repair and ECO of the first routed slice, and with the
+macros' 7,384 um2 that is 53.4% of the 25,895 um2 core, against the 52% planned
+from the placed netlist and its 8% allowance. The slice outline therefore stays
+at 163.944 x 163.62 um (core 160.92 x 160.92 um), and the die at 349.92 x
+441.24 um: two slices and the 10.008 um channel across, 6 and 6.024 um to the
+edges; two slices, the 102 um spine and 6 um to each edge down.
 
 Verification
 ------------

@@ -183,7 +183,7 @@ report_clock_skew -digits 1
 report_clock_skew -hold -digits 1
 
 # repair
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+repair_design -slew_margin $placed_slew_margin -cap_margin $placed_slew_margin
 repair_timing -setup -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose

@@ -65,19 +65,41 @@ report_routed 8_detail_route
 puts [format "routed: setup %.1f hold %.1f" [worst_slack -max] [worst_slack -min]]
 
 # repair on the extracted wires
-# Sign-off reads the slews of long nets about a fifth above this
-# extraction, so the limits are kept with a margin here too.
-global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-repair_timing -setup -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
-detailed_placement
-global_route -end_incremental
-detailed_route -bottom_routing_layer M2 -top_routing_layer $top_signal_layer \
-  -output_drc $results/9_eco.drc.rpt -verbose 1
+# Sign-off has read the slew of a long net a fifth above this extraction,
+# so the limits are kept with a margin here. Earlier stages
+# keep none, because on estimated wires the margin buffers thousands of
+# nets and crowds the channels between the slices. A round reroutes the
+# nets that it changed, and their detours can break what it mended, so
+# further rounds follow until the extracted wires meet every limit.
+proc misses {} {
+  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+    + ([worst_slack -max] < 0) + ([worst_slack -min] < 0)}
+}
 
-# The database is saved ahead of the extraction, which may drop the
-# router's patches.
-save_stage 9_eco
-extract 9_eco
-puts [format "after repair: setup %.1f hold %.1f" [worst_slack -max] [worst_slack -min]]
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  if {$round > 1 && ![misses]} break
+  global_route -start_incremental
+  repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+  repair_timing -setup -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer M2 -top_routing_layer $top_signal_layer \
+    -output_drc $results/9_eco.drc.rpt -verbose 1
+  set report [open $results/9_eco.drc.rpt]
+  set violations [regexp -all {violation type} [read $report]]
+  close $report
+  if {$violations} {
+    error "$violations router violations left in $results/9_eco.drc.rpt"
+  }
+
+  # The database is saved ahead of each extraction, which may drop the
+  # router's patches.
+  save_stage 9_eco
+  extract 9_eco
+  puts [format "round %d: setup %.1f hold %.1f, %d slew and %d capacitance violations" $round \
+    [worst_slack -max] [worst_slack -min] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+if {$eco_rounds == 0} {
+  save_stage 9_eco
+}
 report_routed 9_eco

@@ -45,8 +45,10 @@ global_route -congestion_report_file $results/7_global_route.congestion.rpt -ver
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+# Electrical repair waits for the extracted wires of the ECO stage: on
+# global routes the top's repair buffers thousands of nets that run over the
+# slices, and the channels between them then overflow.
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/7_global_route.congestion.rpt

@@ -48,8 +48,14 @@ reason = "scan chains are stitched by placement after synthesis"
 
 [[allow]]
 what = "constant_output"
-names = ["axi_arlen*", "axi_arsize*", "axi_arburst*"]
-reason = "single-beat reads of one 64-byte line: AXI4 wants the burst fields driven"
+names = ["axi_arlen*", "axi_arsize*", "axi_arburst*", "axi_araddr[0]", "axi_araddr[1]",
+  "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]"]
+reason = "single-beat reads of one aligned 64-byte line: AXI4 wants the burst fields and the whole address driven"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rlast", "axi_rresp[0]", "cfg_addr[0]", "cfg_addr[1]"]
+reason = "every read is one beat, OKAY and EXOKAY are both good, and registers are whole words, as the interface says"
 
 [power]
 workload = "test=virus"

@@ -14,23 +14,20 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # M7 over the whole die
-# Pairs every 10.8 um, and a second set between them over the middle third,
-# where the crossbars and the four banks draw the most current.
+# The slices draw their current through their M6 straps, so every M7 strap
+# that crosses them feeds them. Pairs of 1.2 um straps every 5.4 um keep the
+# path from any slice strap to an M8 strap of its net short and wide.
 set offset 2.0
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset $offset
-set middle_third [expr {$die_width / 3}]
-set first [expr {ceil(($middle_third - $core_left - $offset) / 10.8)}]
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset [expr {$offset + 2.7 + 10.8 * $first}] \
-  -number_of_straps [expr {int($middle_third / 10.8)}] -starts_with GROUND
+add_pdn_stripe -grid core -layer M7 -width 1.2 -spacing 1.5 -pitch 5.4 -offset $offset
 
 # bump straps
 # The bumps sit at (25 + 50i, 25 + 50j) um, VDD where i + j is even. M9
 # pairs run 6.25 um either side of each bump column and M8 pairs either side
 # of each bump row, VDD first, so that under every bump a strap of its own
 # net on M9 crosses one on M8.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25 \
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 10.5 -pitch 25 \
   -offset [expr {18.75 - $core_bottom}] -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 10.9 -pitch 25 \
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 10.5 -pitch 25 \
   -offset [expr {18.75 - $core_left}] -starts_with POWER
 
 # Vias between M6 and M7 at the default pitch break the V6 spacing rule, and

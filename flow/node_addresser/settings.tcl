@@ -27,12 +27,21 @@ set tree_max_skew 30
 set tree_ndr root_only
 
 # repair
-# Sign-off reads long nets' slews about a fifth above the flow's extraction.
+# Sign-off has read a long net's slew a fifth above the flow's extraction
+# (380 against 310 ps), so the repair on the routed wires keeps this share
+# of each limit in hand.
 set slew_margin 20
+# The top's long nets across the channels get the margin from the tree on,
+# so that routing starts with their buffers in place.
+set placed_slew_margin 20
 set setup_margin 10
 set hold_margin 15
 set eco_setup_margin 5
 set eco_hold_margin 5
+# No ECO round on the top yet. Each one buffers some 700 nets that run over
+# the slices, and the reroute broke more than it mended: setup fell from
+# +35.7 to -55.4 ps and a second round did not route.
+set eco_rounds 0
 
 # routing
 # Signals reach M7, and M8 and M9 carry only the bump straps.

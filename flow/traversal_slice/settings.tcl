@@ -25,12 +25,16 @@ set tree_max_skew 30
 set tree_ndr root_only
 
 # repair
-# Sign-off reads long nets' slews about a fifth above the flow's extraction.
+# Sign-off has read a long net's slew a fifth above the flow's extraction
+# (380 against 310 ps), so the repair on the routed wires keeps this share
+# of each limit in hand.
 set slew_margin 20
+set placed_slew_margin 0
 set setup_margin 10
 set hold_margin 15
 set eco_setup_margin 5
 set eco_hold_margin 5
+set eco_rounds 3
 
 # routing
 # Signals stay on M6 and below, where the M6 straps are the supply pins.

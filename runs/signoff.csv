@@ -1,0 +1,37 @@
+name,figure,value
+node_addresser,bench_cycles,8950
+node_addresser,bench_hit_to_line_cycles,10
+node_addresser,bench_lines_per_slice_cycle,1
+node_addresser,bench_lines_per_slice_cycle_random,0.7818
+node_addresser,bench_virus_bank_duty,0.254
+node_addresser,bench_virus_r_duty,0.481
+node_addresser,cell_area_um2,8720.25
+node_addresser,core_area_um2,152107
+node_addresser,die_area_um2,154399
+node_addresser,excepted_endpoints,0
+node_addresser,exceptions,6
+node_addresser,hold_slack_ns,0.010626
+node_addresser,period_ns,1.111
+node_addresser,power_mw,197.838
+node_addresser,setup_slack_ns,0.02801
+node_addresser,synth_cells,37141
+node_addresser,timed_endpoints,83907
+node_addresser,wire_length_um,1.08174e+06
+traversal_slice,bench_cycles,8950
+traversal_slice,bench_hit_to_line_cycles,10
+traversal_slice,bench_lines_per_slice_cycle,1
+traversal_slice,bench_lines_per_slice_cycle_random,0.7818
+traversal_slice,bench_virus_bank_duty,0.254
+traversal_slice,bench_virus_r_duty,0.481
+traversal_slice,cell_area_um2,6375.56
+traversal_slice,core_area_um2,25895.2
+traversal_slice,die_area_um2,26824.5
+traversal_slice,excepted_endpoints,0
+traversal_slice,exceptions,6
+traversal_slice,hold_slack_ns,0.013247
+traversal_slice,period_ns,1.111
+traversal_slice,power_mw,41.2669
+traversal_slice,setup_slack_ns,0.051062
+traversal_slice,synth_cells,23563
+traversal_slice,timed_endpoints,66217
+traversal_slice,wire_length_um,353267

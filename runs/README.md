@@ -18,3 +18,11 @@ macros at the top.
 | `bench-1` | before `84aeee5` | top | bench, RAYS = 32 | | | | | | | [bench.rst](bench.rst) |
 | `bench-2` | `cde81bf` | top | sign-off bench check, 8 runs pass | | | | | | | [bench.rst](bench.rst) |
 | `mutants-1` | `cde81bf` | top | sign-off mutants check, passed | | | | | | | [mutants.rst](mutants.rst) |
+| `route-1` | `35d0d75` flow, `cde81bf` RTL | slice | sign-off, failed on unread inputs and record | +52.9 | 0 | +7.0 | none | 0 | 13,837 | [route.rst](route.rst) |
+| `route-1` | `35d0d75` flow, `cde81bf` RTL | top | routed; slack, clocks and electrical checks, 5 slews over | +24.4 | 0 | +11.8 | none | not run | 120,139 | [route.rst](route.rst) |
+| `route-2` | `67bbf0f` RTL | slice | sign-off with `--record`, all but record passed | +51.1 | 0 | +13.2 | none | 0 | 13,759 | [route.rst](route.rst) |
+| `route-2` | `67bbf0f` RTL | top | global route failed after repair buffered 9,991 nets | -74.3 (estimate) | | -4.9 | 4% of die over | not routed | | [route.rst](route.rst) |
+| `route-3` | `67bbf0f` RTL | top | sign-off, failed on structure, slews and IR drop | +28.0 | 0 | +10.6 | none | 0 | 119,603 | [route.rst](route.rst) |
+| `route-4` | `67bbf0f` RTL | slice | whole sign-off of the `route-2` layout, SIGNOFF PASS | +51.1 | 0 | +13.2 | none | 0 | 13,759 | [route.rst](route.rst) |
+| `own-1` | `67bbf0f` RTL | both | scan flush, SLVT share, flat timing (skew 111.9 ps at SS) | +46.2 (flat) | 0 | +8.6 (flat) | | | | [own-checks.rst](own-checks.rst) |
+| `route-5` | `67bbf0f` RTL | top | denser grid; only power and ir checked: drop 2.52% VDD, 2.58% VSS | +2.9 (flow, extracted) | | +28.8 (flow) | none | not run | | [top-signoff.rst](top-signoff.rst) |
