@@ -46,10 +46,14 @@ and ran ``--only power,ir`` on it::
    * - ``route-5``: M7 1.2 um per 5.4 um, M8 and M9 2.0 um
      - 2.52%
      - 2.58%
-     - +2.9 ps
+     - +2.9 ps (hold -1.9 ps at FF)
 
 The worst points stay at the same places in slices 0 and 3, so the next step
 is the feed: one point a bump on M9 loads the thin M9 strap at a single spot,
 and a bump lands on a length of strap. The grid of ``route-5`` is the one
-committed; the whole sign-off run has not been repeated on it, so its
-slack, DRC and LVS are not yet signed off.
+committed. A rebuild of both levels from scratch gave the same slice bit for
+bit and this top, whose flow reads -1.9 ps of hold at FF after extraction:
+its paths were not read yet, and the top's flow has no ECO round to mend
+it. The whole sign-off run has not been
+repeated on this grid, so its slack, DRC and LVS are not yet signed off, and
+the hold miss stands in ``signoff/pending``.

@@ -58,6 +58,8 @@ Open, with their figures in `signoff/pending`:
   scan hops in the spine; an ECO round mended them only by breaking setup;
 - the top's share of the static drop: 2.52% and 2.58% against 1.8% with the
   denser grid of `route-5`, whose whole sign-off run is still to be repeated;
+- hold of -1.9 ps at FF in the flow's extraction of the `route-5` top, which
+  has no hold-only ECO round yet;
 - the flat clock skew of 111.9 ps at SS, because the top's tree is the tree
   builder's and not the wire-balanced trunk of the specification;
 - six surviving mutants, which change only orders that the interface leaves
