@@ -79,8 +79,12 @@ proc misses {} {
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {$round > 1 && ![misses]} break
   global_route -start_incremental
-  repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-  repair_timing -setup -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+  if {[info exists eco_repair] && $eco_repair eq "hold"} {
+    repair_timing -hold -hold_margin $eco_hold_margin
+  } else {
+    repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+    repair_timing -setup -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+  }
   detailed_placement
   global_route -end_incremental
   detailed_route -bottom_routing_layer M2 -top_routing_layer $top_signal_layer \

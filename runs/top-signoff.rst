@@ -53,7 +53,11 @@ is the feed: one point a bump on M9 loads the thin M9 strap at a single spot,
 and a bump lands on a length of strap. The grid of ``route-5`` is the one
 committed. A rebuild of both levels from scratch gave the same slice bit for
 bit and this top, whose flow reads -1.9 ps of hold at FF after extraction:
-its paths were not read yet, and the top's flow has no ECO round to mend
-it. The whole sign-off run has not been
-repeated on this grid, so its slack, DRC and LVS are not yet signed off, and
-the hold miss stands in ``signoff/pending``.
+its paths were not read yet, and the top's flow had no ECO round to mend
+it.
+
+``route-6`` gave the top one ECO round that repairs hold alone, on the
+extracted wires of the routed database. It routed with no violation and read
+setup +2.7 ps at SS and hold +14.2 ps at FF in the flow's extraction, with 51
+slews still over at SS. The whole sign-off run has not been repeated on this
+grid and ECO, so its slack, DRC and LVS are not yet signed off.

@@ -38,10 +38,11 @@ set setup_margin 10
 set hold_margin 15
 set eco_setup_margin 5
 set eco_hold_margin 5
-# No ECO round on the top yet. Each one buffers some 700 nets that run over
-# the slices, and the reroute broke more than it mended: setup fell from
-# +35.7 to -55.4 ps and a second round did not route.
-set eco_rounds 0
+# One round of the top's ECO, mending hold alone. A full round buffers some
+# 700 nets that run over the slices, and its reroute broke more than it
+# mended: setup fell from +35.7 to -55.4 ps and a second round did not route.
+set eco_rounds 1
+set eco_repair hold
 
 # routing
 # Signals reach M7, and M8 and M9 carry only the bump straps.

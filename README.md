@@ -57,9 +57,10 @@ Open, with their figures in `signoff/pending`:
 - the top's slews: 52 pins over 320 ps at SS on long nets over the slices and
   scan hops in the spine; an ECO round mended them only by breaking setup;
 - the top's share of the static drop: 2.52% and 2.58% against 1.8% with the
-  denser grid of `route-5`, whose whole sign-off run is still to be repeated;
-- hold of -1.9 ps at FF in the flow's extraction of the `route-5` top, which
-  has no hold-only ECO round yet;
+  denser grid of `route-5`;
+- a whole sign-off run of the top as now committed (the grid of `route-5`
+  and the hold-only ECO of `route-6`, which reads +2.7 ps setup and +14.2 ps
+  hold in the flow's own extraction);
 - the flat clock skew of 111.9 ps at SS, because the top's tree is the tree
   builder's and not the wire-balanced trunk of the specification;
 - six surviving mutants, which change only orders that the interface leaves

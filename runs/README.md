@@ -27,3 +27,4 @@ macros at the top.
 | `own-1` | `67bbf0f` RTL | both | scan flush, SLVT share, flat timing (skew 111.9 ps at SS) | +46.2 (flat) | 0 | +8.6 (flat) | | | | [own-checks.rst](own-checks.rst) |
 | `route-5` | `67bbf0f` RTL | top | denser grid; only power and ir checked: drop 2.52% VDD, 2.58% VSS | +2.9 (flow, extracted) | | +28.8 (flow) | none | not run | | [top-signoff.rst](top-signoff.rst) |
 | `own-2` | `67bbf0f` RTL | both | flat static IR at 1.25 times virus power on the `route-5` grid: 1.45% VDD, 1.52% VSS | | | | | | | [flat-ir.rst](flat-ir.rst) |
+| `route-6` | `67bbf0f` RTL | top | `route-5` grid with a hold-only ECO round; routed, not signed off | +2.7 (flow, extracted) | 0 | +14.2 (flow, FF) | none | 0 (router) | | [top-signoff.rst](top-signoff.rst) |
