@@ -80,3 +80,20 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_lines_per_slice_cycle"
 min = 0.99
+
+# hit mask at the block pin to the next node line, on a hit without contention
+[[goal]]
+figure = "bench_hit_to_line_cycles"
+max = 12
+
+# power-virus load: share of the window's cycles in which the least busy bank
+# reads its SRAMs (every bank read every cycle)
+[[goal]]
+figure = "bench_virus_bank_duty"
+min = 0.95
+
+# outline fixed at RTL freeze: two slice outlines of at most 166.94 x 166.62 um
+# each way, channels of at most 12 um, the 102 um spine and 6 um to each edge
+[[goal]]
+figure = "die_area_um2"
+max = 160100

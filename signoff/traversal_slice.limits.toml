@@ -28,3 +28,10 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline fixed at RTL freeze: macros 7,384 um2 and placed cells 6,453 um2
+# at 52% of the core (51.5% to 52.5%), plus the 1.512 um and 1.35 um borders
+[[goal]]
+figure = "die_area_um2"
+min = 27290
+max = 27820
