@@ -26,6 +26,67 @@ for lib in $libs; do ref_args+=(--lib "$lib"); done
 gatesyn ref --top "$top" --threads "${THREADS:-4}" "${ref_args[@]}" \
   --findings "$work/in/ref.findings" -o "$work/in/ref.v" "$@"
 
+# register polarity
+# Every ASAP7 flop of the flow stores the complement of D (its state is read
+# out on QN). Left to find that polarity register by register, the checker
+# gives no answer on the slice, so each register of the reference is made to
+# store the complement too, with D inverted on the way in and Q on the way
+# out. Its function stays as it was, and registers then pair by name alone.
+if [ "${MODE:-paired}" = "paired" ]; then
+  tclsh /dev/stdin "$work/in/ref.v" <<'EOF'
+lassign $argv path
+set file [open $path]
+set lines [split [read $file] "\n"]
+close $file
+
+set kept {}
+set wires {}
+set assigns {}
+set cell {}
+foreach line $lines {
+  if {[regexp {^\s*\\\$(\w+)\s} $line -> kind] && $kind ne "dff" && [regexp -nocase {dff|dlatch|^sr$|^ff$|^mem} $kind]} {
+    error "the reference holds a \$$kind cell, which the polarity rewrite does not know"
+  }
+  if {[regexp {^\s*\\\$dff\s} $line]} {
+    set cell [list $line]
+    continue
+  }
+  if {[llength $cell] == 0} {
+    if {[string match "endmodule*" $line]} {
+      lappend kept {*}$assigns
+    }
+    lappend kept $line
+    continue
+  }
+  lappend cell $line
+  if {![regexp {^\s*\);\s*$} $line]} {
+    continue
+  }
+
+  set body [join $cell "\n"]
+  if {![regexp {\.WIDTH\(32'd(\d+)\)} $body -> width]
+      || ![regexp {\n\s*\.D\(([^\n]*)\),\n} $body -> data]
+      || ![regexp {\.Q\((\\\S+ |[A-Za-z_][\w$]*)\)} $body -> output]} {
+    error "a register of the reference could not be read:\n$body"
+  }
+  set name [string trim [string trimleft $output "\\"]]
+  set range [expr {$width > 1 ? "\[[expr {$width - 1}]:0\] " : ""}]
+  lappend wires "  wire $range\\$name\$stored ;" "  wire $range\\$name\$load ;"
+  lappend assigns "  assign \\$name\$load = ~$data ;" "  assign \\$name = ~\\$name\$stored ;"
+  lappend kept {*}[split [string map [list ".D($data)," ".D(\\$name\$load )," \
+    ".Q($output)" ".Q(\\$name\$stored )"] $body] "\n"]
+  set cell {}
+}
+
+set header [lsearch -regexp $kept {^module\s}]
+set kept [linsert $kept [expr {$header + 1}] {*}$wires]
+set file [open $path w]
+puts -nonewline $file [join $kept "\n"]
+close $file
+puts "reference: [expr {[llength $wires] / 2}] registers store the complement"
+EOF
+fi
+
 # candidate
 # scan outputs leave the reference above, so they leave the netlist too and
 # stay behind as plain wires.
@@ -51,20 +112,27 @@ puts -nonewline $file $text
 close $file
 EOF
 
+# The synthesis stages guide the search for registers that were moved or
+# joined. With registers paired by name they only send the checker round a
+# detour first (18 s against 8 s on the placed slice), so they are left out.
 hints=""
-if [ -n "${STAGES:-}" ] && [ -d "$STAGES" ]; then
+if [ "${MODE:-paired}" != "paired" ] && [ -n "${STAGES:-}" ] && [ -d "$STAGES" ]; then
   cp -r "$STAGES" "$work/in/stages"
   hints="hints: ['in/stages']"
 fi
 
-# Registers are free by default (mode replace), because the layout's scan
-# swap and repair keep no one-to-one pairing that the checker can follow on
-# the slice. MODE=paired pairs them by name instead: the ASAP7 flops store
-# the complement of D, so that needs polarity either and plain controls.
-registers="mode: ${MODE:-replace}"
-if [ "${MODE:-}" = "paired" ]; then
-  registers="polarity: either
-controls: plain"
+# registers
+# Stitched chains join flops of differently gated clocks, which the control
+# rule takes for crossings that the RTL lacks, so the rule is dropped for such
+# a netlist. The scan enable is held low, a live new path would still differ
+# at a paired data pin, and plain controls allow only buffers and clock gates
+# on a clock.
+registers="controls: plain"
+if [ "${MODE:-paired}" != "paired" ]; then
+  registers="mode: $MODE"
+elif grep -q '\.SI(' "$work/in/netlist.v"; then
+  registers="$registers
+control_rule: off"
 fi
 
 quoted_libs=$(printf "'%s', " $libs)
