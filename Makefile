@@ -139,18 +139,43 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call netlist_rule,$(level))))
 .PRECIOUS: $(LEVELS:%=$(BUILD_DIR)/%/layout/%.v)
 
-# The scan enable is held low and the chain outputs leave both sides, so the
-# proof covers the function that the scan swap, stitching and repair kept.
+# placed equivalence LEVEL NETLIST FOLDER
+# Registers are paired by name with those of the RTL. The scan enable is held
+# low and the chain outputs leave both sides, so the proof covers the function
+# that the scan swap, stitching and repair kept. The budget ends an undecided
+# proof as a failure, at about forty times the time of a pass.
+EQUIVALENCE_BUDGET_S := 300
+placed_equivalence = RTL_INCLUDE="$(INCLUDE_$(1))" RTL_DEFINES="$(DEFINES_$(1))" BLACKBOXES="$(BLACKBOXES_$(1))" \
+  MACRO_LIBERTY_FILES="$(SRAM_LIBERTY_FILES) $(MACRO_LIBS_$(1))" STAGES=$(BUILD_DIR)/$(1)/synth/stages \
+  CONSTANTS="scan_en=0" REMOVE_PORTS="scan_out" BUDGET_WALL_S=$(EQUIVALENCE_BUDGET_S) \
+  $(EQCHECK) $(1) $(2) $(3) $(RTL_$(1)) > $(3).log 2>&1
+
 equivalence-placed-%: $(BUILD_DIR)/%/layout/4_scan_stitch.v
 	@start=$$(date +%s); \
-	RTL_INCLUDE="$(INCLUDE_$*)" RTL_DEFINES="$(DEFINES_$*)" BLACKBOXES="$(BLACKBOXES_$*)" \
-	MACRO_LIBERTY_FILES="$(SRAM_LIBERTY_FILES) $(MACRO_LIBS_$*)" STAGES=$(BUILD_DIR)/$*/synth/stages \
-	CONSTANTS="scan_en=0" REMOVE_PORTS="scan_out" \
-	$(EQCHECK) $* $< $(BUILD_DIR)/$*/layout/equivalence $(RTL_$*) > $(BUILD_DIR)/$*/layout/equivalence.log 2>&1; \
+	$(call placed_equivalence,$*,$<,$(BUILD_DIR)/$*/layout/equivalence); \
 	status=$$?; \
 	tail -5 $(BUILD_DIR)/$*/layout/equivalence.log; \
 	echo "equivalence of $* after 4_scan_stitch: exit $$status in $$(( $$(date +%s) - start )) s"; \
 	exit $$status
+
+# The proof must fail on a copy of the stitched slice in which one gate before
+# a flop's data pin has another function, and must name that gate.
+EQUIVALENCE_FAULT_DIR = $(BUILD_DIR)/faults/gate_changed
+check-equivalence-faults: tests/cases/faults/database/gate_changed.tcl tools/eqcheck.sh \
+    $(BUILD_DIR)/$(SLICE)/layout/4_scan_stitch.odb
+	@rm -rf $(EQUIVALENCE_FAULT_DIR)
+	@mkdir -p $(EQUIVALENCE_FAULT_DIR)/$(SLICE)/layout
+	@SOURCE=$(BUILD_DIR)/$(SLICE)/layout/4_scan_stitch.odb TARGET=$(EQUIVALENCE_FAULT_DIR)/$(SLICE)/layout/4_scan_stitch.odb \
+	  $(PNR) $< > $(EQUIVALENCE_FAULT_DIR)/input.log 2>&1 || (tail -5 $(EQUIVALENCE_FAULT_DIR)/input.log; false)
+	@DESIGN=$(SLICE) STAGE=4_scan_stitch BUILD_DIR=$(EQUIVALENCE_FAULT_DIR) $(PNR) flow/netlist.tcl \
+	  > $(EQUIVALENCE_FAULT_DIR)/netlist.log 2>&1 || (tail -5 $(EQUIVALENCE_FAULT_DIR)/netlist.log; false)
+	@gate=$$(sed -n 's/^changed: \([^ ]*\) .*/\1/p' $(EQUIVALENCE_FAULT_DIR)/input.log); \
+	start=$$(date +%s); \
+	if $(call placed_equivalence,$(SLICE),$(EQUIVALENCE_FAULT_DIR)/$(SLICE)/layout/4_scan_stitch.v,$(EQUIVALENCE_FAULT_DIR)/equivalence); then \
+	  echo "gate_changed: the proof passed with $$gate changed"; exit 1; \
+	fi; \
+	grep -qF -- "$$gate " $(EQUIVALENCE_FAULT_DIR)/equivalence.log || (tail -5 $(EQUIVALENCE_FAULT_DIR)/equivalence.log; exit 1); \
+	echo "gate_changed: fails as it should in $$(( $$(date +%s) - start )) s ($$(grep -m1 -F -- "$$gate " $(EQUIVALENCE_FAULT_DIR)/equivalence.log | cut -c1-160))"
 
 # sign-off's early checks of the stitched databases, one level after the other
 early: $(LEVELS:%=$(BUILD_DIR)/%/layout/4_scan_stitch.odb)
@@ -186,7 +211,7 @@ check-targets-faults: tests/cases/faults/targets.txt flow/targets.tcl \
 check-flow-faults: tests/cases/faults/check.txt flow/check.tcl $(BUILD_DIR)/$(SLICE)/layout/4_scan_stitch.odb
 	$(call run_faults,check)
 
-.PHONY: ci-flow early check-targets-faults check-flow-faults
+.PHONY: ci-flow early check-targets-faults check-flow-faults check-equivalence-faults
 
 # layout from the clock tree to the final database
 # The router and placer run on eight threads from here on, whatever the
@@ -317,7 +342,7 @@ flat-timing: scripts/flat_timing.tcl
 	  done; \
 	done; \
 	{ echo "times in ps; skew is the spread of the late clock arrivals over the sinks"; \
-	  echo "| mode    | corner | setup WNS | setup TNS | hold WNS | hold TNS | insertion max | insertion min |   skew |  sinks | parasitics | result"; \
+	  echo "| mode    | corner | setup WNS | setup TNS | hold WNS | hold TNS | insertion max | insertion min |   skew | top ports | slice ports |  sinks | parasitics | result"; \
 	  for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do \
 	    cat $(FLAT_TIMING_DIR)/$${mode}_$$corner.txt 2>/dev/null; done; done; } > $(FLAT_TIMING_DIR)/summary.txt; \
 	cat $(FLAT_TIMING_DIR)/summary.txt; \
