@@ -53,8 +53,15 @@ foreach iterm [$clock_net getITerms] {
 puts "SRAM clock pins taken off the tree: [llength $macro_pins]"
 
 # tree
-clock_tree_synthesis -buf_list $tree_buffers -root_buf $tree_root_buffer \
-  -max_skew $tree_max_skew -apply_ndr $tree_ndr
+# A level with a clock script of its own builds its trunk there and leaves
+# only the trees below the trunk to the tree builder.
+set clock_script $flow_dir/$design/clock.tcl
+if {[file exists $clock_script]} {
+  source $clock_script
+} else {
+  clock_tree_synthesis -buf_list $tree_buffers -root_buf $tree_root_buffer \
+    -max_skew $tree_max_skew -apply_ndr $tree_ndr
+}
 
 # leaves for the SRAMs
 # A leaf is a net of the ungated tree that drives registers. Each SRAM gets
@@ -130,42 +137,6 @@ foreach iterm $macro_pins {
   incr count
 }
 detailed_placement
-
-# trunk to the partitions
-# Every net between the clock port and a partition's clock pin is routed at
-# double width and spacing.
-proc trunk_nets {net} {
-  global block_views
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    if {[[[$iterm getInst] getMaster] getName] in $block_views} {
-      return [list $net]
-    }
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend found {*}[trunk_nets [$output getNet]]
-      }
-    }
-  }
-  if {[llength $found]} {
-    lappend found $net
-  }
-  return $found
-}
-set trunk [lsort -unique [trunk_nets $clock_net]]
-if {[llength $trunk]} {
-  create_ndr -name clock_trunk -width *2 -spacing *2
-  foreach net $trunk {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-  }
-  puts "trunk nets with the double rule: [llength $trunk]"
-}
 
 # constraints after the tree
 # Port budgets count from the mean arrival at the registers, which exists

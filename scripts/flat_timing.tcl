@@ -165,6 +165,8 @@ foreach pin [get_pins -hierarchical */clk] {
     lappend sink_pins $pin
   }
 }
+set copies {u_slice0 u_slice1 u_slice2 u_slice3}
+set level_arrivals {}
 foreach pin $sink_pins {
   set late [get_property $pin arrival_max_rise]
   set early [get_property $pin arrival_min_rise]
@@ -175,11 +177,87 @@ foreach pin $sink_pins {
   set late_min [expr {min($late_min, $late)}]
   set earliest [expr {min($earliest, $early)}]
   incr sinks
+
+  set name [get_full_name $pin]
+  if {[string match SDF* [get_property [get_property $pin instance] ref_name]]} {
+    set level [lindex [split $name /] 0]
+    if {$level ni $copies} {
+      set level $top
+    }
+    dict set level_arrivals $level $name [expr {($early + $late) / 2}]
+  }
 }
 if {$sinks == 0} {
   error "no clock sinks found"
 }
 set skew [expr {$latest - $late_min}]
+
+# port registers
+# Sign-off holds the registers on a level's port paths within 55 ps of the
+# mean arrival at that level's registers, each taken midway between its
+# early and late arrival. The same is measured here for the top and for
+# each slice copy, whose ports are its pins in the flat netlist.
+proc register_clock {pin} {
+  set inst [get_property $pin instance]
+  if {![string match SDF* [get_property $inst ref_name]]} {
+    return ""
+  }
+  if {[get_property $pin is_register_clock]} {
+    return [get_full_name $pin]
+  }
+  if {[get_property [get_property $pin liberty_port] name] in {D SI}} {
+    return [get_full_name $inst]/CLK
+  }
+  return ""
+}
+
+proc port_registers {pins arrivals} {
+  set found {}
+  foreach pin $pins {
+    if {[llength [get_property $pin clocks]]} continue
+    if {[get_property $pin direction] eq "input"} {
+      set ends [get_fanout -from $pin -endpoints_only]
+    } else {
+      set ends [get_fanin -to $pin -startpoints_only]
+    }
+    foreach end $ends {
+      if {[get_property $end is_port]} continue
+      set clock_pin [register_clock $end]
+      if {[dict exists $arrivals $clock_pin]} {
+        dict set found $clock_pin 1
+      }
+    }
+  }
+  dict keys $found
+}
+
+set port_spread {}
+foreach level [concat $top $copies] {
+  set arrivals [dict get $level_arrivals $level]
+  if {$level eq $top} {
+    set registers [port_registers [get_ports *] $arrivals]
+  } else {
+    set registers [port_registers [get_pins $level/*] $arrivals]
+  }
+  if {![llength $registers]} {
+    error "no port registers found at $level"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set worst 0
+  set worst_pin ""
+  foreach pin $registers {
+    set offset [expr {[dict get $arrivals $pin] - $mean}]
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+      set worst_pin $pin
+    }
+  }
+  puts [format "port registers of %s: %d, mean arrival %.1f ps, farthest %+.1f ps at %s" $level \
+    [llength $registers] $mean $worst $worst_pin]
+  dict set port_spread $level [expr {abs($worst)}]
+}
+set top_ports [dict get $port_spread $top]
+set slice_ports [tcl::mathfunc::max {*}[lmap copy $copies {dict get $port_spread $copy}]]
 
 set failures {}
 if {$setup < 0} {
@@ -194,13 +272,17 @@ if {$latest > 595} {
 if {$skew > 100} {
   lappend failures skew
 }
+if {max($top_ports, $slice_ports) > 55} {
+  lappend failures "port registers"
+}
 if {$unannotated > 0} {
   lappend failures parasitics
 }
 set verdict [expr {[llength $failures] ? "FAIL ([join $failures {, }])" : "pass"}]
 set parasitics [expr {[dict get $sources $slice] eq [dict get $sources $top] ? [dict get $sources $top] : "slice [dict get $sources $slice], top [dict get $sources $top]"}]
-set row [format "| %-7s | %-6s | %8.1f | %9.1f | %7.1f | %8.1f | %9.1f | %9.1f | %6.1f | %6d | %-9s | %s" \
-  $mode $corner $setup $setup_tns $hold $hold_tns $latest $earliest $skew $sinks $parasitics $verdict]
+set row [format "| %-7s | %-6s | %8.1f | %9.1f | %7.1f | %8.1f | %9.1f | %9.1f | %6.1f | %9.1f | %11.1f | %6d | %-9s | %s" \
+  $mode $corner $setup $setup_tns $hold $hold_tns $latest $earliest $skew $top_ports $slice_ports $sinks \
+  $parasitics $verdict]
 puts $row
 set summary [open $results/$tag.txt w]
 puts $summary $row

@@ -21,6 +21,7 @@ set place_density 0.62
 set scan_ports {32 33 34 35 36 37}
 
 # clock tree
+set tree_trunk_buffer BUFx16f_ASAP7_75t_L
 set tree_buffers BUFx12_ASAP7_75t_L
 set tree_root_buffer BUFx12_ASAP7_75t_L
 set tree_max_skew 30

@@ -1,0 +1,218 @@
+set die [$block getDieArea]
+set centre_x [microns [expr {([$die xMin] + [$die xMax]) / 2}]]
+set port_box [[$block findBTerm clk] getBBox]
+set centre_y [microns [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
+set clock_net [$block findNet clk]
+set slices [instances_of [lindex $block_views 0]]
+set tree_cells {}
+set tree_nets {}
+
+proc location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  list [microns $x] [microns $y]
+}
+
+proc add_buffer {name master input x y} {
+  global block tree_cells tree_nets
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  foreach pin [$inst getITerms] {
+    if {[$pin isInputSignal]} {
+      $pin connect $input
+    } elseif {[$pin isOutputSignal]} {
+      $pin connect $output
+    }
+  }
+  set scale [$block getDbUnitsPerMicron]
+  $inst setLocation [expr {round($x * $scale)}] [expr {round($y * $scale)}]
+  $inst setPlacementStatus PLACED
+  lappend tree_cells $name
+  lappend tree_nets $name
+  return $output
+}
+
+# sink groups
+# The top's own sinks are split along the spine into west, centre and east
+# groups of equal size, a clock gate counting with the registers behind it.
+set sinks {}
+set total 0
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {$inst in $slices} continue
+  set weight 1
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set weight [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
+  }
+  lappend sinks [list [lindex [location $iterm] 0] $weight $iterm]
+  incr total $weight
+}
+set groups [dict create west {} centre {} east {}]
+set count 0
+foreach sink [lsort -real -index 0 $sinks] {
+  lassign $sink x weight iterm
+  dict lappend groups [lindex {west centre east} [expr {min(2, 3 * $count / $total)}]] $iterm
+  incr count $weight
+}
+
+# trunk
+set trunk [add_buffer clock_root $tree_trunk_buffer $clock_net [microns [$port_box xMax]] $centre_y]
+set hub [add_buffer clock_hub $tree_buffers $trunk $centre_x $centre_y]
+
+# branches
+# Every branch is as long as the way from the die centre to a slice clock
+# pin, and has a driver at the centre and a repeater on the centre line half
+# that way out. A group's tap is placed half that way again from its
+# repeater, toward the middle of the group, so the centre group's branch
+# runs out and back.
+set branch_length 0
+foreach inst $slices {
+  lassign [location [$inst findITerm clk]] x y
+  set branch_length [expr {max($branch_length, abs($x - $centre_x) + abs($y - $centre_y))}]
+}
+set half [expr {$branch_length / 2}]
+puts [format "branches of %.1f um, repeaters at x = %.1f and %.1f um" $branch_length \
+  [expr {$centre_x - $half}] [expr {$centre_x + $half}]]
+
+foreach inst $slices {
+  set name [string map {u_ {}} [$inst getName]]
+  set pin [$inst findITerm clk]
+  set side [expr {[lindex [location $pin] 0] < $centre_x ? -1 : 1}]
+  set driver [add_buffer clock_branch_$name $tree_buffers $hub $centre_x $centre_y]
+  set end [add_buffer clock_repeater_$name $tree_buffers $driver [expr {$centre_x + $side * $half}] $centre_y]
+  $pin connect $end
+}
+
+# The centre group's repeater goes east, away from the trunk.
+set taps {}
+foreach group {west centre east} side {-1 1 1} {
+  set members [dict get $groups $group]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $members {
+    lassign [location $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set repeater_x [expr {$centre_x + $side * $half}]
+  set offset_x [expr {$sum_x / [llength $members] - $repeater_x}]
+  set offset_y [expr {$sum_y / [llength $members] - $centre_y}]
+  set scale [expr {$half / (abs($offset_x) + abs($offset_y))}]
+  set tap_x [expr {$repeater_x + $offset_x * $scale}]
+  set tap_y [expr {$centre_y + $offset_y * $scale}]
+
+  set driver [add_buffer clock_branch_$group $tree_buffers $hub $centre_x $centre_y]
+  set end [add_buffer clock_repeater_$group $tree_buffers $driver $repeater_x $centre_y]
+  set tap [add_buffer clock_tap_$group $tree_buffers $end $tap_x $tap_y]
+  foreach iterm $members {
+    $iterm disconnect
+    $iterm connect $tap
+  }
+  lappend taps $tap
+  puts [format "%s group: %d sinks, tap at (%.1f, %.1f)" $group [llength $members] $tap_x $tap_y]
+}
+detailed_placement
+
+# trunk and branch rule
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach name $tree_nets {
+  assign_ndr -ndr clock_trunk -net $name
+}
+
+# leaf trees
+# Only the nets below the taps get trees, so the trunk and branches stay as
+# placed. The nets behind the top's clock gates are built first, because
+# the trees below the taps allow for the time behind a gate only once its
+# own tree stands.
+set gated_nets {}
+foreach tap $taps {
+  foreach iterm [$tap getITerms] {
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+  }
+}
+clock_tree_synthesis -clk_nets $gated_nets -buf_list $tree_buffers -root_buf $tree_root_buffer \
+  -max_skew $tree_max_skew -apply_ndr $tree_ndr
+clock_tree_synthesis -clk_nets [lmap tap $taps {$tap getName}] -buf_list $tree_buffers \
+  -root_buf $tree_root_buffer -max_skew $tree_max_skew -apply_ndr $tree_ndr
+
+# balance against the slices
+# A slice's registers arrive at its pin's arrival plus its own latency,
+# taken as the middle of the shortest and longest clock tree paths of its
+# slow view with the late derate. That lands within about 6 ps of the middle
+# of the slice's own late arrivals. Delay stages go in ahead of each group's
+# tap until the group reaches the slices or the latest group.
+set view_name [lindex $block_views 0]
+set view [open $build/$view_name/views/${view_name}_slow.lib]
+set text [read $view]
+close $view
+foreach kind {min max} {
+  set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(\w+\) \{\s*values\("([0-9.]+)} $kind]
+  if {![regexp $pattern $text -> path($kind)]} {
+    error "no $kind clock tree path in the view of $view_name"
+  }
+}
+set late_derate 1.05
+set slice_latency [expr {$late_derate * ($path(min) + $path(max)) / 2}]
+
+proc mean_arrival {pins} {
+  set sum 0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  expr {$sum / [llength $pins]}
+}
+
+# After the tree builder the clock wires are timed at the platform's values
+# again, about 40 ps later at the slice pins, so M5's are set anew.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set slice_pins [get_pins [lmap inst $slices {format %s/clk [$inst getName]}]]
+set slice_arrival [expr {[mean_arrival $slice_pins] + $slice_latency}]
+set target $slice_arrival
+foreach group {west centre east} {
+  set registers($group) {}
+  foreach pin [get_fanout -from [get_pins clock_tap_$group/Y] -endpoints_only -trace_arcs all] {
+    set master [get_property [get_property $pin instance] ref_name]
+    if {[get_property $pin is_register_clock] && ![string match ICG* $master]} {
+      lappend registers($group) $pin
+    }
+  }
+  set arrival($group) [mean_arrival $registers($group)]
+  set target [expr {max($target, $arrival($group))}]
+}
+
+foreach group {west centre east} {
+  lassign [[$block findInst clock_tap_$group] getLocation] x y
+  set step [expr {[get_property [get_pins clock_tap_$group/Y] arrival_max_rise]
+    - [get_property [get_pins clock_tap_$group/A] arrival_max_rise]}]
+  set stages 0
+  while {$target - $arrival($group) > $step / 2} {
+    set stage [get_full_name [insert_buffer -buffer_cell $tree_buffers -load_pins clock_tap_$group/A \
+      -location [list [microns $x] [microns $y]] -buffer_name clock_delay_$group -net_name clock_delay_$group]]
+    set net [get_full_name [get_nets -of_objects [get_pins $stage/Y]]]
+    assign_ndr -ndr clock_trunk -net $net
+    lappend tree_cells $stage
+    lappend tree_nets $net
+    incr stages
+    estimate_parasitics -placement
+    set later [mean_arrival $registers($group)]
+    set step [expr {$later - $arrival($group)}]
+    set arrival($group) $later
+  }
+  puts [format "%s group: %d registers at %.1f ps after %d delay stages" $group \
+    [llength $registers($group)] $arrival($group) $stages]
+}
+puts [format "slice registers at %.1f ps" $slice_arrival]
+
+# Trunk, branches and delay stages keep their places, cells and wires
+# through repair.
+detailed_placement
+foreach name $tree_cells {
+  [$block findInst $name] setPlacementStatus LOCKED
+}
+set_dont_touch [get_cells $tree_cells]
+set_dont_touch [get_nets $tree_nets]
+puts "trunk and branches: [llength $tree_cells] cells, [llength $tree_nets] nets at double width and spacing"
