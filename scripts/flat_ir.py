@@ -19,6 +19,7 @@ LIMIT_PCT = 3.0
 POWER_SCALE = 1.25
 SRAM_MILLIWATTS = {"fakeram_256x128": 3.2, "fakeram_256x64": 1.8, "fakeram7_128x64": 1.4, "fakeram7_64x256": 2.6}
 PHYSICAL_CLASSES = {"CORE SPACER", "CORE WELLTAP", "CORE ANTENNACELL", "ENDCAP", "ENDCAP PRE", "ENDCAP POST"}
+STRAP_UM = 2.0
 PIXEL_UM = 2.0
 ZOOM = 2
 
@@ -238,7 +239,7 @@ def write_sources(config, net, path):
     for layer, x, y in sources:
         if layer != "M9":
             raise Failure(f"{config}: a source of {net} on {layer}, not on the M9 bump straps")
-        lines.append(f"{x}, {y}, 1.6, {0.0 if net == 'VSS' else SUPPLY_VOLTS}")
+        lines.append(f"{x}, {y}, {STRAP_UM}, {0.0 if net == 'VSS' else SUPPLY_VOLTS}")
     Path(path).write_text("\n".join(lines) + "\n")
     return len(lines)
 
