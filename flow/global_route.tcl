@@ -39,16 +39,42 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
 set_global_routing_layer_adjustment M2-$top_signal_layer $route_adjustment
 
+# edge strips
+# Between the partitions and the die's north and south edges lie only the
+# box-test port buffers. Their horizontal layers are closed to the global
+# router, so that no net leaves the crowded spine, climbs over a partition
+# on M7 and runs along the die edge, which gave 330 um detours and slews
+# far over the limit.
+set partitions {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] in $block_views} {
+    lappend partitions [$inst getBBox]
+  }
+}
+if {[llength $partitions]} {
+  set die [[ord::get_db_block] getDieArea]
+  set lowest [lindex [lsort -integer [lmap box $partitions {$box yMin}]] 0]
+  set highest [lindex [lsort -integer [lmap box $partitions {$box yMax}]] end]
+  set strips [list [list 0 0 [microns [$die xMax]] [microns $lowest]] \
+    [list 0 [microns $highest] [microns [$die xMax]] [microns [$die yMax]]]]
+  foreach strip $strips {
+    foreach {layer share} {M2 0.8 M4 1.0 M6 1.0} {
+      set_global_routing_region_adjustment $strip -layer $layer -adjustment $share
+    }
+  }
+}
+
 global_route -congestion_report_file $results/7_global_route.congestion.rpt -verbose
 
 # repair on the routes
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-# Electrical repair waits for the extracted wires of the ECO stage: on
-# global routes the top's repair buffers thousands of nets that run over the
-# slices, and the channels between them then overflow.
+# Slews are mended here on the routes, with the margin that sign-off needs,
+# because the placement's estimate misses the detours of the crowded spine.
+# Once no net leaves the spine, the ECO stage has only a few left.
 global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/7_global_route.congestion.rpt

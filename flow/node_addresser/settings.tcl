@@ -15,7 +15,7 @@ set east_band 20
 set west_band 28
 
 # placement
-set place_density 0.62
+set place_density 0.5
 
 # scan
 set scan_ports {32 33 34 35 36 37}
