@@ -376,3 +376,93 @@ signoff:
 	$(MAKE) four-state scan-flush scan-flush-faults flat-timing vt-share flat-ir
 
 .PHONY: signoff
+
+# hand-off views
+# Both levels are handed off from their final databases: GDS, netlist,
+# abstract, and Liberty and SPEF at each corner, written as the slice's
+# views are, with one SDC a mode in which the reference registers' clock
+# arrivals stand as numbers. Each level is then read back.
+HANDOFF_DIR = $(BUILD_DIR)/handoff
+HANDOFF_MODES := func capture shift
+handoff_views = $(1).lef $(1).v $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc)
+handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/,$(1).gds $(call handoff_views,$(1)))
+
+$(BUILD_DIR)/$(TOP)/views/$(TOP)_slow.lib $(BUILD_DIR)/$(TOP)/views/$(TOP).lef: \
+    $(BUILD_DIR)/$(TOP)/layout/final.odb $(BUILD_DIR)/$(SLICE)/views/$(SLICE)_slow.lib flow/views.tcl
+	@mkdir -p $(@D)
+	for corner in $(VIEW_CORNERS); do \
+	  DESIGN=$(TOP) STAGE=final CORNER=$$corner $(PNR) flow/views.tcl \
+	    > $(BUILD_DIR)/$(TOP)/views/$$corner.log 2>&1 || exit 1; \
+	done
+
+# The netlist, SPEF and other corners are written with the slow view. Each
+# mode's SDC reads the SPEF, at the fast corner first, because the slow
+# session joins the two.
+define handoff_level
+$(foreach mode,$(HANDOFF_MODES),$(BUILD_DIR)/$(1)/views/$(1)_$(mode).sdc): $(BUILD_DIR)/$(1)/views/$(1)_%.sdc: \
+    $(BUILD_DIR)/$(1)/views/$(1)_slow.lib flow/handoff.tcl constraints/$(1)_%.sdc constraints/$(1).sdc $(CONSTRAINTS)
+	for corner in fast slow; do \
+	  DESIGN=$(1) MODE=$$* CORNER=$$$$corner $$(PNR) flow/handoff.tcl > $$(@D)/$$*_$$$$corner.sdc.log 2>&1 \
+	    || { tail -20 $$(@D)/$$*_$$$$corner.sdc.log; exit 1; }; \
+	done
+
+$(HANDOFF_DIR)/$(1)/$(1).gds: $(BUILD_DIR)/$(1)/layout/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(1)_$(mode).sdc): $(HANDOFF_DIR)/$(1)/%: $(BUILD_DIR)/$(1)/views/%
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(addprefix $(HANDOFF_DIR)/$(1)/,$(filter-out %.sdc,$(call handoff_views,$(1)))): $(HANDOFF_DIR)/$(1)/%: \
+    $(BUILD_DIR)/$(1)/views/$(1)_slow.lib
+	@mkdir -p $$(@D)
+	cp $(BUILD_DIR)/$(1)/views/$$* $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
+
+# A hand-off from placed views would be wrong, so VIEW_STAGE must stay final.
+handoff: $$(if $$(filter-out final,$$(VIEW_STAGE)),$$(error the hand-off needs VIEW_STAGE=final)) \
+    $(foreach level,$(LEVELS),$(call handoff_files,$(level))) scripts/handoff_check.tcl
+	@status=0; \
+	for level in $(LEVELS); do \
+	  start=$$(date +%s); \
+	  LEVEL=$$level HANDOFF=$(HANDOFF_DIR) $(PNR) scripts/handoff_check.tcl > $(HANDOFF_DIR)/$$level.check.log 2>&1 || status=1; \
+	  grep '^FAULT' $(HANDOFF_DIR)/$$level.check.log; \
+	  echo "$$(tail -1 $(HANDOFF_DIR)/$$level.check.log) in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	exit $$status
+
+# Each broken copy of a view must fail the read-back with the line given.
+# The last one takes every timing group off an output that is not tied off.
+HANDOFF_FAULTS_DIR = $(BUILD_DIR)/handoff_faults
+comma := ,
+HANDOFF_UNTIMED = awk '/ pin\(/ { pin = index($$0, "\"axi_arvalid\"") } \
+  pin && /timing\(\)/ { skip = 1; depth = 0 } \
+  skip { depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (depth <= 0) skip = 0; next } { print }'
+
+# fault NAME LEVEL FILE COMMAND LINE
+define handoff_fault
+	@rm -rf $(HANDOFF_FAULTS_DIR)/$(1)
+	@for level in $(LEVELS); do \
+	  mkdir -p $(HANDOFF_FAULTS_DIR)/$(1)/$$level; \
+	  ln -s $(abspath $(HANDOFF_DIR))/$$level/* $(HANDOFF_FAULTS_DIR)/$(1)/$$level/; \
+	done
+	@rm $(HANDOFF_FAULTS_DIR)/$(1)/$(2)/$(3)
+	@$(4) $(HANDOFF_DIR)/$(2)/$(3) > $(HANDOFF_FAULTS_DIR)/$(1)/$(2)/$(3)
+	@if LEVEL=$(2) HANDOFF=$(HANDOFF_FAULTS_DIR)/$(1) $(PNR) scripts/handoff_check.tcl \
+	    > $(HANDOFF_FAULTS_DIR)/$(1).log 2>&1; then \
+	  echo "$(1): passed on a broken view"; exit 1; fi
+	@grep -q '$(5)' $(HANDOFF_FAULTS_DIR)/$(1).log || (tail -5 $(HANDOFF_FAULTS_DIR)/$(1).log; exit 1)
+	@echo "$(1): fails as it should ($$(grep -m1 '$(5)' $(HANDOFF_FAULTS_DIR)/$(1).log | cut -c1-160))"
+endef
+
+handoff-faults: $(foreach level,$(LEVELS),$(call handoff_files,$(level))) scripts/handoff_check.tcl
+	$(call handoff_fault,sdc_port,$(SLICE),$(SLICE)_func.sdc,sed 's/bt_hit_key\[0\]/bt_hit_key[9]/',FAULT $(SLICE)_func.sdc)
+	$(call handoff_fault,sdc_port_shift,$(SLICE),$(SLICE)_shift.sdc,sed 's/bt_hit_key\[0\]/bt_hit_key[9]/',FAULT $(SLICE)_shift.sdc)
+	$(call handoff_fault,lef_pin,$(SLICE),$(SLICE).lef,sed '/^  PIN bt_hit_valid$$/$(comma)/^  END bt_hit_valid$$/d',FAULT $(SLICE).lef)
+	$(call handoff_fault,liberty_cut,$(SLICE),$(SLICE)_typical.lib,head -n 20000,FAULT $(SLICE)_typical.lib)
+	$(call handoff_fault,untimed_output,$(TOP),$(TOP)_slow.lib,$(HANDOFF_UNTIMED),FAULT $(TOP)_slow.lib)
+
+.PHONY: handoff handoff-faults
