@@ -314,16 +314,18 @@ Credits that a receiver grants after reset are its queue depth.
 
 .. list-table:: Credits granted by the block
    :header-rows: 1
+   :widths: 22 38 40
 
    * - Port
      - Credits granted
-     - Grants start
+     - First grants after reset
    * - ``disp_start_ready``
-     - 4
-     - after the reset invalidate sweep, and only while control bit enable is 1
+     - 4, and one more for each start passed on to a slice
+     - cycles 136 to 139, once the reset sweep has ended, and only while
+       ``CONTROL`` bit 0 (enable) is 1
    * - ``btN_hit_ready``
-     - ``RAYS``, one for each slot
-     - cycle 17
+     - ``RAYS``, and one more for each hit result processed
+     - cycles 18 to 42, one a cycle
 
 The box-test unit must grant at least 12 node-line credits to sustain one line a
 cycle. A sender counts at most 63 credits. The AXI4 port uses the standard
@@ -332,39 +334,72 @@ valid and ready handshake.
 Reset
 -----
 
-Cycle 1 is the first cycle in which ``rst_n`` is high at the pin. ``rst_n``
-must be low for at least 8 cycles. Inside the block the reset of the top logic
-ends 2 cycles after ``rst_n`` rises and that of the slices 4 cycles after.
+Cycle 1 is the first cycle in which ``rst_n`` is high at the pin, and cycle L1
+the first in which it is low. ``rst_n`` must be low for at least 8 cycles. Inside
+the block, the top logic is held in reset from cycle L3 and runs again from
+cycle 3, and the slices are held from L5 and run again from cycle 5.
 
-While ``rst_n`` is low the block's outputs follow its internal reset. The top
-logic's outputs are defined from the third cycle with ``rst_n`` low and the
-slices' from the fifth, and until then the block may still send transfers and
-credits left over from before the reset, which partners in reset ignore. After
-power-up, outputs are unknown until those cycles. A partner drives every valid
-and ready low from its own fifth cycle with ``rst_n`` low.
+Every valid, ready and acknowledge output is low from L5 until the block sends
+or grants again. In L1 to L4 the block may still send transfers and credits left
+over from before the reset, which partners in reset ignore. After power-up these
+outputs are unknown until L5. A partner drives every valid and ready low from its
+own fifth cycle with ``rst_n`` low.
 
 Every link partner shares ``rst_n``, must leave its own reset by cycle 16, and
 must grant no credit before cycle 17. The block grants no credit before cycle
-17, and every credit count on both sides starts at zero. A grant therefore
+18, and every credit count on both sides starts at zero. A grant therefore
 never reaches a side that is still in reset. The same rule holds on the links
 between the slices and the top. A reset of the block without its partners is
 not supported, because outstanding AXI reads and credits held by the partners
 would be lost.
 
-Reset starts an invalidate sweep of the 128 sets of all four banks, which takes
-128 cycles. Ray-start credits are granted only after it ends, about cycle 140.
-After reset the control register reads 1 (enabled) and every counter reads 0.
+Reset starts an invalidate sweep of the 128 sets of all four banks in cycles 5
+to 132. ``STATUS`` bit 16 reads 1 until the sweep has ended, and the ray-start
+credits follow it. A reset in the middle of traffic has this outcome, which the
+bench run ``reset`` exercises.
+
+.. list-table:: Reset in the middle of traffic
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Outcome
+   * - rays in flight, and ray starts taken before L3
+     - Dropped. From L5 on no node line, leaf request or done record is sent
+       for them.
+   * - AXI reads
+     - Abandoned. ``axi_arvalid`` and ``axi_rready`` are low from L4, whether
+       or not an address was accepted. After the reset, ARIDs are used again
+       from the first entry, and a beat of an earlier read would be taken as
+       the answer to a new one, so the L1 must be reset with the block.
+   * - credits
+     - Every count on both sides is zero. Grants start again as the credit
+       table gives.
+   * - ``CONTROL`` and counters
+     - ``CONTROL`` reads 1 (enabled, no invalidate) and every counter reads 0.
+   * - ``STATUS``
+     - Bit 16 is set until the reset sweep has ended. The other fields read 0.
+   * - treelet table and the ``TREELET_LO`` staging register
+     - Kept. Their contents are unknown after power-up.
+   * - cache
+     - Every set is cleared by the reset sweep.
+   * - register access
+     - One raised in cycle 1 or 2 is acknowledged in cycle 5. One still
+       unacknowledged when ``rst_n`` falls may or may not take effect, and its
+       acknowledge may be lost, so the requester lowers ``cfg_req`` while
+       ``rst_n`` is low.
 
 Register port
 -------------
 
 ``cfg_req`` is raised with address, write flag and data, and they are held
-until ``cfg_ack`` is seen high. ``cfg_ack`` is high for exactly one cycle, and
-``cfg_rdata`` is valid in that cycle. The requester lowers ``cfg_req`` in the
-cycle after ``cfg_ack`` and may raise it again one cycle later. An access to an
-unlisted address is acknowledged, reads 0 and writes nothing. A request may be
-raised in any cycle, cycle 1 included. One raised while the top logic is still
-in reset is acknowledged after that reset ends.
+until ``cfg_ack`` is seen high. While the top logic runs, ``cfg_ack`` is high
+for exactly one cycle, the third after the cycle in which ``cfg_req`` was
+raised, and ``cfg_rdata`` is valid in that cycle. The requester lowers
+``cfg_req`` in the cycle after ``cfg_ack`` and may raise it again one cycle
+later. An access to an unlisted address is acknowledged, reads 0 and writes
+nothing. A request may be raised in any cycle with ``rst_n`` high, cycle 1
+included.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -379,7 +414,9 @@ in reset is acknowledged after that reset ends.
      - RW
      - bit 0 enable (reset 1): ray-start credits are granted only while 1.
        Bit 1 invalidate: writing 1 starts a cache invalidate, and it reads 1
-       until the invalidate ends
+       until the invalidate ends. Every write of CONTROL writes bit 0, so a
+       write that starts an invalidate sets bit 0 too to keep ray starts
+       enabled
    * - 0x004
      - STATUS
      - R
@@ -426,48 +463,238 @@ in reset is acknowledged after that reset ends.
      - RW
      - descriptor i, bits [63:32]
 
-Counters are 32 bits and wrap. A write of any value to a counter clears it,
-and events in the cycle of the clear are not counted. Rays in flight are the
-ray starts taken at the pins less the done records sent. A
-write to TREELET_LO is held in a staging register, and a write to TREELET_HI
+Counters are 32 bits and wrap. A write of any value to a counter clears it.
+A counter read raised in cycle n counts the events up to cycle n - 1, and a
+clear raised in cycle n discards the events up to cycle n and counts every
+later one. ``LINES`` and ``DONE`` take a transfer in the cycle in which it is at
+the pins. The other counters take their events inside the block, a few cycles
+after the transfers that cause them, so which side of a read or clear such an
+event falls on is free within those cycles. Rays in flight are the ray starts
+taken at the pins less the done records sent. Each miss issues an AXI read,
+joins a fill entry or parks, so at rest ``MISSES`` equals the AXI reads plus
+``MERGES`` plus ``PARKS``. The repeated lookup of a woken ray counts again in
+``HITS`` or ``MISSES``.
+
+A write to TREELET_LO is held in a staging register, and a write to TREELET_HI
 writes the whole descriptor, its high word from the write and its low word from
-the staging register, so software writes the low word first. A descriptor
-write takes effect for every lookup that reads the table after the write's
-acknowledge. A lookup that read the table earlier keeps the old descriptor.
+the staging register, so software writes the low word first. A read of
+TREELET_LO returns the table, not the staging register. The TREELET_HI write
+changes the table in the cycle after ``cfg_req`` is raised, two cycles before
+``cfg_ack``.
 
 Where requests meet
 -------------------
 
+The tables below give the outcome wherever two requests can meet on one line,
+set, port, table word or register, or state that their order is free. The last
+column names the bench runs (their ``+test`` value) in which the case occurs.
+
+Lines and fill entries
+~~~~~~~~~~~~~~~~~~~~~~
+
+A fill entry is held from the miss that allocates it until its line has been
+installed and delivered to every waiter, or until every waiter has received an
+error.
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 26 56 18
 
    * - Case
      - Outcome
-   * - Two slices request lines in one bank in one cycle
-     - Both are served, in an order chosen by the allocator (round robin).
-       Their order is free.
-   * - Two misses to one line
-     - The first allocates a fill entry and issues one AXI read. The others
-       join that entry as waiters. Each waiter receives the line once. The
-       order of deliveries among waiters is free.
-   * - Miss with every fill entry in use
-     - The miss is parked. Parked rays are woken oldest first, whenever an
-       entry is free, and repeat their lookup.
-   * - Install against lookups of the same line
-     - A lookup that reads the tags before the install's write misses and
-       joins the entry or, if the entry has been freed, allocates a new one
-       and reads the line again. The install checks the tags first and writes
-       only if the line is absent, so a line is never in both ways.
-   * - AXI error response
-     - Each waiter's ray ends with the error status. Nothing is installed.
-   * - Descriptor write against lookups
-     - See the register port above.
-   * - Invalidate against traffic
-     - New lookups stop, fill entries drain, all sets are cleared, then
-       lookups resume. Rays in flight continue, and none is lost or ended.
+     - Bench runs
+   * - Two slices request lines of one bank in one cycle
+     - The bank takes one lookup a cycle, chosen round robin, and the other
+       request waits in the top. Both are served, in a free order.
+     - ``hits_random``
+   * - Two slices miss the same line in one cycle
+     - The bank takes the two lookups in successive cycles and both miss. The
+       first allocates a fill entry, and one AXI read is issued. The second
+       joins that entry. Each ray receives the line once, on its own
+       box-test port, after the beat. ``MISSES`` rises by 2 and ``MERGES`` by
+       1. The order of the two node lines is free.
+     - ``misses``, ``registers``, ``reset``, ``overflow``
+   * - A slice misses a line whose read is outstanding, in the next cycle or
+       later
+     - The miss joins the entry without another read, as above, while the
+       entry is held. A miss that meets the line's install is covered under
+       Sets of a bank.
+     - ``misses``, ``registers``, ``reset``, ``overflow``
+   * - A miss finds every fill entry in use
+     - If an entry holds its line, the miss joins it. Otherwise no read
+       is issued, the ray is parked, ``PARKS`` rises by 1, and ``STATUS`` bit
+       17 is set while any ray is parked. Each freed entry wakes the oldest
+       parked ray, and the oldest is also woken when an entry is free and
+       none has been woken for 32 cycles. A woken ray repeats its lookup,
+       which can hit, join, allocate an entry or park the ray again at the
+       end of the queue. Reads for parked rays are therefore issued in the
+       order of parking, unless a woken ray parks again.
+     - ``misses``
+   * - An AXI error response on a line with waiters in several slices
+     - ``ERRORS`` rises by 1 and nothing is installed. Every ray waiting on the
+       line, in every slice, ends with done status bit 0 set, sends no further
+       node line, and has its done record sent after its accepted leaf
+       requests. The order of those done records is free. Deliveries of other
+       lines wait until every waiter has its error. The failed entry is never
+       matched again, so a later miss of the line issues a new read. A miss
+       that meets the error beat either ends with the error or issues a new
+       read, and which one is free.
+     - ``misses``
+
+Sets of a bank
+~~~~~~~~~~~~~~
+
+An install takes its bank for two cycles, the tag read and then the write of
+tag and data, and the bank takes no lookup in either. A lookup and an install
+of one set therefore never meet in one cycle, and every outcome follows from
+the order in which the bank takes them. The install writes only when the line
+is absent, into the invalid way if there is one and otherwise into the least
+recently used way, and the written way becomes the most recently used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 56 18
+
+   * - Case
+     - Outcome
+     - Bench runs
+   * - Lookup of the line being installed, taken before the install's write
+     - The lookup misses. It joins the fill entry while the entry is held and
+       receives the line as a delivery. Otherwise it allocates a new entry and
+       the line is read a second time, and that second install finds the line
+       present and writes nothing. The line is never in both ways.
+     - ``misses``, ``registers``, ``reset``, ``treelet``, ``overflow``
+   * - Lookup of the line being installed, taken after the install
+     - The lookup hits. The first lookup that the bank can take after an
+       install already sees it.
+     - ``misses``, ``registers``, ``reset``, ``treelet``, ``overflow``,
+       ``virus``
+   * - Hit on another line of the set, taken in the cycle before the
+       install
+     - The hit counts for the replacement, so the install replaces the other
+       way.
+     -
+   * - Lookups and installs of one set in sequence
+     - The replacement order is that of the lookups and installs taken one at
+       a time, in the order the bank took them.
+     - ``registers``
+
+Return port of a slice
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each slice's box-test port carries at most one node line a cycle, whether it
+answers a hit or delivers a fill.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 56 18
+
+   * - Case
+     - Outcome
+     - Bench runs
+   * - A hit and a fill delivery for one slice in one cycle
+     - The hit keeps its fixed latency, and the delivery is sent in a later
+       cycle. To make room, the block holds back that slice's next lookup for
+       one cycle. No line is lost or sent twice.
+     - ``virus``, ``misses``, ``treelet``, ``overflow``, ``registers``,
+       ``reset``
+   * - A hit and an install into the slice's own bank in one cycle
+     - The install waits for a later cycle, as the delivery does.
+     - ``misses``, ``treelet``, ``overflow``, ``registers``, ``reset``
+   * - An install and a fill delivery for one slice in one cycle
+     - The install goes first, and the delivery waits.
+     - every run
+
+Treelet table
+~~~~~~~~~~~~~
+
+A slice reads a descriptor when a ray starts and when a node line leaves with
+children in a treelet other than the ray's current one. A ray keeps the base
+that it read while it stays in the treelet, and reads the descriptor again only
+when it enters the treelet again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 56 18
+
+   * - Case
+     - Outcome
+     - Bench runs
+   * - A register access to a descriptor and a lookup of it in one cycle
+     - The register access takes the table, and the lookup reads it in a
+       later cycle. After a TREELET_HI write the lookup returns the new
+       descriptor. A TREELET_LO write reaches only the staging register, so
+       the lookup returns the old one.
+     -
+   * - A TREELET_HI write against rays in flight
+     - No lookup returns a mix of two writes. A lookup caused by a node line
+       or ray start at the pins after ``cfg_ack`` returns the new descriptor.
+       One caused earlier returns either, which is free. Rays that already
+       hold the treelet's base keep it.
+     -
+   * - Lookups of several slices in one cycle
+     - One is served a cycle, round robin, in a free order.
+     - ``treelet``, ``misses``, ``hits_random``
+
+Invalidate
+~~~~~~~~~~
+
+A write of 1 to ``CONTROL`` bit 1 stops new lookups. Misses already taken
+complete their fills. When no fill entry is in use and no lookup is in progress,
+all four banks clear their 128 sets, one a cycle, and lookups resume.
+``CONTROL`` bit 1 and ``STATUS`` bit 16 read 1 from the write's ``cfg_ack``
+until the sweep has ended, and every line misses at its next lookup.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 56 18
+
+   * - Case
+     - Outcome
+     - Bench runs
+   * - Invalidate while fills are outstanding
+     - Their reads are issued and their lines are installed and delivered,
+       then cleared by the sweep. The node lines of rays whose requests wait
+       leave after the sweep. No ray is lost or ended.
+     - ``registers``
+   * - Invalidate with parked rays
+     - Parked rays stay parked, and are woken as entries are freed or by the
+       32-cycle rule, during the invalidate or after it. A woken ray's
+       repeated lookup waits until lookups resume.
+     -
+   * - Ray starts and descriptor lookups during an invalidate
+     - Both continue. Start credits are granted while enable is 1, and the
+       new rays' line requests wait until lookups resume.
+     -
+   * - A write of 1 to bit 1 while an invalidate is in progress
+     - The write is ignored, and no second sweep follows. Software waits for
+       bit 1 to read 0 before it starts another invalidate.
+     -
+   * - A write of 1 to bit 1 during the reset sweep
+     - The invalidate waits for the reset sweep to end, and then sweeps
+       again.
+     -
+
+Rays and records
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 56 18
+
+   * - Case
+     - Outcome
+     - Bench runs
    * - Ray done against its leaf requests
-     - The done record follows the ray's last accepted leaf request.
+     - The done record follows the ray's last accepted leaf request by at
+       least one cycle.
+     - every run
+   * - Done records of several slices
+     - They are sent one a cycle, taken round robin from the slices. Their
+       order is free.
+     - ``misses``, ``hits_random``, ``registers``, ``hits``, ``treelet``,
+       ``overflow``, ``reset``
    * - Ray start with every slot in use
      - The start waits in the block's start queue, which is why only 4
        credits are granted.
+     - ``hits``, ``hits_random``, ``reset``

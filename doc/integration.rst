@@ -1,0 +1,421 @@
+Integration
+===========
+
+The node addresser is placed in the ray core as one hard macro,
+``node_addresser``, built in ASAP7 for 0.9 GHz. It holds four copies of the
+traversal slice around a spine of top logic, takes its supply from the bump
+array over it, and registers every port in the first or last flop behind the
+pin. Its ports and their protocols are specified in the Interface document.
+
+The layout is being rebuilt for the outline below, with a new clock trunk and a
+new grid of the top. Figures that the rebuild will change are taken from the
+latest run that gave them, on the previous outline of 349.92 x 441.24 um, and
+name that run.
+
+Outline and pins
+----------------
+
+.. list-table:: Outline
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Size or place (um)
+   * - block
+     - 354.456 x 445.56
+   * - slices (166.104 x 165.78 each)
+     - slice 0 at (6, 273.78) R0, slice 1 at (182.352, 273.78) MY, slice 2
+       at (6, 6) MX, slice 3 at (182.352, 6) R180
+   * - spine
+     - y = 171.78 to 273.78, the full width
+
+Every signal pin stands on the block's edge. The box-test pins of a slice lie
+on the outer edge straight out from the slice, and every other pin lies on the
+west or east edge within the spine.
+
+.. list-table:: Pins
+   :header-rows: 1
+   :widths: 22 26 30 10 12
+
+   * - Interface
+     - Ports
+     - Edge and place
+     - Layer
+     - Pins
+   * - box-test units 0, 1
+     - ``bt0_*``, ``bt1_*``
+     - north, over slices 0 and 1
+     - M5
+     - 627 each
+   * - box-test units 2, 3
+     - ``bt2_*``, ``bt3_*``
+     - south, over slices 2 and 3
+     - M5
+     - 627 each
+   * - dispatcher
+     - ``disp_*``
+     - west, y = 172.78 to 272.78
+     - M4, M6
+     - 57
+   * - primitive units
+     - ``prim0_*`` to ``prim3_*``
+     - west, y = 172.78 to 272.78
+     - M4, M6
+     - 48 each
+   * - register port and reset
+     - ``cfg_*``, ``rst_n``
+     - west, y = 172.78 to 272.78
+     - M4, M6
+     - 80
+   * - scan
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - west, y = 172.78 to 272.78
+     - M4, M6
+     - 78
+   * - clock
+     - ``clk``
+     - west, y = 222.78
+     - M4
+     - 1
+   * - AXI
+     - ``axi_*``
+     - east, y = 172.78 to 272.78
+     - M4, M6
+     - 584
+   * - supply
+     - ``VDD``, ``VSS``
+     - M9 straps over the whole block
+     - M9
+     -
+
+The pins stand on the kit's tracks, counted from the block's lower-left corner.
+Where the ray core's tracks have the same pitches and offsets from its own
+origin, the pins meet them when that corner lies on a multiple of 48 nm in x
+and of 192 nm in y.
+
+.. list-table:: Pin tracks
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Pitch (nm)
+     - Offset (nm)
+   * - M4
+     - horizontal
+     - 48
+     - 12
+   * - M5
+     - vertical
+     - 48
+     - 12
+   * - M6
+     - horizontal
+     - 64
+     - 16
+
+Layers and keep-outs
+--------------------
+
+The slices route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only the
+block's supply straps, over the whole outline. The abstract blocks every layer
+that the block uses, M1 to M9, over the whole outline. The ray core places no
+cell and routes no wire or strap over the block, and reaches each pin from
+outside the outline on the pin's own layer.
+
+Supply
+------
+
+The block has one supply, VDD at 0.7 V nominal, with VSS. It is fed from the
+package's bumps over it alone, and its grid analysis assumes no other supply
+connection. The bump array is fixed by the package, and the block's grid is
+drawn for bumps at the positions below in the block's own frame, whatever its
+orientation in the ray core.
+
+.. list-table:: Bumps and grid
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - bump centres
+     - (25 + 50i, 25 + 50j) um from the block's lower-left corner, i = 0 to 6,
+       j = 0 to 8
+   * - bump nets
+     - VDD where i + j is even (32 bumps), VSS where it is odd (31 bumps)
+   * - M9 straps
+     - vertical, 2.0 um, VDD at x = 18.75 + 25k um and VSS 12.5 um further
+       east
+   * - M8 straps
+     - horizontal, 2.0 um, VDD at y = 18.75 + 25k um and VSS 12.5 um further
+       north
+   * - feed points
+     - one for each bump, where an M9 and an M8 strap of its own net cross,
+       6.25 um from its centre in x and in y (run ``route-5``)
+   * - pad size
+     - not yet fixed by the package. The grid assumes only that each pad
+       covers its bump's feed point (run ``route-5``)
+
+The top's grid is being rebuilt with M8 and M9 meshes and several feed points
+over each bump pad. The drop limit is 3% of 0.7 V at 1.25 times the power at
+the virus load, analysed flat through the slices, and it is shared out as 1.8%
+for the top and 0.6% for a slice at the virus load.
+
+.. list-table:: Static drop
+   :header-rows: 1
+   :widths: 34 18 32 16
+
+   * - Drop
+     - Limit
+     - Latest
+     - Run
+   * - flat, 1.25 times the virus load (estimate)
+     - 3%
+     - 1.45% VDD, 1.52% VSS
+     - ``own-2``
+   * - top share, virus load
+     - 1.8%
+     - 2.52% VDD, 2.58% VSS (missed)
+     - ``route-5``
+   * - slice share, virus load
+     - 0.6%
+     - 0.388%
+     - ``route-4``
+
+Clock
+-----
+
+``clk`` enters on the west edge at y = 222.78 um on M4. The top's tree runs a
+trunk from the pin to the die centre and branches of matched length to the four
+slice clock pins and to the spine's west, centre and east sink groups, on wires
+of double width and spacing. The port budgets count from the mean clock arrival
+at the top's own registers. A partner's port registers must therefore be
+clocked at that mean, which is the ray core's arrival at ``clk`` plus the
+block's mean insertion at the same corner.
+
+.. list-table:: Clock figures
+   :header-rows: 1
+   :widths: 32 16 36 16
+
+   * - Figure
+     - Target
+     - Latest
+     - Run
+   * - insertion, ``clk`` pin to any flop or SRAM, flat
+     - at most 595 ps
+     - 387.7 to 555.0 ps at SS, 230.1 to 333.6 ps at FF
+     - ``own-1``
+   * - skew, flat
+     - within 100 ps
+     - 111.9 ps at SS (missed), 72.0 ps at FF
+     - ``own-1``
+   * - mean insertion of the top's registers
+     -
+     - 490 ps at SS, 289 ps at FF
+     - ``route-3``
+   * - top's port registers from that mean
+     - within 55 ps
+     - 32.1 ps at SS
+     - ``route-3``
+   * - mean insertion of a slice's registers from its clock pin
+     - about 300 ps
+     - 259 ps at SS, 154 ps at FF
+     - ``route-4``
+
+The tree of runs ``route-3`` and ``own-1`` was the tree builder's, balanced to
+the latency of the slices' views, and not the trunk described above.
+
+Reset and credits
+-----------------
+
+``rst_n`` is synchronous and active low, and is registered at the west edge.
+The ray core drives it from the reset that it shares with every link partner
+(the box-test units, the dispatcher, the primitive units and the L1, whose AXI
+reset it is). Cycle 1 is the first cycle with ``rst_n`` high.
+
+.. list-table:: Reset rules
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Rule
+     - Value
+   * - ``rst_n`` low
+     - at least 8 cycles
+   * - partners out of reset
+     - by cycle 16
+   * - first credit granted by a partner
+     - cycle 17 or later
+   * - first credits granted by the block
+     - hit results in cycle 18, ray starts in cycle 136, after the
+       128-cycle reset sweep
+   * - reset of the block without its partners
+     - not supported
+
+The Interface document, section Reset, gives what the ports do in and after
+reset.
+
+Port budgets
+------------
+
+Each budget is the input or output delay outside the block, counted from the
+mean clock arrival at the top's registers. Minimum delays are 0. The setup
+uncertainty is 30 ps, the hold uncertainty 8 ps and the on-chip variation 5%,
+at SS (0.63 V, 100 C) for setup and at SS and FF for hold. Every input is timed
+with a ``BUFx4_ASAP7_75t_R`` driving it and every output with 10 fF of load. The
+ray core's drivers and loads at the pins must be no worse.
+
+.. list-table:: Budgets in function and capture (period 1.111 ns)
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - Interface
+     - Input and output delay (ps)
+     - Left in the block (ps)
+   * - box-test units
+     - 445
+     - 636
+   * - dispatcher, primitive units
+     - 500
+     - 581
+   * - register port, reset
+     - 555
+     - 526
+   * - AXI
+     - 610
+     - 471
+   * - scan
+     - 444 (40% of the period)
+     -
+
+In shift, with a period of 10 ns, every port takes 4 ns (40%).
+
+Scan and test
+-------------
+
+Scan is full, with mux-D flops and synchronous resets only. Each slice has
+eight chains and the top six, stitched by placement, so the order of the flops
+in a chain is read from the netlist. Every scan flop has only an inverting
+output, and the test program takes the inversions along each chain from the
+netlist.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Chains
+     - Ports
+     - Flops in a chain
+   * - slice N, 8
+     - ``scan_in[8N+7:8N]``, ``scan_out[8N+7:8N]``
+     - seven of 1,243 and one of 1,242 (run ``own-1``)
+   * - top, 6
+     - ``scan_in[37:32]``, ``scan_out[37:32]``
+     - 1,801 (run ``own-1``)
+
+.. list-table:: Test sequence
+   :header-rows: 1
+   :widths: 22 12 14 14 38
+
+   * - Step
+     - ``scan_en``
+     - ``test_mode``
+     - Period
+     - Cycles
+   * - shift (load and unload)
+     - 1
+     - 1
+     - 10 ns
+     - the longest chain, 1,801 (run ``own-1``)
+   * - capture
+     - 0
+     - 1
+     - 1.111 ns
+     - as the test program sets
+   * - return to function
+     - 0
+     - 0
+     - 1.111 ns
+     - ``rst_n`` low for at least 8 cycles, then every treelet descriptor
+       written again
+
+While ``scan_en`` is high the clock gates are open and every SRAM's chip
+enable and write enable are held low, so shifting never writes an SRAM. In
+capture the clock gates follow their functional enables, and a capture cycle
+can write any SRAM, which is why the treelet table is written again after a
+test. No logic of this revision reads ``test_mode``, which selects the timing
+mode only.
+
+Views
+-----
+
+Each level's views are written from its final routed database. The ray core
+takes those of ``node_addresser``, and the slice's own are used inside the
+block. The rebuild for the outline above has not yet written the top's views.
+
+.. list-table:: Views of ``node_addresser``
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - View
+     - Corners or modes
+     - Content
+   * - Liberty
+     - SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C)
+     - timing model of the whole block, each corner written in a session of
+       its own. The SRAM models are typical only and stand in at every
+       corner.
+   * - LEF
+     -
+     - abstract with the outline, the pins and every layer that the block
+       uses blocked over the outline
+   * - netlist
+     -
+     - Verilog of the top with its four slice instances, without tap or
+       filler cells, and the slice's netlist beside it
+   * - SPEF
+     - SS, TT, FF
+     - the routed top's extraction, one file a corner. The kit has one RC
+       model, so the three carry the same values.
+   * - SDC
+     - ``func``, ``capture``, ``shift``
+     - one file a mode. Every port delay that the block's constraints count
+       from a reference register is written as a number, the budget plus
+       that register's clock arrival for an input and less it for an output.
+       The arrival is taken at SS for the maximum delays and at FF for the
+       minimum ones, late or early as the check takes it. The numbers lose the
+       common clock pessimism that a reference pin gets back, so they lie a
+       few picoseconds on the safe side.
+   * - GDS
+     -
+     - merged layout of both levels. The SRAM cells are empty, because the
+       kit has no SRAM layout.
+
+Power
+-----
+
+The power at the virus load comes from the testbench's virus run. The SRAM
+views have no power model. The SRAMs count at the specification's estimates,
+and the totals are estimates too.
+
+.. list-table:: Power at the virus load
+   :header-rows: 1
+   :widths: 50 26 24
+
+   * - Part
+     - Power (mW)
+     - Run
+   * - standard cells of the four slices and the top
+     - 39.9
+     - ``own-2``
+   * - 31 SRAMs (estimate)
+     - 77.8
+     - estimate
+   * - block (estimate)
+     - 117.7, and 147.1 at 1.25 times
+     - ``own-2``
+
+At 0.7 V the block draws about 168 mA at the virus load. The virus run behind
+that power reached a bank duty of 0.254 and an R duty of 0.481 (run
+``bench-2``), short of every bank read in every cycle. The cell figure is
+therefore low for a full virus load. The sign-off command's figure for the top,
+197.8 mW (run ``route-3``), counts each SRAM both by its view and by its
+estimate.
