@@ -373,9 +373,20 @@ signoff:
 	signoff run signoff/$(SLICE).toml
 	$(MAKE) gds-$(TOP)
 	signoff run signoff/$(TOP).toml
-	$(MAKE) four-state scan-flush scan-flush-faults flat-timing vt-share flat-ir
+	$(MAKE) four-state scan-flush scan-flush-faults flat-timing vt-share flat-ir targets-final
 
-.PHONY: signoff
+# the floorplan targets on the final databases: utilization in the
+# specification's window, channels, pin sides, chains and layers
+targets-final: flow/targets.tcl
+	@status=0; \
+	for level in $(LEVELS); do \
+	  log=$(BUILD_DIR)/$$level/layout/final.targets.log; \
+	  DESIGN=$$level STAGE=final $(PNR) flow/targets.tcl > $$log 2>&1 || status=1; \
+	  sed -n '/^utilization/,$$p' $$log; \
+	done; \
+	exit $$status
+
+.PHONY: signoff targets-final
 
 # hand-off views
 # Both levels are handed off from their final databases: GDS, netlist,

@@ -19,11 +19,12 @@ set keep_out 2.0
 set chain_limit 2000
 set clock_offset 2.0
 dict set level_targets traversal_slice {
-  utilization {0.45 0.55} chains 8 signal_layer M6 pin_layer M5 supply_layer M6
+  utilization {0.45 0.55} final_utilization {0.515 0.525} chains 8 signal_layer M6 pin_layer M5
+  supply_layer M6
 }
 dict set level_targets node_addresser {
   chains 6 signal_layer M7 supply_layer M9
-  slices {u_slice0 R0 u_slice1 MY u_slice2 MX u_slice3 R180}
+  slices {u_slice0 R0 u_slice1 MY u_slice2 MX u_slice3 R180} channel 12
 }
 set targets [dict get $level_targets $design]
 
@@ -38,16 +39,23 @@ foreach inst [$block getInsts] {
 }
 
 # utilization
-# The window holds from detailed placement on. The 52% of the specification
-# is reached only once the clock tree and hold buffers are in.
+# The wide window holds from detailed placement on. The 52% of the
+# specification is reached only once the clock tree and hold buffers are in,
+# so its own window holds on the final database.
+# Fillers take no part, so the final database reads as the placed one.
 set used 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} continue
   set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
 }
 set utilization [expr {100 * $used / ([$core dx] * double([$core dy]))}]
-if {[dict exists $targets utilization] && $step >= 5} {
-  lassign [dict get $targets utilization] low high
+set window utilization
+if {$step == 99 && [dict exists $targets final_utilization]} {
+  set window final_utilization
+}
+if {[dict exists $targets $window] && $step >= 5} {
+  lassign [dict get $targets $window] low high
   if {$utilization < 100 * $low || $utilization > 100 * $high} {
     miss [format "utilization %.1f%% lies outside %g%% to %g%%" $utilization [expr {100 * $low}] [expr {100 * $high}]]
   }
@@ -234,7 +242,37 @@ if {[dict exists $targets slices]} {
   }
 }
 
+# channels
+# Each row of partitions is measured from the die edge, across the channel
+# between them, to the other edge.
+if {[dict exists $targets channel]} {
+  set limit [dict get $targets channel]
+  set rows [dict create]
+  foreach inst [instances_of [lindex $block_views 0]] {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+  }
+  dict for {bottom row} $rows {
+    set edge [$die xMin]
+    set last "the west edge"
+    foreach item [lsort -integer -index 0 $row] {
+      lassign $item left right name
+      set gap [microns [expr {$left - $edge}]]
+      if {$gap > $limit} {
+        miss [format "channels: %.3f um between %s and %s, over %g um" $gap $last $name $limit]
+      }
+      set edge $right
+      set last $name
+    }
+    set gap [microns [expr {[$die xMax] - $edge}]]
+    if {$gap > $limit} {
+      miss [format "channels: %.3f um between %s and the east edge, over %g um" $gap $last $limit]
+    }
+  }
+}
+
 # scan chains
+# A chain passes the buffers and inverter pairs that repair puts in.
 proc scan_loads {net} {
   set loads {}
   foreach bterm [$net getBTerms] {
@@ -247,7 +285,7 @@ proc scan_loads {net} {
     set inst [$iterm getInst]
     set master [$inst getMaster]
     set pin [[$iterm getMTerm] getName]
-    if {[regexp {^(BUF|HB)} [$master getName]]} {
+    if {[regexp {^(BUF|HB|INV)} [$master getName]]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend loads {*}[scan_loads [$output getNet]]
@@ -465,6 +503,13 @@ puts [format "utilization     %.1f%% (%d cells, %d macros)" $utilization [llengt
 if {[dict exists $targets utilization]} {
   lassign [dict get $targets utilization] low high
   puts [format "                %g%% to %g%% from 5_detail_place on" [expr {100 * $low}] [expr {100 * $high}]]
+}
+if {[dict exists $targets final_utilization]} {
+  lassign [dict get $targets final_utilization] low high
+  puts [format "                %g%% to %g%% on the final database" [expr {100 * $low}] [expr {100 * $high}]]
+}
+if {[dict exists $targets channel]} {
+  puts "channels        at most [dict get $targets channel] um in each row of partitions"
 }
 if {$step < 5} {
   puts "keep-out        $macro_halo um around every macro, rows only ($unlegalized cells of global placement inside)"
