@@ -15,7 +15,7 @@ proc location {iterm} {
 proc add_buffer {name master input x y} {
   global block tree_cells tree_nets
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_out]
   $output setSigType CLOCK
   foreach pin [$inst getITerms] {
     if {[$pin isInputSignal]} {
@@ -28,7 +28,7 @@ proc add_buffer {name master input x y} {
   $inst setLocation [expr {round($x * $scale)}] [expr {round($y * $scale)}]
   $inst setPlacementStatus PLACED
   lappend tree_cells $name
-  lappend tree_nets $name
+  lappend tree_nets ${name}_out
   return $output
 }
 
@@ -191,7 +191,7 @@ foreach group {west centre east} {
   set stages 0
   while {$target - $arrival($group) > $step / 2} {
     set stage [get_full_name [insert_buffer -buffer_cell $tree_buffers -load_pins clock_tap_$group/A \
-      -location [list [microns $x] [microns $y]] -buffer_name clock_delay_$group -net_name clock_delay_$group]]
+      -location [list [microns $x] [microns $y]] -buffer_name clock_delay_$group -net_name clock_delay_${group}_out]]
     set net [get_full_name [get_nets -of_objects [get_pins $stage/Y]]]
     assign_ndr -ndr clock_trunk -net $net
     lappend tree_cells $stage
