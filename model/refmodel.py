@@ -6,6 +6,8 @@ import random
 MASK24 = (1 << 24) - 1
 MASK34 = (1 << 34) - 1
 MASK64 = (1 << 64) - 1
+MASK80 = (1 << 80) - 1
+MASK49 = (1 << 49) - 1
 STACK_ENTRIES = 16
 TREELETS = 128
 RAYS = 25
@@ -35,6 +37,10 @@ def hit_hash(ray, line):
     x = (x * 0xBF58476D1CE4E5B9) & MASK64
     x ^= x >> 32
     return (x | (x >> 8)) & 0xFF
+
+
+def loop_visits(ray):
+    return 32 * (ray >> 7) + (ray & 7)
 
 
 def popcount(value):
@@ -83,16 +89,26 @@ class Image:
         offset = (line - self.base) & MASK34
         return offset if offset < self.size else None
 
-    def put(self, line, header, occupied):
+    # Planes are line bits [127:80] with the fill polarity of bits [511:128]
+    # in bit 48. None stands for the usual planes: occupied mask, the line's
+    # own address and a fill that follows address bit 0.
+    def put(self, line, header, occupied, planes=None):
         index = self.index(line)
         assert index is not None, "line %x outside the image" % line
         assert index not in self.nodes, "line %x written twice" % line
-        self.nodes[index] = (header, occupied & 0xFF)
+        self.nodes[index] = (header, occupied & 0xFF, planes)
 
     def node(self, line):
         index = self.index(line)
         assert index is not None, "traversal left the image at line %x" % line
-        return self.nodes.get(index, (0, 0))
+        return self.nodes.get(index, (0, 0, None))[:2]
+
+    def planes(self, index):
+        header, occupied, planes = self.nodes.get(index, (0, 0, None))
+        if planes is None:
+            line = self.line(index)
+            planes = ((line & 1) << 48) | (line << 8) | occupied
+        return planes
 
 
 # traversal
@@ -126,7 +142,7 @@ class Trace:
         return int(self.error) | (int(self.overflows > 0) << 1)
 
 
-def traverse(ray, treelet, root, image, table, error_lines):
+def traverse(ray, treelet, root, image, table, error_lines, loop=False):
     trace = Trace()
     key = order_key(ray)
 
@@ -165,7 +181,13 @@ def traverse(ray, treelet, root, image, table, error_lines):
             current_treelet = children_treelet
             current_base = word & MASK34
 
-        mask = occupied & hit_hash(ray, line)
+        # In a loop phase the box-test unit hits every occupied slot, and
+        # only the leaves at the ray's last visit.
+        if loop:
+            last = len(trace.lines) >= loop_visits(ray)
+            mask = occupied & (~internal & 0xFF if last else 0xFF)
+        else:
+            mask = occupied & hit_hash(ray, line)
 
         leaf_hits = mask & ~internal & 0xFF
         leaves_before = len(trace.leaves)
@@ -264,6 +286,7 @@ class Case:
         self.jobs = []
         self.regions = {}
         self.reads = []
+        self.loop_phases = set()
 
     def new_phase(self, table=None):
         self.tables.append(list(table if table is not None else self.tables[-1]))
@@ -293,7 +316,8 @@ class Case:
         return job
 
     def trace(self, ray, treelet, root, phase):
-        return traverse(ray, treelet, root, self.image, self.tables[phase], self.error_lines)
+        return traverse(ray, treelet, root, self.image, self.tables[phase], self.error_lines,
+                        phase in self.loop_phases)
 
     def expect_reads(self, phase):
         # Rays of the phase run one after another, each on a single line, in
@@ -339,8 +363,8 @@ class Case:
 
         image_rows = []
         for index in range(self.image.size):
-            header, occupied = self.image.nodes.get(index, (0, 0))
-            image_rows.append(["%020x" % header, "%02x" % occupied])
+            header = self.image.nodes.get(index, (0, 0, None))[0]
+            image_rows.append(["%020x" % header, "%013x" % self.image.planes(index)])
         emit("image.hex", image_rows)
 
         emit("treelets.hex", [["%016x" % word] for table in self.tables for word in table])
@@ -465,21 +489,69 @@ def pick_root(case, ray, candidates, phase, low, high, target=None):
     return case.rng.choice(choices)[1:]
 
 
+# loops
+
+LOOP_CHILD_BASE = 0x7FFFFE
+LOOP_OCCUPIED = 0xD1
+LOOP_LEAF_LINES = [2, 1, 3, 3, 1, 1, 0, 0]
+
+
+def loop_pair(case, phase, treelet, index):
+    # Two lines of one bank whose 512 bits are each other's complement. The
+    # line at index + 4 has internal slots 0 to 3 and its child at offset 0,
+    # the line at index, so the child base is even. The complement has
+    # internal slots 4 to 7, its child in slot 5 at offset 1 and a child
+    # treelet field that names its own treelet, which brings it back to the
+    # first line. Each hits one internal child and one leaf.
+    line = case.image.line(index)
+    base = (line - LOOP_CHILD_BASE) & MASK34
+    case.tables[phase][treelet] = descriptor(base, MASK24)
+    prim_base = case.rng.randrange(1 << 24)
+    key = case.rng.randrange(1 << 34)
+    header = pack_header(LOOP_CHILD_BASE, prim_base, 0x0F, LOOP_LEAF_LINES, 0x7F & ~treelet)
+    planes = (key << 8) | LOOP_OCCUPIED
+    case.image.put(case.image.line(index + 4), header, LOOP_OCCUPIED, planes)
+    case.image.put(line, ~header & MASK80, ~LOOP_OCCUPIED & 0xFF, ~planes & MASK49)
+    return base
+
+
+def cold_chain(case, base, indices):
+    # lines read once each: every line's single internal child is the next
+    lines = [case.image.line(index) for index in indices]
+    for line, child in zip(lines, lines[1:] + lines[:1]):
+        leaf_lines = [0, 1, 0, 0, 0, 0, 0, 0]
+        header = pack_header((child - base) & MASK24, case.rng.randrange(1 << 24), 0x01, leaf_lines, 0)
+        case.image.put(line, header, 0x03)
+    return (lines[0] - base) & MASK24
+
+
+def loops(case, phase, first_index, first_treelet, hit_first_ray, cold=0, cold_first_ray=0):
+    # Ray k goes to slice k mod 4 and stays in that slice's bank. The first
+    # cold rays of each slice run on lines that miss, the others loop on the
+    # bank's resident pair until their visits run out.
+    case.loop_phases.add(phase)
+    assert first_index % 4 == 0 and case.image.line(first_index) % 4 == 0
+    bases = [loop_pair(case, phase, first_treelet + bank, first_index + bank) for bank in range(SLICES)]
+    next_index = [first_index + 8 + bank for bank in range(SLICES)]
+    for k in range(SLICES * RAYS):
+        bank = k % SLICES
+        if k // SLICES < cold:
+            ray = cold_first_ray + k
+            indices = [next_index[bank] + 4 * visit for visit in range(loop_visits(ray))]
+            next_index[bank] = indices[-1] + 4
+            root = cold_chain(case, bases[bank], indices)
+        else:
+            ray = hit_first_ray + k
+            root = LOOP_CHILD_BASE + 4 * (k // SLICES % 2)
+        case.add_job(phase, ray, first_treelet + bank, root)
+    return max(next_index) - first_index
+
+
 # runs
 
-def make_virus():
-    case = Case("virus", 0x123400000, 8192, 1)
-    for number in range(4):
-        case.treelet(10 + number, 2048 * number, 2048, pad=case.rng.randrange(64))
-    shape = Shape([1, 2, 2, 3], switch=0.08, targets=[10, 11, 12, 13])
-    candidates = []
-    for number in range(4):
-        for root in forest(case, 10 + number, 5, shape, 26):
-            candidates.append((10 + number, root))
-    for number in range(600):
-        ray = number % 1024
-        treelet, root = pick_root(case, ray, candidates, 0, 12, 80)
-        case.add_job(0, ray, treelet, root)
+def make_virus(cold=0):
+    case = Case("virus", 0x123400000, 4096, 1)
+    loops(case, 0, 16, 10, 640, cold, 384)
     return case
 
 
@@ -517,7 +589,7 @@ def warm_up(case, treelet):
     order = sorted(case.image.nodes, key=lambda index: -(unpack_header(case.image.nodes[index][0])[2] != 0))
     for index in order:
         line = case.image.line(index)
-        header, occupied = case.image.nodes[index]
+        header, occupied = case.image.nodes[index][:2]
         internal = unpack_header(header)[2]
         ray = next(ray for ray in free if not hit_hash(ray, line) & occupied & internal)
         free.remove(ray)
@@ -644,6 +716,12 @@ def make_misses():
         for member in range(2):
             delay = 100 if pair == 0 and member == 0 else 16
             case.add_job(phase, 864 + 2 * pair + member, 22, case.offset(22, index), delay)
+
+    # every bank loaded, with five rays a slice on lines that miss
+    phase = case.new_phase()
+    first = case.take(22, 1024)
+    first += -first % 4
+    assert loops(case, phase, first, 30, 384, 5, 128) <= 1020
     return case
 
 
@@ -830,10 +908,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                       "..", "tests", "cases"))
+    parser.add_argument("--cold", type=int, default=0,
+                        help="rays a slice on lines that miss, in the virus")
     parser.add_argument("runs", nargs="*", default=list(RUNS))
     arguments = parser.parse_args()
     for name in arguments.runs:
-        case = RUNS[name]()
+        case = make_virus(arguments.cold) if name == "virus" else RUNS[name]()
         case.finish()
         case.write(arguments.out)
         print(case.summary())

@@ -49,3 +49,100 @@ lookups in a slice, the fairness between buffered and fresh hit results), one
 changes how often ``axi_rready`` rises while fill-buffer reads wait, one is a
 ray-start gate that the top already holds at the pins, and one, a leaf tag
 compare, is believed equivalent but was not proved.
+
+``mutants-3`` repeated the check at both levels on the RTL of ``f724fc0``,
+with the testbench of ``bench-3``::
+
+    signoff run signoff/traversal_slice.toml --only bench,mutants -j 5
+    signoff run signoff/node_addresser.toml --only bench,mutants -j 4
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules, caught
+     - Control logic, caught
+     - Survivors
+   * - top
+     - 28 of 30
+     - 20 of 20
+     - 2
+   * - slice
+     - 29 of 30
+     - 18 of 20
+     - 3
+
+The ``axi_rready`` mutant (top, 101) is caught now, by the misses run. Its last
+phase loads every bank and keeps fill-buffer reads waiting, and there
+``axi_rready`` must be high in one cycle in three. The mutant raises it in one
+cycle in two::
+
+    BENCH FAIL misses cycle 22985 (25548.6 ns): under a full bank load with
+      fills waiting, axi_rready was high in 0.500 of the cycles, not one in three
+
+The other five survivors stay, for the reasons below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 35 55
+
+   * - Mutant
+     - Change
+     - Why no test catches it
+   * - top 18
+     - the allocator's grant pointers reset to the other end
+       (``top_allocator.v:105``)
+     - It changes which slice the allocator serves first when two request
+       one bank in one cycle. The interface leaves that order free, and every
+       ray's lines, leaf requests and done record stay the same.
+   * - top 27
+     - bit 1 of the round-robin pointer of slice 1's descriptor lookups
+       inverted (``slice_arbiter.v:24``)
+     - It gives slot 1 an earlier turn. A slot asks for one lookup for each
+       treelet change, so no other slot starves, and the order of lookups is
+       free.
+   * - slice 99
+     - the buffered candidate reloaded in every cycle
+       (``slice_hit_path.v:143``)
+     - A waiting candidate that has not had its turn is replaced by the next
+       eligible ray, which changes the order in which buffered hit results are
+       taken. The arbiter still comes round to every eligible ray, and the
+       order is free.
+   * - slice 102
+     - the slice's ray-start gate open from reset (``slice_control.v:108``)
+     - The slice then grants its start credits to the top before the reset
+       sweep ends. The top grants ray-start credits at the pins only once
+       every bank's sweep has ended, so no start reaches a slice earlier, and
+       nothing at the pins changes. Only a test of the slice at its own
+       ports could see it, and the slice is tested where it stands.
+   * - slice 8
+     - the slot compare of the leaf-queue tag stuck at 1 for slot 20
+       (``traversal_slice.v:163``)
+     - The slot would clear its leaf flag whenever any group with its tag
+       sends its last leaf. Its tag names the queue position of its own last
+       group, and no other group can hold that position until that group has
+       gone, so the extra clear never acts. A formal check shows it for
+       50 cycles from the start.
+
+The leaf tag check is ``tests/leaf_tag/leaf_tag.sby``. It wires the real leaf
+queue and 25 real ray slots as the slice does, leaves every decision of the
+hit path free but the structure of its ``leaf_add`` and ``take`` signals, and
+asserts that a slot with its leaf flag set owns the position that its tag
+names, so that a last leaf with that tag always belongs to it. The bounded
+task passed all 100 steps, which hold up to 50 clock cycles from the start,
+reset included, enough to wrap the 16-entry queue twice::
+
+    sby -f -d build/leaf_tag tests/leaf_tag/leaf_tag.sby bounded
+    engine_0: No output asserted in 100 frames.
+    summary: engine_0 (abc bmc3) returned PASS
+
+With the queue's slot input wired to the wrong slot, it fails in step 3. The
+unbounded task (``abc pdr``) had not finished after 30 minutes, nor k-induction
+with yices after 15, because the queue's clock-gated storage brings the gates'
+latches into the model. The argument for every cycle is that the assertions,
+taken together, carry over from one cycle to the next: an added group takes
+the free position at the tail, a written position is never one that is held,
+and a group that sends its last leaf leaves its position empty in the same
+cycle.
+The mutant is therefore kept as a survivor, shown equivalent to 50 cycles but
+not proved.

@@ -161,7 +161,7 @@ module axi_memory
             error_beats++;
           end else if (index >= 0) begin
             rresp <= (draw(4) == 0) ? 2'd1 : 2'd0;
-            rdata <= node_line(pending_line[chosen], image_words[2 * index], image_words[2 * index + 1][7:0]);
+            rdata <= node_line(image_words[2 * index], image_words[2 * index + 1][48:0]);
           end else begin
             rresp <= 2'd0;
             rdata <= {16{32'hBAD0_11E5}};

@@ -44,16 +44,22 @@ package bench_pkg;
     return x[7:0] | x[15:8];
   endfunction
 
-  // Box planes carry the line's own address and occupied mask, because the
-  // box-test unit sees only the data; the rest alternates 0101 and 1010 by line.
-  function automatic logic [511:0] node_line(logic [33:0] line, logic [79:0] header,
-                                             logic [7:0] occupied);
+  // The image gives each line's header and its bits [127:80], which hold the
+  // occupied mask and the line's own address because the box-test unit sees
+  // only the data. Bit 48 of the planes word chooses 1010 or 0101 for the
+  // rest of the line.
+  function automatic logic [511:0] node_line(logic [79:0] header, logic [48:0] planes);
     logic [511:0] data;
-    data = line[0] ? {64{8'hAA}} : {64{8'h55}};
+    data = planes[48] ? {64{8'hAA}} : {64{8'h55}};
     data[79:0] = header;
-    data[87:80] = occupied;
-    data[127:88] = {6'b0, line};
+    data[127:80] = planes[47:0];
     return data;
+  endfunction
+
+  // visits of a ray in a loop phase, after which the box-test unit hits
+  // only leaves
+  function automatic int loop_visits(logic [9:0] ray);
+    return 32 * int'(ray[9:7]) + int'(ray[2:0]);
   endfunction
 
   function automatic logic [31:0] next_random(logic [31:0] state);

@@ -10,6 +10,7 @@ module box_test_unit
   input  int           line_credits,
   input  int           credit_delay,
   input  logic [31:0]  seed,
+  input  logic         loop,
 
   input  logic         line_valid,
   output logic         line_ready,
@@ -45,6 +46,15 @@ module box_test_unit
   int tail;
   int queued;
 
+  // loop phases: results by the cycle they are due, and visits by ray
+  localparam int SPAN = 64;
+  logic due_valid [SPAN];
+  logic [4:0] due_slot [SPAN];
+  logic [7:0] due_mask [SPAN];
+  logic [2:0] due_key [SPAN];
+  logic [79:0] due_node [SPAN];
+  int visits [1024];
+
   initial begin
     errors = 0;
     line_ready = 0;
@@ -63,6 +73,10 @@ module box_test_unit
       head = 0;
       tail = 0;
       queued = 0;
+      foreach (due_valid[i])
+        due_valid[i] = 0;
+      foreach (visits[i])
+        visits[i] = 0;
       foreach (returns[i])
         returns[i] = 0;
       random_state = seed;
@@ -78,7 +92,9 @@ module box_test_unit
         end else begin
           held_credits--;
         end
-        if (queued == DEPTH) begin
+        if (loop) begin
+          schedule(line_data);
+        end else if (queued == DEPTH) begin
           errors++;
           $display("BENCH FAIL cycle %0d: bt%0d result queue overflow", cycle, number);
         end else begin
@@ -118,7 +134,9 @@ module box_test_unit
       end
 
       // hit result for the next cycle
-      if (queued > 0 && result_due[head] <= cycle + 1 && hit_credits > 0) begin
+      if (loop) begin
+        send_due();
+      end else if (queued > 0 && result_due[head] <= cycle + 1 && hit_credits > 0) begin
         hit_valid <= 1;
         hit_slot <= result_slot[head];
         hit_mask <= result_mask[head];
@@ -132,5 +150,66 @@ module box_test_unit
       end
     end
   end
+
+  // In a loop phase the lines of a slice alternate between two contents, and
+  // bit 511 tells which. A line whose content does not match the parity of
+  // its cycle gets its result one cycle late, so that the ray's next line,
+  // of the other content, leaves in a cycle of the right parity. A result
+  // due in a cycle that is taken moves by two cycles, and by one only when
+  // every cycle of the right parity is taken.
+  task automatic schedule(logic [511:0] data);
+    int visit;
+    int latency;
+    int wait_cycles;
+    int due;
+    bit found;
+    visit = visits[line_ray];
+    visits[line_ray]++;
+    latency = (data[511] == cycle[0]) ? LATENCY : LATENCY + 1;
+    found = 0;
+    for (int step = 0; step < 2 * SPAN && !found; step++) begin
+      wait_cycles = (step < SPAN) ? latency + ((step % 2 == 0) ? step : -step - 1) : step - SPAN + 2;
+      found = wait_cycles >= 2 && wait_cycles < SPAN && !due_valid[(cycle + wait_cycles) % SPAN];
+    end
+    if (!found) begin
+      errors++;
+      $display("BENCH FAIL cycle %0d: bt%0d has no free cycle for a result", cycle, number);
+    end else begin
+      // every occupied slot is hit, and at the last visit only the leaves
+      due = (cycle + wait_cycles) % SPAN;
+      due_valid[due] = 1;
+      due_slot[due] = line_slot;
+      due_mask[due] = data[87:80] & ((visit + 1 >= loop_visits(line_ray)) ? ~data[55:48] : 8'hFF);
+      due_key[due] = order_key(line_ray);
+      due_node[due] = data[79:0];
+    end
+  endtask
+
+  // A result that finds no hit-result credit waits for the next free cycle.
+  task automatic send_due();
+    int now;
+    int later;
+    now = (cycle + 1) % SPAN;
+    hit_valid <= 0;
+    if (due_valid[now] && hit_credits > 0) begin
+      hit_valid <= 1;
+      hit_slot <= due_slot[now];
+      hit_mask <= due_mask[now];
+      hit_key <= due_key[now];
+      hit_node <= due_node[now];
+      due_valid[now] = 0;
+      hit_credits--;
+    end else if (due_valid[now]) begin
+      later = (now + 1) % SPAN;
+      while (due_valid[later] && later != now)
+        later = (later + 1) % SPAN;
+      due_valid[later] = 1;
+      due_slot[later] = due_slot[now];
+      due_mask[later] = due_mask[now];
+      due_key[later] = due_key[now];
+      due_node[later] = due_node[now];
+      due_valid[now] = 0;
+    end
+  endtask
 
 endmodule

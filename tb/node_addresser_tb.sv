@@ -185,6 +185,7 @@ module node_addresser_tb;
   int beat_gap = 0;
   logic hold = 0;
   logic leaf_hold = 0;
+  logic loop = 0;
 
   wire [31:0] partner_errors [11];
   int memory_outstanding;
@@ -219,6 +220,7 @@ module node_addresser_tb;
     box_test_unit box (
       .clk(clk), .rst_n(rst_n), .cycle(cycle), .number(n),
       .line_credits(line_credits), .credit_delay(line_credit_delay), .seed(seed_of(test, 3 + n)),
+      .loop(loop),
       .line_valid(bt_line_valid[n]), .line_ready(bt_line_ready[n]), .line_slot(bt_line_slot[n]),
       .line_ray(bt_line_ray[n]), .line_data(bt_line_data[n]),
       .hit_valid(bt_hit_valid[n]), .hit_ready(bt_hit_ready[n]), .hit_slot(bt_hit_slot[n]),
@@ -291,7 +293,7 @@ module node_addresser_tb;
     index = index_of(line);
     if (index < 0)
       return '0;
-    return node_line(line, image_words[2 * index], image_words[2 * index + 1][7:0]);
+    return node_line(image_words[2 * index], image_words[2 * index + 1][48:0]);
   endfunction
 
   // failures
@@ -359,6 +361,25 @@ module node_addresser_tb;
   int window_in_flight_min = 0;
   int window_r_stalls = 0;
   int window_r_idle = 0;
+  int window_r_ready = 0;
+  int window_r_starved = 0;
+  int window_beats = 0;
+  int window_reads = 0;
+  real window_toggle = 0.0;
+
+  // Bank reads are placed by what leaves the pins. A node line was read from
+  // its bank 4 cycles before it leaves (a delivered line stands for its
+  // install's tag read), and an AR for a lookup that missed 5 cycles before.
+  localparam int LINE_READ_LAG = 4;
+  localparam int AR_READ_LAG = 5;
+  localparam int WINDOW_LIMIT = 4096;
+  bit marking = 0;
+  int window_first = 0;
+  bit bank_read [SLICES][WINDOW_LIMIT];
+  logic [511:0] last_line [SLICES];
+  bit line_seen [SLICES];
+  int line_pairs [SLICES];
+  int line_complements [SLICES];
   int first_start_credit = 0;
   int last_start_credit = 0;
   int low_cycles = 0;
@@ -396,6 +417,11 @@ module node_addresser_tb;
 
   function automatic string describe(logic [511:0] data);
     return $sformatf("line %h (header %h, mask %h)", data[121:88], data[79:0], data[87:80]);
+  endfunction
+
+  function automatic void mark_read(logic [1:0] bank, int at);
+    if (marking && at >= window_first && at < window_first + WINDOW_LIMIT)
+      bank_read[bank][at - window_first] = 1;
   endfunction
 
   function automatic int in_flight();
@@ -443,6 +469,13 @@ module node_addresser_tb;
           job = ray_job[ray];
           lines_seen++;
           last_progress = ticks;
+          if (in_window && line_seen[n]) begin
+            line_pairs[n]++;
+            if (bt_line_data[n] === ~last_line[n])
+              line_complements[n]++;
+          end
+          last_line[n] = bt_line_data[n];
+          line_seen[n] = 1;
           if (slot >= RAYS) begin
             fail($sformatf("bt%0d: node line for ray %0d in slot %0d, beyond the slice's %0d slots",
                            n, ray, slot, RAYS));
@@ -467,6 +500,7 @@ module node_addresser_tb;
             end else begin
               logic [33:0] line;
               line = node_words[field(job, NODE_FIRST) + job_lines[job]];
+              mark_read(line[1:0], int'(cycle) - LINE_READ_LAG);
               if (bt_line_data[n] !== expected_data(line))
                 fail($sformatf("ray %0d node line %0d of %0d on bt%0d: expected line %h, seen %s",
                                ray, job_lines[job] + 1, field(job, NODE_COUNT), n, line,
@@ -558,6 +592,7 @@ module node_addresser_tb;
         index = index_of(axi_araddr[39:6]);
         reads_seen++;
         last_progress = ticks;
+        mark_read(axi_araddr[7:6], int'(cycle) - AR_READ_LAG);
         if (index < 0) begin
           fail($sformatf("read of line %h, outside the BVH image", axi_araddr[39:6]));
         end else begin
@@ -579,6 +614,10 @@ module node_addresser_tb;
         window_r_stalls++;
       if (in_window && axi_rvalid !== 1'b1)
         window_r_idle++;
+      if (in_window && axi_rready === 1'b1)
+        window_r_ready++;
+      if (in_window && axi_rvalid === 1'b1 && axi_rready === 1'b1)
+        window_beats++;
     end
   end
 
@@ -939,56 +978,43 @@ module node_addresser_tb;
   endtask
 
   // runs
+  // Every slot loops on lines of its own slice's bank, so that every bank is
+  // read in every cycle while no ray starts or ends.
   task automatic run_virus();
-    logic [31:0] hits_before, misses_before, hits_after, misses_after;
-    int beats_before, opened, closed, raised;
-    int hits_from, misses_from, hits_to, misses_to;
-    program_table(0);
+    real from_ns;
+
+    // only the descriptors that the rays read, to keep the run short
+    for (int treelet = 0; treelet < 128; treelet++) begin
+      if (treelet_words[treelet][63]) begin
+        write_register(TREELET_LO + 12'(8 * treelet), treelet_words[treelet][31:0]);
+        write_register(TREELET_HI + 12'(8 * treelet), treelet_words[treelet][63:32]);
+      end
+    end
     clear_reads();
+    loop = 1;
     push_phase(0);
-    while (started_count == 0)
-      @(negedge clk);
-    repeat (800) @(negedge clk);
-
-    // counters are timed by the acknowledge of each read
-    regs.access(0, HITS, 0, hits_before, raised, hits_from);
-    regs.access(0, MISSES, 0, misses_before, raised, misses_from);
-    beats_before = beats_seen;
-    opened = cycle;
-    window_in_flight_min = MAX_JOBS;
-    in_window = 1;
-    repeat (3000) @(negedge clk);
-    in_window = 0;
-    closed = cycle;
-    $display("FIGURE virus_r_duty %0.3f", real'(beats_seen - beats_before) / real'(closed - opened));
-    regs.access(0, HITS, 0, hits_after, raised, hits_to);
-    regs.access(0, MISSES, 0, misses_after, raised, misses_to);
-    $display("FIGURE virus_bank_duty %0.3f",
-             (real'(hits_after - hits_before) / real'(hits_to - hits_from) +
-              real'(misses_after - misses_before) / real'(misses_to - misses_from)) / 4.0);
-    $display("virus window: cycles %0d to %0d, at least %0d rays in flight, R beats held by rready low in %0d cycles, none pending in %0d",
-             opened, closed, window_in_flight_min, window_r_stalls, window_r_idle);
-    if (pushed_count == started_count)
-      fail("the virus ran out of rays before its window closed");
-
+    check_slices(0);
+    repeat (300) @(negedge clk);
+    from_ns = $realtime;
+    measure_loop("virus", 3000);
+    $display("FIGURE virus_from_ns %0.1f", from_ns);
+    $display("FIGURE virus_to_ns %0.1f", from_ns + 3000.0 * period_ns);
+    if (window_reads == 0 && window_toggle < 1.0)
+      fail("with no miss in the window, a node line was not the complement of the line before it on its port");
     hold = 1;
     wait_rays();
+    loop = 0;
     check_counters("virus");
   endtask
 
-  task automatic run_hits(input bit random_banks);
-    logic [31:0] misses_before, misses_after;
-    int lines_before, lines_after, opened, closed, waited;
-    run_phase(0, "warm-up");
-    program_table(1);
-    clear_reads();
-    push_phase(1);
-
-    // ray k in slice k mod 4
+  // ray k must take slice k mod 4, as the dispatch rule gives when all
+  // start at once
+  task automatic check_slices(input int phase);
+    int waited;
     waited = 0;
-    for (int k = 0; k < phase_jobs(1); k++) begin
+    for (int k = 0; k < phase_jobs(phase); k++) begin
       int job;
-      job = phase_first(1) + k;
+      job = phase_first(phase) + k;
       while (job_port[job] < 0 && job_state[job] != FINISHED && waited < 5000) begin
         @(negedge clk);
         waited++;
@@ -997,6 +1023,87 @@ module node_addresser_tb;
         fail($sformatf("ray %0d, started %0d-th, has its first line on bt%0d, expected bt%0d",
                        field(job, RAY), k, job_port[job], k % SLICES));
     end
+  endtask
+
+  // the L1 model offers a beat in every cycle in which a read is outstanding
+  always @(negedge clk)
+    if (in_window && memory_outstanding > 0 && axi_rvalid !== 1'b1)
+      window_r_starved++;
+
+  task automatic measure_loop(input string name, input int cycles);
+    int opened, closed, reads_before, least_reads;
+    real duty, toggle;
+    foreach (bank_read[b, i])
+      bank_read[b][i] = 0;
+    foreach (line_seen[n]) begin
+      line_seen[n] = 0;
+      line_pairs[n] = 0;
+      line_complements[n] = 0;
+    end
+    opened = cycle;
+    window_first = opened;
+    window_in_flight_min = MAX_JOBS;
+    window_dones = 0;
+    window_r_stalls = 0;
+    window_r_idle = 0;
+    window_r_ready = 0;
+    window_r_starved = 0;
+    window_beats = 0;
+    reads_before = reads_seen;
+    marking = 1;
+    in_window = 1;
+    repeat (cycles) @(negedge clk);
+    in_window = 0;
+    closed = cycle;
+    window_reads = reads_seen - reads_before;
+    repeat (2 * AR_READ_LAG) @(negedge clk);
+    marking = 0;
+
+    least_reads = cycles;
+    for (int b = 0; b < SLICES; b++) begin
+      int reads;
+      reads = 0;
+      for (int i = 0; i < closed - opened; i++)
+        reads += bank_read[b][i];
+      $display("%s window: bank %0d read in %0d of %0d cycles", name, b, reads, closed - opened);
+      if (reads < least_reads)
+        least_reads = reads;
+    end
+    toggle = 1.0;
+    for (int n = 0; n < SLICES; n++) begin
+      $display("%s window: bt%0d sent %0d lines, %0d of them the complement of the line before",
+               name, n, line_pairs[n] + 1, line_complements[n]);
+      if (line_pairs[n] == 0)
+        toggle = 0.0;
+      else if (real'(line_complements[n]) / real'(line_pairs[n]) < toggle)
+        toggle = real'(line_complements[n]) / real'(line_pairs[n]);
+    end
+    duty = real'(least_reads) / real'(closed - opened);
+    window_toggle = toggle;
+    $display("%s window: cycles %0d to %0d, at least %0d rays in flight, %0d finished, %0d reads",
+             name, opened, closed, window_in_flight_min, window_dones, window_reads);
+    $display("%s window: %0d R beats, rready high in %0d cycles, a beat held by rready low in %0d, none offered in %0d, of which %0d with a read outstanding",
+             name, window_beats, window_r_ready, window_r_stalls, window_r_idle, window_r_starved);
+    $display("FIGURE %s_bank_duty %0.3f", name, duty);
+    $display("FIGURE %s_r_duty %0.3f", name, real'(window_beats) / real'(closed - opened));
+    $display("FIGURE %s_line_toggle %0.3f", name, toggle);
+    if (window_in_flight_min < SLICES * RAYS)
+      fail($sformatf("%s: only %0d rays in flight at one time in the window", name, window_in_flight_min));
+    if (window_dones != 0)
+      fail($sformatf("%s: %0d rays finished inside the window", name, window_dones));
+    if (window_r_starved != 0)
+      fail($sformatf("%s: the L1 offered no beat in %0d cycles with a read outstanding", name, window_r_starved));
+  endtask
+
+  task automatic run_hits(input bit random_banks);
+    logic [31:0] misses_before, misses_after;
+    int lines_before, lines_after, opened, closed;
+    run_phase(0, "warm-up");
+    program_table(1);
+    clear_reads();
+    push_phase(1);
+
+    check_slices(1);
     repeat (100) @(negedge clk);
 
     read_register(MISSES, misses_before);
@@ -1119,6 +1226,40 @@ module node_addresser_tb;
         fail($sformatf("parked pairs: line %h parked after line %h but was read first",
                        node_words[field(job, NODE_FIRST)], node_words[field(job - 2, NODE_FIRST)]));
     end
+
+    run_fills(7);
+  endtask
+
+  // Every slot of a slice stays in its own bank, and five of them run on
+  // lines that miss, which the L1 returns at once.
+  task automatic run_fills(input int phase);
+    real ready;
+    line_credit_delay = 0;
+    leaf_credit_delay = 0;
+    latency_min = 0;
+    latency_max = 0;
+    beat_gap = 0;
+    reorder = 0;
+    accept_percent = 100;
+    program_table(phase);
+    clear_reads();
+    loop = 1;
+    push_phase(phase);
+    check_slices(phase);
+    repeat (300) @(negedge clk);
+    measure_loop("fills", 1500);
+
+    // While fill-buffer reads wait, the block raises axi_rready in one cycle
+    // in three, which leaves the fill buffer's single port a cycle for a read
+    // between each beat and its write.
+    ready = real'(window_r_ready) / 1500.0;
+    $display("FIGURE fills_r_ready %0.3f", ready);
+    if (ready < 0.32 || ready > 0.35)
+      fail($sformatf("under a full bank load with fills waiting, axi_rready was high in %0.3f of the cycles, not one in three",
+                     ready));
+    wait_rays();
+    loop = 0;
+    check_counters("fills");
   endtask
 
   task automatic run_shared_line(input int phase, input string where);
