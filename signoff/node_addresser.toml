@@ -59,6 +59,9 @@ reason = "every read is one beat, OKAY and EXOKAY are both good, and registers a
 
 [power]
 workload = "test=virus"
+# the steady window of the virus, after the rays have filled every slot
+from_ns = "virus_from_ns"
+to_ns = "virus_to_ns"
 # bump feed points: every crossing of a bump's own M9 and M8 straps wholly
 # under its 18 um pad, for bumps at (25 + 50i, 25 + 50j) um, VDD where i + j
 # is even. scripts/feed_points.py writes both lists from the floorplan's DEF.

@@ -99,3 +99,6 @@ reason = "fields that the interface carries and the slice takes elsewhere"
 
 [power]
 workload = "test=virus"
+# the steady window of the virus, after the rays have filled every slot
+from_ns = "virus_from_ns"
+to_ns = "virus_to_ns"
