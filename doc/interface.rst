@@ -487,7 +487,9 @@ Where requests meet
 
 The tables below give the outcome wherever two requests can meet on one line,
 set, port, table word or register, or state that their order is free. The last
-column names the bench runs (their ``+test`` value) in which the case occurs.
+column names the bench runs (their ``+test`` value) in which the case occurs,
+as counted by monitors on the committed testbench, or says that it was not
+counted.
 
 Lines and fill entries
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -505,7 +507,8 @@ error.
      - Bench runs
    * - Two slices request lines of one bank in one cycle
      - The bank takes one lookup a cycle, chosen round robin, and the other
-       request waits in the top. Both are served, in a free order.
+       request waits in the top. Both are served, in a free order, in the
+       first such cycle after reset too.
      - ``hits_random``
    * - Two slices miss the same line in one cycle
      - The bank takes the two lookups in successive cycles and both miss. The
@@ -635,6 +638,11 @@ when it enters the treelet again.
    * - Lookups of several slices in one cycle
      - One is served a cycle, round robin, in a free order.
      - ``treelet``, ``misses``, ``hits_random``
+   * - Rays of one slice need descriptors at the same time
+     - Every ray reads its descriptor. The order of the reads is free, and so
+       is which of the rays a descriptor write reaches, within the rule of
+       the register port.
+     - not counted
 
 Invalidate
 ~~~~~~~~~~
@@ -694,6 +702,12 @@ Rays and records
        order is free.
      - ``misses``, ``hits_random``, ``registers``, ``hits``, ``treelet``,
        ``overflow``, ``reset``
+   * - Hit results of several rays of one slice wait at the same time (for a
+       descriptor, a stack refill or room in the leaf queue)
+     - Each is taken once its ray can go on. The order in which they are
+       taken, and how they share cycles with hit results that arrive
+       meanwhile, is free.
+     - not counted
    * - Ray start with every slot in use
      - The start waits in the block's start queue, which is why only 4
        credits are granted.

@@ -425,6 +425,56 @@ macro tree and hung on the register tree.
      - 1
      - 10 ns
 
+Clock tree
+~~~~~~~~~~
+
+The top's tree is built by its own layout script, and only the leaf trees
+below the branch ends are left to the tree builder. A root buffer
+(``BUFx16f_ASAP7_75t_L``) at the clock port drives the trunk along the
+spine's centre line to a hub buffer at the die centre (177.23, 222.78 um).
+At the hub each of seven branches has its own driver and one repeater on the
+centre line halfway out (``BUFx12_ASAP7_75t_L`` throughout). Four branches end
+at the slice clock pins and three at the taps of the top's west, centre and
+east sink groups. Every branch is 139.2 um long, the distance from the die
+centre to a slice clock pin (88.18 um across and 51.04 um down to slice 0's
+pin at (89.05, 273.82) um, the same for every copy by the mirrored
+placement). The centre group's branch runs out to its repeater and back to
+match. Above the branch ends every path from the port passes the same four
+cells and the same 314.8 um of wire, so the balance holds at every corner.
+The trunk and branch nets have the double-width, double-spacing rule, and
+their cells and nets are fixed against repair.
+
+The top's sinks, the SRAM clock pins aside, are sorted along the spine and
+split into three groups of equal register count, a clock gate counting with
+the registers behind it. The leaf trees behind the clock gates are built
+first and the tap trees after them, so that gated and free registers of a
+group stay within about 30 ps. A slice's registers are clocked at the arrival
+at its clock pin plus its own latency, which the top takes from the slice's
+slow view as the middle of its shortest and longest tree paths with the 1.05
+late derate. Delay stages go in ahead of a group's tap until its mean late
+arrival at SS is within half a stage (about 15 ps) of the later of that
+latency and the latest group, so the top's registers sit in the middle of the
+slices' window rather than behind its end.
+
+.. list-table:: Insertion budget at SS (ps)
+   :header-rows: 1
+
+   * - Segment
+     - Plan
+     - Tree stage, run ``clock-1``
+   * - port to a slice clock pin
+     - 250
+     - 185
+   * - slice clock pin to its registers
+     - 300
+     - 262 to 302
+   * - port to the top's registers
+     -
+     - 445 to 481
+   * - latest arrival, flat (limit 595)
+     -
+     - 488
+
 Scan is full, with mux-D flops and synchronous resets only, since no ASAP7 scan
 flop has an asynchronous reset. Each slice has eight chains and the top six,
 each of 2,000 flops or fewer, stitched by placement. Clock gates are ICG cells
@@ -460,13 +510,16 @@ slice and grows through the layout as follows.
    * - cells after clock tree and hold repair (8% allowed)
      - 6,100
 
-The core is therefore 160.92 x 160.92 um (2,980 sites by 596 rows, 25,895
-um2): 50% after detailed placement and 52% with the allowance. The die is
-163.944 x 163.62 um. Its width is an odd multiple of 24 nm, half the M5 pitch,
+The outline is fixed at RTL freeze from the area of the first routed slice:
+7,384 um2 of macros and 6,453 um2 of cells after the clock tree, repair and
+ECO, 13,837 um2 in all. At 52% that needs a core of 26,610 um2. The core is
+163.08 x 163.08 um (3,020 sites by 604 rows, 26,595 um2), which gives 52.0%,
+and with the borders of 1.512 um and 1.35 um the die is 166.104 x 165.78 um
+(27,537 um2). The die width is an odd multiple of 24 nm, half the M5 pitch,
 so that the M5 pins of a copy mirrored about the y axis land on the top's M5
-tracks. For the same reason every slice pin is on M5. The outline is fixed at
-RTL freeze from the placed area. The figures are from the placed slice of the
-trial netlist (make place-traversal_slice).
+tracks. For the same reason every slice pin is on M5. The target script
+(``flow/targets.tcl``) reports utilization in this way, as macros and every
+placed cell over the core.
 
 Slice macros and pins
 ~~~~~~~~~~~~~~~~~~~~~
@@ -484,13 +537,13 @@ and hold buffers of its pins. Rows are kept 2 um from every macro.
      - Lower-left (um)
    * - data SRAMs 0 and 1 (``fakeram_256x128``)
      - MY, R0
-     - (51.552, 13.392), (88.272, 13.392)
+     - (53.712, 13.392), (90.432, 13.392)
    * - data SRAMs 2 and 3
      - MY, R0
-     - (108.992, 13.392), (145.712, 13.392)
+     - (111.152, 13.392), (147.872, 13.392)
    * - tag SRAM (``fakeram7_128x64``)
      - R0
-     - (30.832, 13.392)
+     - (32.992, 13.392)
    * - stack SRAMs (``fakeram_256x64``)
      - MY, R0
      - (3.512, 101.376), (40.232, 101.376)
@@ -536,23 +589,25 @@ edge outward.
    * - Item
      - Size or place (um)
    * - die
-     - 6 + 163.944 + 10.008 + 163.944 + 6.024 = 349.92 wide,
-       6 + 163.62 + 102 + 163.62 + 6 = 441.24 tall
+     - 6 + 166.104 + 10.248 + 166.104 + 6 = 354.456 wide,
+       6 + 165.78 + 102 + 165.78 + 6 = 445.56 tall (157,931 um2)
    * - slice 0 (R0), slice 1 (MY)
-     - (6, 271.62), (179.952, 271.62)
+     - (6, 273.78), (182.352, 273.78)
    * - slice 2 (MX), slice 3 (R180)
-     - (6, 6), (179.952, 6)
+     - (6, 6), (182.352, 6)
    * - spine
-     - y = 169.62 to 271.62, 102 high
+     - y = 171.78 to 273.78, 102 high
    * - fill buffer halves (``fakeram7_64x256``)
-     - MY at (241.908, 197.232) and R0 at (295.158, 197.232), facing a 20 um
+     - MY at (246.444, 199.392) and R0 at (299.694, 199.392), facing a 20 um
        channel, with 20 um to the east edge for the AXI manager
    * - treelet table (``fakeram7_128x64``)
-     - MY at (29.512, 209.856), pins toward the spine
+     - MY at (29.512, 212.016), pins toward the spine
    * - ``clk``
      - west edge, on the spine centre line
 
-The eastern slices start on a multiple of the M5 pitch (48 nm). Each box-test
+The eastern slices start on a multiple of the M5 pitch (48 nm), and the
+channel between the slices of a row (10.248 um) also leaves the core a whole
+number of sites. Each box-test
 pin of the top is placed on the die edge straight out from its slice's pin, on
 the same M5 track. The dispatcher, primitive-unit, register port, reset and
 scan pins lie on the west edge and the AXI pins on the east edge, all within
@@ -569,12 +624,142 @@ east end with the R register at the east edge, and the register port,
 treelet table, ray dispatch and leaf pipelines at the west end. The first
 global route of the top must confirm the height.
 
+Power virus
+-----------
+
+The power virus is the testbench's virus run, and its activity on the routed
+netlists gives the power for the IR analysis. Every slot of every slice holds a
+ray for the whole measurement window, and every ray stays in the bank of its
+own slice, so that all four banks are looked up in every cycle and no two
+slices compete for a bank. Each bank holds one pair of resident lines whose
+512 bits are each other's complement, and the rays of its slice visit the two
+in turn. Both lines are valid nodes.
+
+.. list-table:: Lines of a virus pair
+   :header-rows: 1
+
+   * - Field
+     - First line
+     - Second line (complement)
+   * - internal slots
+     - 0 to 3
+     - 4 to 7
+   * - occupied slots
+     - 0, 4, 6, 7
+     - 1, 2, 3, 5
+   * - hit internal child
+     - slot 0, offset 0: the second line
+     - slot 5, offset 1: the first line, 4 lines further on
+   * - child treelet
+     - bit 7 clear, the node's own treelet
+     - bit 7 set, bits [6:0] the node's own treelet
+   * - hit leaf
+     - slot 4, 1 line
+     - slot 1, 2 lines
+
+The child base of the first line is even, so that the two children lie in the
+same bank. Each node therefore sends one node line and one leaf request a
+cycle on every slice, and the data on each bank output, return register and
+node-line port changes in every bit from one cycle to the next. The box-test
+units time their results so that successive lines on a port are complements.
+No lookup misses in the window, and the L1 offers an R beat in every cycle in
+which a read is outstanding. The window is 3000 cycles long and begins 300
+cycles after every ray has sent its first line, and ``virus_from_ns`` and
+``virus_to_ns`` give it.
+
+.. list-table:: Virus figures
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Measured (bench-3)
+   * - ``virus_bank_duty``, share of the window's cycles in which the least
+       busy bank reads its SRAMs
+     - at least 0.95
+     - 1.000
+   * - ``virus_r_duty``, share of the window's cycles with an R beat
+     -
+     - 0.000
+   * - ``virus_line_toggle``, share of successive node lines on a port that
+       differ in every bit, least port
+     -
+     - 1.000
+
+The bank duty is measured at the pins, so it holds on a netlist as well. A
+node line marks a read of its line's bank 4 cycles before it leaves, and an AR
+a read 5 cycles before it is accepted. A delivered line thus stands for its
+install's tag read and an AR for the lookup that missed.
+
+Mix of hits and misses
+~~~~~~~~~~~~~~~~~~~~~~
+
+The virus has no misses, because a miss removes more switching than it adds.
+``RAYS`` = 25 covers the 25-cycle round trip exactly, so a ray that waits for a
+fill leaves its slot's cycles empty, and no other ray fills them. An install
+takes its bank for two cycles, one of them a write, and the install and the
+delivery take return slots that hits would fill. The R beat, the fill-buffer
+write and the CAM lookup that a miss adds do not make up for that. The mixes
+were compared by the sign-off power check on routed layouts of both levels
+(an earlier outline), at the typical corner over the virus window, with some
+rays of each slice on chains of lines that always miss.
+
+.. list-table:: Power by mix (bench-3, estimates)
+   :header-rows: 1
+
+   * - Rays a slice on missing lines
+     - Bank duty
+     - R duty
+     - Line toggle
+     - Slice (mW)
+     - Top cells and SRAMs (mW)
+     - Block (mW)
+   * - 0
+     - 1.000
+     - 0.000
+     - 1.000
+     - 57.05
+     - 61.22
+     - 289.4
+   * - 1
+     - 0.871
+     - 0.088
+     - 0.629
+     - 51.18
+     - 48.10
+     - 252.8
+   * - 5
+     - 0.789
+     - 0.116
+     - 0.638
+     - 50.44
+     - 47.85
+     - 249.6
+
+The block figure is the top's power plus four times the slice's. Over the
+whole run rather than the window, the virus gives 54.52 mW a slice and
+56.01 mW for the top, 274.1 mW in all.
+
+R rate under a full bank load
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While fill-buffer reads wait, ``axi_rready`` is high in one cycle in three.
+This leaves the single-port fill buffer a cycle for a read between each beat
+and the cycle in which that beat is written. Under a full bank load every
+return slot carries a hit, so installs and deliveries are read from the fill
+buffer later and reads always wait. The block then accepts at most one R beat
+in three cycles. In the last phase of the misses run, with five rays a slice on
+missing lines and a zero-latency L1, ``axi_rready`` was high in 0.333 of the
+cycles and a beat was taken in 0.177 of them, because the fill entries wait
+for the bank and return slots that their installs and deliveries need. The
+testbench holds the share of cycles with ``axi_rready`` high to 0.32 to 0.35
+in that phase.
+
 Power
 -----
 
 Slices use M1 to M6, with rails on M1 and M2, straps on M5 and M6, and supply
-pins on the M6 straps. The top uses M7 for signals and straps, and M8 and M9 for
-power only.
+pins on the M6 straps. The top uses M7 for signals and straps, and M8 and M9
+for power only. Every strap position below is a strap centre.
 
 .. list-table:: Power grid
    :header-rows: 1
@@ -587,39 +772,116 @@ power only.
      - rails along the rows
    * - slice, spine
      - M5
-     - 0.12 um, VDD and VSS every 5.4 um
+     - 0.12 um, a VSS and a VDD strap in every 5.4 um
    * - slice, spine
      - M6
-     - 0.288 um, VDD and VSS every 5.4 um, the slice's supply pins
-   * - slice, top
-     - M4 to M5
-     - each SRAM's M4 supply bars, joined by the M5 straps over it
-   * - top
+     - 0.288 um, a VSS and a VDD strap in every 5.4 um, the slice's supply
+       pins
+   * - top, over each SRAM
+     - M5
+     - 0.408 um, a VSS and a VDD strap in every 2.4 um, VSS 0.24 um left and
+       VDD 0.24 um right of the middle of the macro's M4 supply bars
+   * - top, spine and channels
      - M7
-     - 1.2 um, a VDD and a VSS strap in every 5.4 um over the whole die,
-       because the slices draw their current through the M6 straps that M7
-       crosses
+     - 0.288 um, a VSS and a VDD strap in every 10.8 um
+   * - top, over each slice
+     - M7
+     - 0.544 um, a VSS and a VDD strap in every 5.4 um, VSS 0.308 um left and
+       VDD 0.308 um right of the middle of the slice's M6 supply pins
+   * - top, over each SRAM
+     - M7
+     - one 0.544 um pair, VSS 0.308 um left and VDD 0.308 um right of the
+       middle of the macro's supply bars
    * - top
      - M8 (horizontal), M9 (vertical)
-     - 2.0 um (the widest the layers allow), VDD at 18.75 + 25k um and VSS
-       12.5 um further on
+     - 2.0 um, VDD at 4.6875 + 6.25k um and VSS at 7.8125 + 6.25k um from the
+       die's lower-left corner
 
-Every bump covers one M9 strap and one M8 strap of its own net, 6.25 um from its
-centre in x and in y, and their crossing is the bump's feed point. Vias between
-M6 and M7 take a cut pitch of 0.078 um and those between M8 and M9 0.114 um,
-because the default arrays break the via spacing rule and the top's own
-wires. The bumps are a 50 um array with centres at (25 + 50i, 25 + 50j) um
-from the die's lower-left corner, VDD where i + j is even and VSS where it is
-odd. Every bump lands on M9 straps, and the feed points of the IR analysis are
-the strap crossings under each bump.
+The widths are the largest that the rules allow. M8 has a maximum width of
+2.0 um in the technology LEF and the rule deck holds M9 to the same, and
+straps of that width need 1.0 um between them, and 1.125 um is left. The M7
+width table ends at 0.544 um and the M5 table's widths stop under the deck's
+0.48 um at 0.408 um. In the sign-off analysis M7 to M9 have 0.4 ohm a square,
+so a 2 um strap has 0.2 ohm a micron, and the mesh of each net covers a
+third of M8 and of M9.
+
+Vias between M6 and M7 take a cut pitch of 0.078 um and those between M8 and
+M9 0.114 um, because the default arrays break the via spacing rule and the
+top's own wires.
+
+Bumps and feed points
+~~~~~~~~~~~~~~~~~~~~~
+
+The bumps are a 50 um array with centres at (25 + 50i, 25 + 50j) um from the
+die's lower-left corner, VDD where i + j is even and VSS where it is odd.
+The die holds seven columns and nine rows of them, 32 VDD and 31 VSS bumps. The mesh
+pitch is an eighth of the bump pitch, so every bump sees the same straps on
+both layers.
+
+.. list-table:: Mesh straps around a bump centre (um)
+   :header-rows: 1
+
+   * - Net
+     - Strap centres from the bump centre
+   * - VDD
+     - -7.8125, -1.5625, +4.6875
+   * - VSS
+     - -4.6875, +1.5625, +7.8125
+
+Each bump is assumed to land on a square pad of 18 um side. The package fixes
+only the pitch, and the pad is at most half of it. The pad covers the whole
+width of three straps of its own net on M9 and three on M8, and their nine
+crossings are its feed points, each a 2 um square on M9. That gives 288 feed
+points for VDD and 279 for VSS, listed in the top's sign-off configuration,
+which ``scripts/feed_points.py`` writes from the floorplan's DEF. The script
+fails when a bump covers fewer than two straps of its net on either layer.
+
+Slices and SRAMs
+~~~~~~~~~~~~~~~~
+
+A slice draws its current through its M6 straps, and the sign-off analysis
+loads each strap at its middle, which is the slice's vertical centre line. A
+pair of M7 straps straddles that line, and the other pairs repeat at the
+slice's own 5.4 um pitch, so every M7 strap crosses all 32 M6 straps of its
+net. The pattern is laid from each copy's left edge, and the pins are centred
+in the slice, so the mirrored copies carry the same pattern. The SRAMs' M4
+supply bars are loaded at their middle in the same way, and their M5 and M7
+pairs are centred on it.
+
+Drop budget
+~~~~~~~~~~~
 
 Static drop scales with current, so 3% of 0.7 V at 1.25 times virus power is
-2.4% at virus power. That is shared out as 1.8% for the top, from the bumps to
-the slice pins, and 0.6% for a slice, from its pins to its cells. The SRAMs
-count at 3.2 mW per 256x128, 1.8 mW per 256x64, 1.4 mW per 128x64 and 2.6 mW per
-64x256, 77.8 mW in all. These are estimates, because the SRAM views have no
-power model. The virus load peaks at the die centre, so the M7 to M9 straps
-are densest over the crossbars and the four banks.
+2.4% at virus power. That is shared out as 1.8% for the top, from the bumps
+to the slice pins, and 0.6% for a slice, from its pins to its cells. The SRAMs
+count at 3.2 mW per 256x128, 1.8 mW per 256x64, 1.4 mW per 128x64 and 2.6 mW
+per 64x256, 77.8 mW in all. These are estimates, because the SRAM views have
+no power model.
+
+.. list-table:: Static drop (estimates, SRAM powers as above)
+   :header-rows: 1
+
+   * - Analysis
+     - Run
+     - VDD
+     - VSS
+     - Limit
+   * - top's share at virus power (sign-off)
+     - ``grid-4``
+     - 0.77%
+     - 0.73%
+     - 1.8%
+   * - flat through the slices at 1.25 times virus power
+     - ``grid-3``
+     - 0.94%
+     - 0.92%
+     - 3%
+
+At 0.77% the top's share leaves room for 2.3 times the present virus power.
+Its worst points are the middle line of slice 2 on VDD and a cell between the
+fill-buffer SRAMs on VSS. Those of the flat analysis lie inside the slices,
+under their own grid. In ``grid-4`` the slices counted at the 41.27 mW of
+their sign-off run on the earlier outline.
 
 Partition budgets
 -----------------
@@ -763,11 +1025,11 @@ part of every CI run.
 
 The outlines follow from the placed area. The slice's cells take 6,453 um2
 after the clock tree, repair and ECO of the first routed slice, and with the
-macros' 7,384 um2 that is 53.4% of the 25,895 um2 core, against the 52% planned
-from the placed netlist and its 8% allowance. The slice outline therefore stays
-at 163.944 x 163.62 um (core 160.92 x 160.92 um), and the die at 349.92 x
-441.24 um: two slices and the 10.008 um channel across, 6 and 6.024 um to the
-edges; two slices, the 102 um spine and 6 um to each edge down.
+macros' 7,384 um2 that is 13,837 um2. The first outline (core 160.92 x 160.92
+um) came from the placed netlist and an 8% allowance, and the routed slice
+filled 53.4% of it. The outline was therefore grown after the freeze to the
+52% that the Slice outline section derives, 166.104 x 165.78 um, and the top
+with it to 354.456 x 445.56 um. No RTL changed with it.
 
 Verification
 ------------

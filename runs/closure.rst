@@ -1,0 +1,144 @@
+Closure of the new outline
+==========================
+
+Runs ``route-7`` to ``route-9`` rebuilt both levels on the slice outline that
+52% utilization gives (166.104 x 165.78 um) and took the top from a layout
+that did not route to one with no router violation, no slew over the limit
+in the flow's extraction and the specified clock tree. Slack is the flow's,
+at SS for setup and at SS and FF for hold, on the router's extraction.
+
+route-7: the new outline with the old flow
+------------------------------------------
+
+The slice routed clean on its first try: setup +35.7 ps, hold +30.2 ps (SS)
+and +14.1 ps (FF), 13,877 um2 of cells and macros, 52.2% of the new core.
+
+The top stopped in detailed routing with 124 violations, all of one kind::
+
+    violation type: Metal Spacing
+        srcs: net:VSS inst:u_slice3
+        bbox = (182.3120, 7.1190) - (182.3520, 7.4070) on Layer M6
+
+The top's own M6 straps in the channels ended 40 nm short of the slices'
+abstracts. The new grid of run ``grid-3`` (runs/grid.rst) leaves the
+partitions' outlines to the partition grid and has none of them.
+
+route-8: the top's slews, in a scratch build
+--------------------------------------------
+
+With the spacing violations cleared (a 0.5 um halo on the partition grid,
+not kept), the top routed with 75 pins over 320 ps in the flow's own
+extraction, the worst at 483 ps. They were long nets in the spine driven by
+small buffers, and six of them ran 368 to 400 um for ends some 100 um apart::
+
+    net4530   over the slices 331.6 um of 368.5 um, 333.7 um of it on M7
+    net19717  over the slices 331.6 um of 399.9 um
+
+The global router, short of horizontal tracks at the spine centre (the
+congestion map put 85% of the overflow between x = 140 and 200 um), had
+taken them up M7 over a slice, along the 6 um strip at the die edge on M4
+and M6, and back down. Each variant below was judged at global route and
+after the ECO round.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Setup (ps)
+     - Pins over 320 ps
+     - Pins over 260 ps
+     - Notes
+   * - stock flow, hold-only ECO
+     - +55.8
+     - 75
+     -
+     - every net in the spine, six detours
+   * - 50 um wire limit at placement, slew-only ECO
+     - -69.2
+     - 10
+     -
+     - weak buffers on the slices' scan ports
+   * - full ECO round (slews, setup, hold)
+     - -7.5
+     - 13
+     -
+     - a second round left 3,181 router violations
+   * - slew repair on the global routes (20% margin)
+     - +31.0
+     - 8
+     - 60
+     - 2,437 buffers, none over a slice
+   * - the same with a full ECO round
+     - -104.9
+     - 22
+     - 65
+     - the reroute undid the scan ports
+   * - with the new clock tree
+     - -47.6
+     -
+     -
+     - the top's registers now clocked 80 ps earlier
+   * - edge strips closed, density 0.5
+     - +9.5
+     - 0
+     - 5
+     - only the four line-valid nets cross a slice
+
+The scan ports of the eastern slices bound every variant: each crosses some
+330 um of spine to the west edge within the 444 ps budget of 40% of the
+period that the constraints give the scan ports in every mode. A full ECO
+round buffers those nets again for slew with small cells and reroutes them,
+which cost setup each time, so the top keeps its hold-only ECO round.
+
+The flow now closes the horizontal layers of the edge strips to the global
+router (M4 and M6 fully, M2 to a fifth), where only the box-test port
+buffers stand, places the top at a density of 0.5, and runs repair_design
+with the 20% margin on the global routes.
+
+route-9: the integrated top
+---------------------------
+
+The committed flow with the new clock tree and grid, in the main build::
+
+    slow setup 46.6 hold 28.4
+    fast setup 251.5 hold 14.0
+    tns max 0.0
+
+No pin is over 320 ps and 9 are over 260 ps in the flow's extraction, the
+router left no violation, and 332 um of wire runs over the slices, all of it
+the four line-valid nets that the top's event counters read. Flat timing
+(``make flat-timing``) on the same layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Insertion max (ps)
+     - Skew (ps)
+     - Top port registers (ps)
+     - Slice port registers (ps)
+   * - SS
+     - +16.7
+     - +28.4
+     - 503.3
+     - 77.1
+     - 32.8
+     - 16.3
+   * - FF
+     - +231.0
+     - +7.2
+     - 314.7
+     - 57.7
+     - 18.8
+     - 13.7
+
+Every mode reads the same clock figures. The scan flush passed every chain (8
+of the slice and 6 of the top, 32 through the slices), and SLVT is 2.54% of
+the block's cells.
+
+The trunk first named each net after the buffer driving it, which stopped the
+sign-off command's netlist reader (a cell and a net called
+``clock_branch_centre``). The nets now end in ``_out`` and the layout is
+otherwise the same.
