@@ -287,7 +287,7 @@ ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants
 	$(MAKE) four-state test-clock-gate
 	$(MAKE) ci-flow
-	$(MAKE) early check-flow-faults check-targets-faults VIEW_STAGE=5_detail_place
+	$(MAKE) early check-flow-faults check-targets-faults check-equivalence-faults VIEW_STAGE=5_detail_place
 	@echo "ci: 5 passed, 0 failed"
 
 .PHONY: test-clock-gate ci
