@@ -142,3 +142,35 @@ The trunk first named each net after the buffer driving it, which stopped the
 sign-off command's netlist reader (a cell and a net called
 ``clock_branch_centre``). The nets now end in ``_out`` and the layout is
 otherwise the same.
+
+Whole sign-off runs
+-------------------
+
+``signoff-slice-2`` ran the sign-off command on the ``route-7`` slice with
+the views of the hand-off flow, at commit ``5e749c1`` and with the earlier
+virus (``signoff run signoff/traversal_slice.toml -j 8 --record``, 19
+minutes)::
+
+    SIGNOFF PASS traversal_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Setup was +53.2 ps and hold +13.1 ps, the die 27,537 um2 (goal 27,290 to
+27,820) and power 41.1 mW. The lock was not compared, because the run stood
+in a work tree outside the project's own folder.
+
+``signoff-top-2`` ran the top of ``route-9`` at commit ``20d27e2``, also with
+the earlier virus. It was killed by the kernel for memory after 32 minutes,
+while a second sign-off run and CI shared the machine, and so gave no
+verdict. Every check that had ended passed except electrical and ir, which
+failed only because the pending rows for slews and drop no longer matched a
+miss::
+
+    FAIL  electrical   19 of 20 items passed, 774 s
+            fail pending/slew/*: nothing fails under the pending row node_addresser:electrical:slew/*: remove the row
+    PASS  slack        54 of 54 items passed, 777 s
+    PASS  power        3 of 3 items passed, 780 s
+    PASS  lvs          7 of 7 items passed, 813 s
+    FAIL  ir           2 of 3 items passed, 1314 s
+            fail pending/drop/*: nothing fails under the pending row node_addresser:ir:drop/*: remove the row
+
+The rows were removed. DRC, clocks, mutants, exceptions, constraints and the
+goals did not run to their end in it.

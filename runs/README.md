@@ -28,3 +28,13 @@ macros at the top.
 | `route-5` | `67bbf0f` RTL | top | denser grid; only power and ir checked: drop 2.52% VDD, 2.58% VSS | +2.9 (flow, extracted) | | +28.8 (flow) | none | not run | | [top-signoff.rst](top-signoff.rst) |
 | `own-2` | `67bbf0f` RTL | both | flat static IR at 1.25 times virus power on the `route-5` grid: 1.45% VDD, 1.52% VSS | | | | | | | [flat-ir.rst](flat-ir.rst) |
 | `route-6` | `67bbf0f` RTL | top | `route-5` grid with a hold-only ECO round; routed, not signed off | +2.7 (flow, extracted) | 0 | +14.2 (flow, FF) | none | 0 (router) | | [top-signoff.rst](top-signoff.rst) |
+| `route-7` | `f724fc0` with the new outline | both | slice routed on the 52% outline; top stopped with 124 router violations (M6 spacing at the slice edges) | +35.7 (slice) | 0 | +30.2 SS, +14.1 FF (slice) | 2,921 tracks, within the adjustment | 0 (slice), 124 (top) | 13,877 (slice) | [closure.rst](closure.rst) |
+| `route-8` | scratch build of `f724fc0` | top | slew experiments: wire limit, ECO variants, repair on the global routes, closed edge strips | -104.9 to +55.8 | | | | 0 to 3,181 | | [closure.rst](closure.rst) |
+| `grid-1` to `grid-5` | `f724fc0` to working tree | top | M8 and M9 meshes with nine feed points a bump; sign-off power and ir: 0.771% VDD, 0.730% VSS (`grid-4`) | +62.7 (flow, `grid-3`) | | +13.1 (flow, FF) | 2,883 tracks | 0 (router) | | [grid.rst](grid.rst) |
+| `clock-0`, `clock-1` | working tree | top | stock tree against the specified trunk and branches: flat skew 69.0 against 43.8 ps at SS at the tree stage | +54.3 (tree stage) | | +15.0 (tree stage) | | | | [closure.rst](closure.rst) |
+| `route-9` | `20d27e2` | both | integrated top: new tree, grid, closed edge strips; no slew over 320 ps in the flow | +46.6 | 0 | +28.4 SS, +14.0 FF | 2,671 tracks, within the adjustment | 0 | | [closure.rst](closure.rst) |
+| `bench-3` | `d396fed` | top | power virus that reads every bank in every cycle: bank duty 1.000, line toggle 1.000; mix compared by sign-off power | | | | | | | [bench.rst](bench.rst) |
+| `mutants-3` | `d396fed` | both | top 28 of 30 and 20 of 20 in control, slice 29 of 30 and 18 of 20 | | | | | | | [mutants.rst](mutants.rst) |
+| `handoff-1` | `route-6` layouts | both | hand-off views built and read back, both levels pass | | | | | | | [handoff.rst](handoff.rst) |
+| `signoff-slice-2` | `5e749c1` | slice | whole sign-off of the `route-7` slice with the earlier virus: SIGNOFF PASS | +53.2 | 0 | +13.1 | none | 0 | 13,877 | [closure.rst](closure.rst) |
+| `signoff-top-2` | `20d27e2` | top | whole sign-off of `route-9` with the earlier virus, killed for memory after 32 minutes; every check that ended passed but for two stale pending rows | | | | | | | [closure.rst](closure.rst) |
