@@ -368,11 +368,14 @@ flat-ir: scripts/flat_ir.py scripts/flat_ir.tcl signoff/$(TOP).toml
 # sign-off of every level from a clean checkout, outside CI
 # Each level is built to GDS and signed off whole, the slice first because
 # the top reads its views and its run; the project's own checks follow.
+# SIGNOFF_FLAGS passes options to both runs, such as --release, or
+# --record to renew runs/signoff.csv after a change that moves the figures.
+SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) gds-$(SLICE) $(BUILD_DIR)/$(SLICE)/views/$(SLICE)_slow.lib
-	signoff run signoff/$(SLICE).toml
+	signoff run signoff/$(SLICE).toml $(SIGNOFF_FLAGS)
 	$(MAKE) gds-$(TOP)
-	signoff run signoff/$(TOP).toml
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS)
 	$(MAKE) four-state scan-flush scan-flush-faults flat-timing vt-share flat-ir targets-final
 
 # the floorplan targets on the final databases: utilization in the

@@ -74,7 +74,7 @@ report_worst_slack -min -digits 1
 # because the placement's estimate misses the detours of the crowded spine.
 # Once no net leaves the spine, the ECO stage has only a few left.
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
 repair_timing -setup -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/7_global_route.congestion.rpt

@@ -32,6 +32,10 @@ set tree_ndr root_only
 # (380 against 310 ps), so the repair on the routed wires keeps this share
 # of each limit in hand.
 set slew_margin 20
+# The repair on the top's global routes keeps a wider margin: at 20% one
+# routed pin still read 322 ps in the flow's extraction, at 30% none read
+# over 302 ps, and sign-off read the worst at 276 ps.
+set route_slew_margin 30
 # The top's long nets across the channels get the margin from the tree on,
 # so that routing starts with their buffers in place.
 set placed_slew_margin 20

@@ -29,6 +29,7 @@ set tree_ndr root_only
 # (380 against 310 ps), so the repair on the routed wires keeps this share
 # of each limit in hand.
 set slew_margin 20
+set route_slew_margin 20
 set placed_slew_margin 0
 set setup_margin 10
 set hold_margin 15
