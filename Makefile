@@ -94,6 +94,13 @@ picture-%: $(BUILD_DIR)/%/layout/5_detail_place.odb
 	DESIGN=$* STAGE=5_detail_place IMAGE=$(BUILD_DIR)/$*/placed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl > $(BUILD_DIR)/$*/picture.log 2>&1
 
+# the small pictures of the routed levels in runs/, without the supply meshes
+PICTURE_RESOLUTION_$(SLICE) := 0.45
+PICTURE_RESOLUTION_$(TOP) := 0.74
+routed-picture-%: $(BUILD_DIR)/%/layout/final.odb flow/picture.tcl
+	DESIGN=$* STAGE=final RESOLUTION=$(PICTURE_RESOLUTION_$*) IMAGE=$(BUILD_DIR)/$*/routed.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(BUILD_DIR)/$*/picture.log 2>&1
+
 FORCE:
 
 .PHONY: synth FORCE
