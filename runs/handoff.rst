@@ -276,3 +276,17 @@ top's model was written with the slices' ``lk_line[1:0]`` inputs tied, which
 the timer reports as a possible gap in the model. None of the views rests on
 a signed-off layout, and the top's sign-off on the new slice views is still
 to run.
+
+handoff-2
+---------
+
+``make handoff THREADS=2`` at commit ``00a10ec``, on the layouts that the
+whole sign-off runs of that commit judged (slice and top of the closing
+flow), took 1 minute 46 seconds and read both levels back::
+
+    HANDOFF READ-BACK PASS traversal_slice in 3 s
+    HANDOFF READ-BACK PASS node_addresser in 5 s
+
+``make handoff-faults`` failed on each of the five broken views as before.
+What the earlier section leaves unchecked holds here too, but for the last
+two sentences: these views rest on the layouts of the release runs.
