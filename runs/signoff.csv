@@ -17,21 +17,28 @@ node_addresser,setup_slack_ns,0.02801
 node_addresser,synth_cells,37141
 node_addresser,timed_endpoints,83907
 node_addresser,wire_length_um,1.08174e+06
-traversal_slice,bench_cycles,8950
+traversal_slice,bench_cycles,4690
+traversal_slice,bench_fills_bank_duty,0.61
+traversal_slice,bench_fills_line_toggle,0.348
+traversal_slice,bench_fills_r_duty,0.177
+traversal_slice,bench_fills_r_ready,0.333
 traversal_slice,bench_hit_to_line_cycles,10
 traversal_slice,bench_lines_per_slice_cycle,1
 traversal_slice,bench_lines_per_slice_cycle_random,0.7818
-traversal_slice,bench_virus_bank_duty,0.254
-traversal_slice,bench_virus_r_duty,0.481
-traversal_slice,cell_area_um2,6375.56
-traversal_slice,core_area_um2,25895.2
-traversal_slice,die_area_um2,26824.5
+traversal_slice,bench_virus_bank_duty,1
+traversal_slice,bench_virus_from_ns,786.6
+traversal_slice,bench_virus_line_toggle,1
+traversal_slice,bench_virus_r_duty,0
+traversal_slice,bench_virus_to_ns,4119.6
+traversal_slice,cell_area_um2,6385.41
+traversal_slice,core_area_um2,26595.1
+traversal_slice,die_area_um2,27536.7
 traversal_slice,excepted_endpoints,0
 traversal_slice,exceptions,6
-traversal_slice,hold_slack_ns,0.013247
+traversal_slice,hold_slack_ns,0.012018
 traversal_slice,period_ns,1.111
-traversal_slice,power_mw,41.2669
-traversal_slice,setup_slack_ns,0.051062
+traversal_slice,power_mw,56.445
+traversal_slice,setup_slack_ns,0.054476
 traversal_slice,synth_cells,23563
 traversal_slice,timed_endpoints,66217
-traversal_slice,wire_length_um,353267
+traversal_slice,wire_length_um,351570
