@@ -26,16 +26,20 @@ proc pin_middle {master_name} {
 }
 
 # spine rails and straps
+# M5 pairs every 2.7 um, as in the slice: on the virus that toggles every
+# bit of the crossbars in every cycle, the rails and via stacks under the
+# spine's sparser straps gave 2.40% of VSS drop at the crossbar's edge.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # light M7 in the spine and channels
-# One narrow pair in every 10.8 um leaves M7 to the crossbar's north-south
-# wires. The dense M8 above feeds it every 6.25 um.
-add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.072 -pitch 10.8 -offset 2.0
+# One narrow pair in every 5.4 um, on M6's pitch, leaves nine tenths of M7
+# to the crossbar's north-south wires. The dense M8 above feeds it every
+# 6.25 um.
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.072 -pitch 5.4 -offset 2.0
 
 # bump meshes
 # Pairs of 2 um straps, the widest that M8 and the rule deck allow, repeat
