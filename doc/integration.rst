@@ -7,10 +7,8 @@ traversal slice around a spine of top logic, takes its supply from the bump
 array over it, and registers every port in the first or last flop behind the
 pin. Its ports and their protocols are specified in the Interface document.
 
-The layout is being rebuilt for the outline below, with a new clock trunk and a
-new grid of the top. Figures that the rebuild will change are taken from the
-latest run that gave them, on the previous outline of 349.92 x 441.24 um, and
-name that run.
+Every figure below names the run that gave it, on the layouts of commit
+``c910fcd``.
 
 Outline and pins
 ----------------
@@ -143,22 +141,23 @@ orientation in the ray core.
    * - bump nets
      - VDD where i + j is even (32 bumps), VSS where it is odd (31 bumps)
    * - M9 straps
-     - vertical, 2.0 um, VDD at x = 18.75 + 25k um and VSS 12.5 um further
-       east
+     - vertical, 2.0 um, VDD at x = 4.6875 + 6.25k um and VSS at
+       7.8125 + 6.25k um
    * - M8 straps
-     - horizontal, 2.0 um, VDD at y = 18.75 + 25k um and VSS 12.5 um further
-       north
-   * - feed points
-     - one for each bump, where an M9 and an M8 strap of its own net cross,
-       6.25 um from its centre in x and in y (run ``route-5``)
+     - horizontal, 2.0 um, VDD at y = 4.6875 + 6.25k um and VSS at
+       7.8125 + 6.25k um
    * - pad size
-     - not yet fixed by the package. The grid assumes only that each pad
-       covers its bump's feed point (run ``route-5``)
+     - assumed square, 18 um a side (at most half the bump pitch); the
+       package fixes only the pitch
+   * - feed points
+     - the nine crossings of a bump's own M9 and M8 straps under its pad,
+       288 for VDD and 279 for VSS
 
-The top's grid is being rebuilt with M8 and M9 meshes and several feed points
-over each bump pad. The drop limit is 3% of 0.7 V at 1.25 times the power at
-the virus load, analysed flat through the slices, and it is shared out as 1.8%
-for the top and 0.6% for a slice at the virus load.
+Each pad must join the three M9 straps of its own net that pass under it. The
+drop limit is 3% of 0.7 V at 1.25 times the power at the virus load, analysed
+flat through the slices, and it is shared out as 1.8% for the top and 0.6% for
+a slice at the virus load. The figures are estimates, because the SRAM powers
+are.
 
 .. list-table:: Static drop
    :header-rows: 1
@@ -166,20 +165,20 @@ for the top and 0.6% for a slice at the virus load.
 
    * - Drop
      - Limit
-     - Latest
+     - Measured
      - Run
-   * - flat, 1.25 times the virus load (estimate)
+   * - flat, 1.25 times the virus load
      - 3%
-     - 1.45% VDD, 1.52% VSS
-     - ``own-2``
+     - 1.31% VDD, 1.57% VSS
+     - ``own-3``
    * - top share, virus load
      - 1.8%
-     - 2.52% VDD, 2.58% VSS (missed)
-     - ``route-5``
+     - 0.837% VDD, 1.439% VSS
+     - ``route-10``
    * - slice share, virus load
      - 0.6%
-     - 0.388%
-     - ``route-4``
+     - 0.353% VDD, 0.389% VSS
+     - ``signoff-3``
 
 Clock
 -----
@@ -198,31 +197,24 @@ block's mean insertion at the same corner.
 
    * - Figure
      - Target
-     - Latest
+     - Measured
      - Run
    * - insertion, ``clk`` pin to any flop or SRAM, flat
      - at most 595 ps
-     - 387.7 to 555.0 ps at SS, 230.1 to 333.6 ps at FF
-     - ``own-1``
+     - 506.7 ps at SS, 318.1 ps at FF
+     - ``own-3``
    * - skew, flat
      - within 100 ps
-     - 111.9 ps at SS (missed), 72.0 ps at FF
-     - ``own-1``
-   * - mean insertion of the top's registers
-     -
-     - 490 ps at SS, 289 ps at FF
-     - ``route-3``
-   * - top's port registers from that mean
+     - 65.5 ps at SS, 44.5 ps at FF
+     - ``own-3``
+   * - top's port registers from the top's mean
      - within 55 ps
-     - 32.1 ps at SS
-     - ``route-3``
-   * - mean insertion of a slice's registers from its clock pin
-     - about 300 ps
-     - 259 ps at SS, 154 ps at FF
-     - ``route-4``
-
-The tree of runs ``route-3`` and ``own-1`` was the tree builder's, balanced to
-the latency of the slices' views, and not the trunk described above.
+     - 25.6 ps at SS, 23.6 ps at FF
+     - ``own-3``
+   * - a slice's port registers from the slice's mean
+     - within 55 ps
+     - 17.2 ps at SS, 13.5 ps at FF
+     - ``own-3``
 
 Reset and credits
 -----------------
@@ -306,10 +298,10 @@ netlist.
      - Flops in a chain
    * - slice N, 8
      - ``scan_in[8N+7:8N]``, ``scan_out[8N+7:8N]``
-     - seven of 1,243 and one of 1,242 (run ``own-1``)
+     - seven of 1,243 and one of 1,242 (run ``own-3``)
    * - top, 6
      - ``scan_in[37:32]``, ``scan_out[37:32]``
-     - 1,801 (run ``own-1``)
+     - 1,801 (run ``own-3``)
 
 .. list-table:: Test sequence
    :header-rows: 1
@@ -324,7 +316,7 @@ netlist.
      - 1
      - 1
      - 10 ns
-     - the longest chain, 1,801 (run ``own-1``)
+     - the longest chain, 1,801 (run ``own-3``)
    * - capture
      - 0
      - 1
@@ -349,7 +341,8 @@ Views
 
 Each level's views are written from its final routed database. The ray core
 takes those of ``node_addresser``, and the slice's own are used inside the
-block. The rebuild for the outline above has not yet written the top's views.
+block. ``make handoff`` writes both levels' views and reads them back (run
+``handoff-2``).
 
 .. list-table:: Views of ``node_addresser``
    :header-rows: 1
@@ -404,18 +397,17 @@ and the totals are estimates too.
      - Power (mW)
      - Run
    * - standard cells of the four slices and the top
-     - 39.9
-     - ``own-2``
+     - 131.6
+     - ``own-3``
    * - 31 SRAMs (estimate)
      - 77.8
      - estimate
    * - block (estimate)
-     - 117.7, and 147.1 at 1.25 times
-     - ``own-2``
+     - 209.4, and 261.7 at 1.25 times
+     - ``own-3``
 
-At 0.7 V the block draws about 168 mA at the virus load. The virus run behind
-that power reached a bank duty of 0.254 and an R duty of 0.481 (run
-``bench-2``), short of every bank read in every cycle. The cell figure is
-therefore low for a full virus load. The sign-off command's figure for the top,
-197.8 mW (run ``route-3``), counts each SRAM both by its view and by its
-estimate.
+At 0.7 V the block draws about 300 mA at the virus load. The virus run reads
+every bank in every cycle (bank duty 1.000) and turns every bit of every
+return path in every cycle (run ``bench-3``). The sign-off command's figure
+for the block, 290.9 mW (run ``signoff-3``), counts each SRAM both by its view
+and by its estimate, so it is higher than the sum above.

@@ -772,7 +772,7 @@ for power only. Every strap position below is a strap centre.
      - rails along the rows
    * - slice, spine
      - M5
-     - 0.12 um, a VSS and a VDD strap in every 5.4 um
+     - 0.12 um, a VSS and a VDD strap in every 2.7 um
    * - slice, spine
      - M6
      - 0.288 um, a VSS and a VDD strap in every 5.4 um, the slice's supply
@@ -783,7 +783,7 @@ for power only. Every strap position below is a strap centre.
        VDD 0.24 um right of the middle of the macro's M4 supply bars
    * - top, spine and channels
      - M7
-     - 0.288 um, a VSS and a VDD strap in every 10.8 um
+     - 0.288 um, a VSS and a VDD strap in every 5.4 um
    * - top, over each slice
      - M7
      - 0.544 um, a VSS and a VDD strap in every 5.4 um, VSS 0.308 um left and
@@ -858,6 +858,12 @@ count at 3.2 mW per 256x128, 1.8 mW per 256x64, 1.4 mW per 128x64 and 2.6 mW
 per 64x256, 77.8 mW in all. These are estimates, because the SRAM views have
 no power model.
 
+M5 straps at half the M6 pitch keep the rails and the via stacks short
+between straps. At 5.4 um the virus load read 0.82% in the slice, among the
+return-port buffers along its spine edge (run ``signoff-3``), and 2.40% on
+VSS at the top, at the crossbar's south edge, with the spine's M7 every 10.8
+um.
+
 .. list-table:: Static drop (estimates, SRAM powers as above)
    :header-rows: 1
 
@@ -866,22 +872,27 @@ no power model.
      - VDD
      - VSS
      - Limit
+   * - slice's share at virus power (sign-off)
+     - ``signoff-3``
+     - 0.353%
+     - 0.389%
+     - 0.6%
    * - top's share at virus power (sign-off)
-     - ``grid-4``
-     - 0.77%
-     - 0.73%
+     - ``route-10``
+     - 0.837%
+     - 1.439%
      - 1.8%
    * - flat through the slices at 1.25 times virus power
-     - ``grid-3``
-     - 0.94%
-     - 0.92%
+     - ``own-3``
+     - 1.31%
+     - 1.57%
      - 3%
 
-At 0.77% the top's share leaves room for 2.3 times the present virus power.
-Its worst points are the middle line of slice 2 on VDD and a cell between the
-fill-buffer SRAMs on VSS. Those of the flat analysis lie inside the slices,
-under their own grid. In ``grid-4`` the slices counted at the 41.27 mW of
-their sign-off run on the earlier outline.
+The top's worst points are a buffer at the spine's north edge on VDD and one
+at its south edge, next to the crossbars, on VSS. In the top's analysis the
+slices count at the 56.4 mW of their own sign-off run. The flat analysis
+loads the 31 SRAMs with 77.8 mW and the cells with 131.6 mW, 261.7 mW at 1.25
+times.
 
 Partition budgets
 -----------------

@@ -174,3 +174,103 @@ miss::
 
 The rows were removed. DRC, clocks, mutants, exceptions, constraints and the
 goals did not run to their end in it.
+
+signoff-3: make signoff from a clean clone
+------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of ``00a10ec``, with
+an empty build folder, the virus of ``bench-3`` and the power window of the
+virus run. (The first attempt asked for ``--release --record`` together,
+which the command refuses: a release compares with a record written by a run
+of its own.) The slice passed every check::
+
+    SIGNOFF PASS traversal_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +54.5 ps, hold +12.0 ps, 56.4 mW and the die at 27,537 um2. An
+earlier pass of the same run on ``98ba144``, before the slice's M5 straps were
+doubled, had failed the slice's drop at 0.82% VDD and 0.80% VSS on the new
+virus. The top failed one check::
+
+    FAIL  ir           1 of 2 items passed, 1295 s
+            fail drop/VSS: 2.4039 % (at most 1.8), 16.8 mV at load_slew9758 (193.698, 174.15)
+    SIGNOFF FAIL node_addresser (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every other check passed, clocks and DRC among them: setup +42.4 ps and hold
++8.8 ps at FF, no slew over its limit (worst 276 ps), the die at 157,930 um2,
+the block's power 290.9 mW. The make run stopped there, before the project's
+own checks.
+
+The worst point lay at the spine's south edge beside the crossbars, whose
+every bit now turns in every cycle. The spine had M5 pairs every 5.4 um and
+light M7 pairs every 10.8 um.
+
+route-10: the top's spine grid
+------------------------------
+
+The spine's M5 pairs now repeat every 2.7 um, as in the slice, and its M7
+pairs every 5.4 um. The top routed with no router violation at setup +6.1 ps
+and hold +9.4 ps at FF in the flow's extraction, with five pins up to 322 ps
+and a global-route overflow of 10,419 tracks, all within the adjustment.
+Sign-off's power and ir checks on it (``--only power,ir``)::
+
+    PASS  power        3 of 3 items passed, 576 s
+    PASS  ir           2 of 2 items passed, 1182 s
+
+read 0.837% on VDD (rebuffer8322 at (197.8, 270.5)) and 1.439% on VSS
+(load_slew9757 at (192.0, 174.2)), against 1.8%, with the top's own cells and
+SRAMs at 65.6 mW.
+
+own-3: the project's checks on route-10
+---------------------------------------
+
+``make flat-ir``, then ``make flat-timing scan-flush scan-flush-faults
+vt-share targets-final`` on the layouts of ``c910fcd``::
+
+    | rail | cell pins | worst drop | of 0.7 V | limit | where | result
+    | VDD | 211307 | 9.19 mV | 1.31% | 3.0% | rebuffer1183 (197.5, 270.5) | pass
+    | VSS | 211307 | 10.97 mV | 1.57% | 3.0% | load_slew9687 (192.3, 174.2) | pass
+    FLAT IR PASS
+
+.. list-table:: Flat timing, every mode alike
+   :header-rows: 1
+
+   * - Corner
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Insertion max (ps)
+     - Skew (ps)
+     - Top port registers (ps)
+     - Slice port registers (ps)
+   * - SS
+     - +0.3
+     - +35.9
+     - 506.7
+     - 65.5
+     - 25.6
+     - 17.2
+   * - FF
+     - +221.0
+     - +9.4
+     - 318.1
+     - 44.5
+     - 23.6
+     - 13.5
+
+The scan flush passed every chain, both fault copies failed as they should,
+SLVT is 2.74% of the block's cells, and both final databases meet their
+floorplan targets (slice 52.2%, channels of 6, 10.248 and 6 um). The maps
+``ir_vdd_final.png`` and ``ir_vss_final.png`` (2 um a pixel, full scale 21 mV)
+peak at the spine's edges beside the crossbars. Flat setup is only +0.3 ps at
+SS, against the 20 ps that the closure aimed at, because flat timing reads
+both levels' extracted wires together, where sign-off times the top with the
+slices' views.
+
+release-1: the slice's release run
+----------------------------------
+
+``signoff run signoff/traversal_slice.toml --release -j 4`` on the slice of
+``signoff-3``, in a clone of ``90ce2f5`` whose runs/signoff.csv holds that
+run's figures::
+
+    PASS  record       27 of 27 items passed, 0 s
+    SIGNOFF PASS traversal_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
