@@ -173,8 +173,9 @@ are.
      - ``own-3``
    * - top share, virus load
      - 1.8%
-     - 0.837% VDD, 1.439% VSS
-     - ``route-10``
+     - 2.40% VSS (missed) on the earlier spine grid; 0.837% VDD and
+       1.439% VSS on the present one with the slices' current left out
+     - ``signoff-3``, ``route-10``
    * - slice share, virus load
      - 0.6%
      - 0.353% VDD, 0.389% VSS

@@ -877,7 +877,14 @@ um.
      - 0.353%
      - 0.389%
      - 0.6%
-   * - top's share at virus power (sign-off)
+   * - top's share at virus power (sign-off), spine M5 at 5.4 um and M7 at
+       10.8 um
+     - ``signoff-3``
+     - under 1.8%
+     - 2.40% (missed)
+     - 1.8%
+   * - the same with the spine's M5 at 2.7 um and M7 at 5.4 um, slices
+       counted at 0 mW
      - ``route-10``
      - 0.837%
      - 1.439%
@@ -889,8 +896,10 @@ um.
      - 3%
 
 The top's worst points are a buffer at the spine's north edge on VDD and one
-at its south edge, next to the crossbars, on VSS. In the top's analysis the
-slices count at the 56.4 mW of their own sign-off run. The flat analysis
+at its south edge, next to the crossbars, on VSS. In ``signoff-3`` the slices
+count at the 56.4 mW of their own sign-off run. The run of the present grid
+left them out, so its top share with the slices' current is not yet
+measured. The flat analysis
 loads the 31 SRAMs with 77.8 mW and the cells with 131.6 mW, 261.7 mW at 1.25
 times.
 

@@ -218,7 +218,13 @@ Sign-off's power and ir checks on it (``--only power,ir``)::
 
 read 0.837% on VDD (rebuffer8322 at (197.8, 270.5)) and 1.439% on VSS
 (load_slew9757 at (192.0, 174.2)), against 1.8%, with the top's own cells and
-SRAMs at 65.6 mW.
+SRAMs at 65.6 mW. These figures leave the slices' current out: the build held
+no whole run of the slice, only a partial one, so the command counted each
+slice at what its timing view states, nothing (its note: "the power of ...
+traversal_slice ... is only what Liberty and power.macro_mw state"). The
+top's share with the slices' 56.4 mW each is therefore unmeasured on this
+grid, and the row for the drop stands in signoff/pending with the 2.40% of
+``signoff-3``.
 
 own-3: the project's checks on route-10
 ---------------------------------------
@@ -274,3 +280,24 @@ run's figures::
 
     PASS  record       27 of 27 items passed, 0 s
     SIGNOFF PASS traversal_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+signoff-4: the whole run of the top on route-10
+-----------------------------------------------
+
+``signoff run signoff/node_addresser.toml -j 8 --record`` in the project's
+folder at ``c910fcd``, 62 minutes::
+
+    PASS  slack        54 of 54 items passed, 1140 s
+    PASS  ir           2 of 2 items passed, 1528 s
+    PASS  clocks       15 of 15 items passed, 2736 s
+    PASS  drc          3 of 3 items passed, 3268 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail traversal_slice: no run of its own has judged this GDS; see 'signoff help levels'
+    SIGNOFF FAIL node_addresser (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup was +9.3 ps at SS and hold +9.6 ps at FF, below the 20 ps of setup
+aimed at. The slice's GDS is byte for byte the one that ``signoff-3`` and
+``release-1`` passed, but this build folder held only a partial run of it,
+so levels failed, and power and ir counted the slices at 0 mW as in
+``route-10``: its ir pass does not show the top's share. Both stand in
+signoff/pending. The run wrote the top's figures to runs/signoff.csv.

@@ -41,5 +41,6 @@ macros at the top.
 | `handoff-2` | `00a10ec` | both | hand-off views of the closing layouts built and read back, both levels pass | | | | | | | [handoff.rst](handoff.rst) |
 | `signoff-3` | `00a10ec` | both | `make signoff SIGNOFF_FLAGS=--record` from a clean clone: slice SIGNOFF PASS; top failed only the drop, 2.40% VSS | +54.5 (slice), +42.4 (top) | 0 | +12.0 (slice), +8.8 (top) | within the adjustment | 0 | 13,880 (slice) | [closure.rst](closure.rst) |
 | `release-1` | `90ce2f5` | slice | `signoff run --release` on the slice of `signoff-3`: SIGNOFF PASS, record within 2% | +54.5 | 0 | +12.0 | | 0 | | [closure.rst](closure.rst) |
-| `route-10` | `c910fcd` | top | spine M5 every 2.7 um and M7 every 5.4 um; sign-off power and ir: 0.837% VDD, 1.439% VSS | +6.1 (flow) | 0 | +9.4 (flow, FF) | 10,419 tracks, within the adjustment | 0 (router) | | [closure.rst](closure.rst) |
+| `route-10` | `c910fcd` | top | spine M5 every 2.7 um and M7 every 5.4 um; sign-off power and ir read 0.837% VDD, 1.439% VSS, but with the slices at 0 mW | +6.1 (flow) | 0 | +9.4 (flow, FF) | 10,419 tracks, within the adjustment | 0 (router) | | [closure.rst](closure.rst) |
 | `own-3` | `c910fcd` | both | flat IR 1.31% and 1.57%, flat timing (skew 65.5 ps at SS), scan flush, SLVT 2.74%, floorplan targets: all pass | +0.3 (flat) | 0 | +9.4 (flat, FF) | | | | [closure.rst](closure.rst) |
+| `signoff-4` | `c910fcd` | top | whole run with `--record` on `route-10`: every check passed but levels (the build held only a partial slice run); ir counted the slices at 0 mW | +9.3 | 0 | +9.6 | within the adjustment | 0 | 157,931 (die) | [closure.rst](closure.rst) |
