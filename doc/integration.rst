@@ -173,9 +173,8 @@ are.
      - ``own-3``
    * - top share, virus load
      - 1.8%
-     - 2.40% VSS (missed) on the earlier spine grid; 0.837% VDD and
-       1.439% VSS on the present one with the slices' current left out
-     - ``signoff-3``, ``route-10``
+     - 1.071% VDD, 1.474% VSS
+     - ``ir-10``
    * - slice share, virus load
      - 0.6%
      - 0.353% VDD, 0.389% VSS

@@ -883,11 +883,10 @@ um.
      - under 1.8%
      - 2.40% (missed)
      - 1.8%
-   * - the same with the spine's M5 at 2.7 um and M7 at 5.4 um, slices
-       counted at 0 mW
-     - ``route-10``
-     - 0.837%
-     - 1.439%
+   * - the same with the spine's M5 at 2.7 um and M7 at 5.4 um
+     - ``ir-10``
+     - 1.071%
+     - 1.474%
      - 1.8%
    * - flat through the slices at 1.25 times virus power
      - ``own-3``
@@ -897,9 +896,8 @@ um.
 
 The top's worst points are a buffer at the spine's north edge on VDD and one
 at its south edge, next to the crossbars, on VSS. In ``signoff-3`` the slices
-count at the 56.4 mW of their own sign-off run. The run of the present grid
-left them out, so its top share with the slices' current is not yet
-measured. The flat analysis
+count at the 56.4 mW of their own sign-off run, and in ``ir-10`` at the same
+figure, given to the command as each slice's power. The flat analysis
 loads the 31 SRAMs with 77.8 mW and the cells with 131.6 mW, 261.7 mW at 1.25
 times.
 

@@ -301,3 +301,18 @@ aimed at. The slice's GDS is byte for byte the one that ``signoff-3`` and
 so levels failed, and power and ir counted the slices at 0 mW as in
 ``route-10``: its ir pass does not show the top's share. Both stand in
 signoff/pending. The run wrote the top's figures to runs/signoff.csv.
+
+ir-10: the top's drop on route-10 with the slices counted
+---------------------------------------------------------
+
+``signoff run signoff/node_addresser.toml -j 8 --only power,ir`` on the
+layouts of ``route-10``, with each slice given the 56.445 mW of its own
+sign-off run (``macro_mw.traversal_slice``, now in the configuration)::
+
+    FAIL  ir           2 of 3 items passed, 758 s
+            fail pending/drop/*: nothing fails under the pending row node_addresser:ir:drop/*: remove the row
+
+The two rails passed: VDD at 1.0711% (7.5 mV at output12895, (87.183, 1.62))
+and VSS at 1.474% (10.3 mV at load_slew9757, (192.024, 174.15)), against
+1.8%. Only the stale pending row failed, and it was removed. The block's power on
+the virus window was 291.4 mW.

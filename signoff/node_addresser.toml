@@ -59,6 +59,9 @@ reason = "every read is one beat, OKAY and EXOKAY are both good, and registers a
 
 [power]
 workload = "test=virus"
+# each slice at the power of its own sign-off run (signoff-3), so that the
+# top counts it even where its build holds no whole slice run
+macro_mw.traversal_slice = 56.445
 # the steady window of the virus, after the rays have filled every slot
 from_ns = "virus_from_ns"
 to_ns = "virus_to_ns"

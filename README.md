@@ -20,9 +20,10 @@ as their abstracts, the spine with the crossbars across the middle.
 The slice is **signed off**: SIGNOFF PASS in the clean `make signoff` run
 `signoff-3` and in its release run `release-1`. The top is **not signed
 off**. Its clean run `signoff-3` failed only the static drop (2.40% VSS
-against 1.8%), and the whole run of the denser spine grid that followed
-(`signoff-4`) passed every check but levels, with the slices left out of its
-drop figure. Both misses stand in `signoff/pending`. The RTL is frozen. The
+against 1.8%) on the earlier spine grid. The denser spine grid that followed
+reads 1.474% with the slices counted (`ir-10`), and its whole run
+(`signoff-4`) passed every check but levels, which stands in
+`signoff/pending`. The RTL is frozen. The
 slice's layout is that of commit `00a10ec` and the top's that of `c910fcd`
 (`signoff-3` judged the top of `00a10ec`), and each figure names the run
 behind it; the records are in [runs/](runs/README.md).
@@ -41,7 +42,7 @@ behind it; the records are in [runs/](runs/README.md).
 | port registers about their level's mean | within 55 ps | top 25.6 ps, slices 17.2 ps (SS) | `own-3` |
 | slew, capacitance and fanout | Liberty's and the SDC's limits | none over; worst top slew 276 ps (SS, `signoff-3`) | `signoff-3`, `signoff-4` |
 | static IR, slice share | 0.6% at virus power | 0.353% VDD, 0.389% VSS | `signoff-3` |
-| static IR, top share | 1.8% at virus power | **2.40% VSS (missed)** on the earlier spine grid; the present grid unmeasured with the slices' current (0.837% and 1.439% without it) | `signoff-3`, `route-10` |
+| static IR, top share | 1.8% at virus power | 1.071% VDD, 1.474% VSS (2.40% VSS on the earlier spine grid) | `ir-10`, `signoff-3` |
 | static IR, flat at 1.25 times virus power (estimate) | within 3% of 0.7 V | 1.31% VDD, 1.57% VSS (maps: [VDD](runs/ir_vdd_final.png), [VSS](runs/ir_vss_final.png)) | `own-3` |
 | SLVT share of all placed cells | at most 32% | 2.74% | `own-3` |
 | slice utilization, final | 52% (51.5% to 52.5%) | 52.2% | `own-3` |
@@ -55,7 +56,7 @@ behind it; the records are in [runs/](runs/README.md).
 | power on the virus window | reported | 290.9 mW (sign-off, SRAMs counted twice); 209.4 mW flat, of it 77.8 mW SRAM estimates | `signoff-3`, `own-3` |
 
 What is closed: both die-area goals, the virus goals, the specified clock
-tree (flat skew 65.5 ps), the slews,
+tree (flat skew 65.5 ps), the top's grid (1.474% with the slices counted), the slews,
 the slice's sign-off and release run, the project's own checks (scan flush,
 flat timing, SLVT share, flat IR, floorplan targets, and the four-state run
 in CI), the
@@ -63,9 +64,6 @@ hand-off views of both levels (`make handoff`, run `handoff-2`), and CI.
 
 Open, as `signoff/pending` lists them:
 
-- the top's share of the static drop: 2.40% VSS in `signoff-3`; the spine
-  grid was made denser since (`route-10`), but no run has yet counted the
-  slices' current on it;
 - the levels check of `signoff-4`, which found no whole slice run in its
   build folder although the same slice GDS passed `signoff-3` and
   `release-1` elsewhere. A `make signoff` from a clean checkout runs both

@@ -44,3 +44,4 @@ macros at the top.
 | `route-10` | `c910fcd` | top | spine M5 every 2.7 um and M7 every 5.4 um; sign-off power and ir read 0.837% VDD, 1.439% VSS, but with the slices at 0 mW | +6.1 (flow) | 0 | +9.4 (flow, FF) | 10,419 tracks, within the adjustment | 0 (router) | | [closure.rst](closure.rst) |
 | `own-3` | `c910fcd` | both | flat IR 1.31% and 1.57%, flat timing (skew 65.5 ps at SS), scan flush, SLVT 2.74%, floorplan targets: all pass | +0.3 (flat) | 0 | +9.4 (flat, FF) | | | | [closure.rst](closure.rst) |
 | `signoff-4` | `c910fcd` | top | whole run with `--record` on `route-10`: every check passed but levels (the build held only a partial slice run); ir counted the slices at 0 mW | +9.3 | 0 | +9.6 | within the adjustment | 0 | 157,931 (die) | [closure.rst](closure.rst) |
+| `ir-10` | `675ca63` with the slice power given | top | power and ir of `route-10` with each slice at 56.445 mW: 1.071% VDD, 1.474% VSS, both pass | | | | | | | [closure.rst](closure.rst) |
