@@ -19,7 +19,7 @@ node_addresser,excepted_endpoints,0
 node_addresser,exceptions,6
 node_addresser,hold_slack_ns,0.009579
 node_addresser,period_ns,1.111
-node_addresser,power_mw,65.6163
+node_addresser,power_mw,291.396
 node_addresser,setup_slack_ns,0.009303
 node_addresser,synth_cells,37075
 node_addresser,timed_endpoints,83907
