@@ -76,11 +76,35 @@ proc misses {} {
     + ([worst_slack -max] < 0) + ([worst_slack -min] < 0)}
 }
 
+# hold buffers on late paths
+# Hold buffers that the repair on the global routes put on a late path may
+# no longer be needed on the extracted wires. Those on paths with little
+# setup slack and with hold slack to spare at both corners come out, and the
+# hold repair that follows puts back what an end still needs.
+proc recover_hold_buffers {} {
+  global eco_recover_setup eco_recover_hold
+  set names {}
+  foreach inst [get_cells -quiet hold*] {
+    set out [get_pins -of_objects $inst -filter "direction == output"]
+    set setup [get_property $out slack_max]
+    set hold [get_property $out slack_min]
+    if {$setup < $eco_recover_setup && $hold > $eco_recover_hold} {
+      lappend names [get_name $inst]
+    }
+  }
+  puts "hold buffers taken out of late paths: [llength $names]"
+  if {[llength $names]} {
+    remove_buffers {*}$names
+  }
+}
+
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {$round > 1 && ![misses]} break
   global_route -start_incremental
   if {[info exists eco_repair] && $eco_repair eq "hold"} {
-    repair_timing -hold -hold_margin $eco_hold_margin
+    recover_hold_buffers
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -skip_pin_swap
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
   } else {
     repair_design -slew_margin $slew_margin -cap_margin $slew_margin
     repair_timing -setup -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin

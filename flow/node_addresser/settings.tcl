@@ -41,11 +41,20 @@ set route_slew_margin 30
 set placed_slew_margin 20
 set setup_margin 10
 set hold_margin 15
-set eco_setup_margin 5
+# The ECO keeps 25 ps of setup in its sizing and its hold repair, towards
+# the 20 ps that sign-off should show after a rebuild.
+set eco_setup_margin 25
 set eco_hold_margin 5
-# One round of the top's ECO, mending hold alone. A full round buffers some
-# 700 nets that run over the slices, and its reroute broke more than it
-# mended: setup fell from +35.7 to -55.4 ps and a second round did not route.
+# Hold buffers come out of paths with under 30 ps of setup slack where the
+# hold slack behind them exceeds 60 ps, more than the 41 ps that the largest
+# of them takes at SS with the 15 ps of the hold margin on top.
+set eco_recover_setup 30
+set eco_recover_hold 60
+# One round of the top's ECO without new buffers on late paths: hold
+# buffers taken out where they are no longer needed, gates sized for setup,
+# then hold mended. A full round buffers some 700 nets that run over the
+# slices, and its reroute broke more than it mended: setup fell from +35.7
+# to -55.4 ps and a second round did not route.
 set eco_rounds 1
 set eco_repair hold
 
