@@ -316,3 +316,131 @@ The two rails passed: VDD at 1.0711% (7.5 mV at output12895, (87.183, 1.62))
 and VSS at 1.474% (10.3 mV at load_slew9757, (192.024, 174.15)), against
 1.8%. Only the stale pending row failed, and it was removed. The block's power on
 the virus window was 291.4 mW.
+
+route-11: hold buffers out of the late paths
+--------------------------------------------
+
+The top's worst late paths all began at ``axi_arready`` and ended at the
+read-address registers (``u_axi.ar_line``). Each carried two to five hold
+buffers that the repair on the global routes had added, 73 to 160 ps at SS::
+
+    axi_arready (in)                           1081.8
+    hold23971/Y (BUFx4_ASAP7_75t_R)    40.9    1122.6
+    hold23972/Y (BUFx2_ASAP7_75t_R)    32.2    1154.9
+    ...
+    hold23934/Y, hold23935/Y, hold27283/Y      1481.4
+    slack (MET)                                   6.1
+
+On the extracted wires the hold slack behind ``hold23972`` was +58.2 ps at FF
+and +108.0 ps at SS, so these buffers were no longer needed. The ECO round now
+takes out every hold buffer with under 30 ps of setup slack and over 60 ps of
+hold slack at its output, sizes gates for 25 ps of setup without new buffers
+(``-skip_buffering``), and then mends hold with that setup margin kept. The
+flow was run again from the tree in the project's build folder at
+``5d51967``; the stages up to the routed database repeated ``route-10``
+exactly (setup +6.2, hold +8.8 ps before the ECO).
+
+.. list-table:: The top's ECO round
+   :header-rows: 1
+
+   * - Figure
+     - ``route-10``
+     - ``route-11``
+   * - hold buffers taken out
+     - none
+     - 33
+   * - gates sized for setup
+     - none
+     - 1 (a threshold swap on the path to ``u_rays.head[2]``)
+   * - hold buffers added
+     - 291
+     - 291
+   * - setup, flow's extraction, SS (ps)
+     - +6.1
+     - +27.4
+   * - hold, flow's extraction, FF (ps)
+     - +9.4
+     - +9.4
+   * - router violations
+     - 0
+     - 0
+   * - flat setup, every mode, SS (ps)
+     - +0.3
+     - +25.6
+   * - flat hold, every mode, FF (ps)
+     - +9.4
+     - +9.4
+
+The worst late path is now ``scan_out[11]`` at +27.4 ps. The tree, the grid and
+the slews were not touched: flat insertion (506.7 ps SS, 318.1 ps FF) and
+skew (65.5 and 44.5 ps) are those of ``own-3``, and the same five pins stay
+between 320.96 and 322.4 ps in the flow's extraction.
+
+signoff-5: both levels signed off in one clean run
+--------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of ``5d51967``, with
+an empty build folder, 69 minutes on 15 cores. The top's final database came
+out byte for byte that of ``route-11``. Both levels passed every check of the
+sign-off command, and the project's own checks passed after them (exit 0)::
+
+    PASS  slack        54 of 54 items passed, 176 s
+    PASS  drc          3 of 3 items passed, 522 s
+    SIGNOFF PASS traversal_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    PASS  slack        54 of 54 items passed, 674 s
+    PASS  ir           2 of 2 items passed, 1232 s
+            pass drop/VDD: 1.0711 % (at most 1.8), 7.5 mV at output12895 (87.183, 1.62)
+            pass drop/VSS: 1.474 % (at most 1.8), 10.3 mV at load_slew9757 (192.024, 174.15)
+    PASS  drc          3 of 3 items passed, 1707 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS node_addresser: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table:: Sign-off figures of signoff-5
+   :header-rows: 1
+
+   * - Figure
+     - Slice
+     - Top
+   * - setup, every mode, SS (ps)
+     - +54.5
+     - +40.2
+   * - hold, every mode, FF (ps)
+     - +12.0
+     - +9.6
+   * - worst slew, SS (ps, limit 320)
+     - under the limit
+     - 303.4 (``load_slew10212/A``)
+   * - power on the virus window (mW)
+     - 56.445
+     - 291.396
+   * - static drop, worse rail (limit)
+     - 0.389% (0.6%)
+     - 1.474% (1.8%)
+   * - die (um2)
+     - 27,537
+     - 157,931
+   * - DRC, LVS
+     - clean
+     - clean
+
+The top's setup rose from +9.3 ps (``signoff-4``) to +40.2 ps with the ECO of
+``route-11``, above the 20 ps aimed at; the top's hold of +9.6 ps and the
+slice's +12.0 ps are above the 5 ps aimed at. The project's checks in the same
+run::
+
+    | func    | SS     |     24.5 |       0.0 |    35.5 |      0.0 |     506.3 |     384.7 |   64.5 |      24.1 |        16.5 |  50609 | sign-off  | pass
+    | func    | FF     |    235.2 |       0.0 |     9.6 |      0.0 |     319.3 |     241.5 |   44.1 |      21.8 |        13.0 |  50609 | sign-off  | pass
+    block              211243 cells  RVT 191031  LVT  14424  SLVT   5788  SLVT share  2.74% (4 slices and the top)
+    | VDD | 211274 | 9.19 mV | 1.31% | 3.0% | rebuffer1183 (197.5, 270.5) | pass
+    | VSS | 211274 | 10.97 mV | 1.57% | 3.0% | load_slew9687 (192.3, 174.2) | pass
+    final of traversal_slice: targets met
+    final of node_addresser: targets met
+
+Flat timing read sign-off's parasitics here: setup +24.5 ps at SS and hold
++9.6 ps at FF in every mode, insertion 506.3 ps (SS) and 319.3 ps (FF), skew
+64.5 and 44.1 ps, port registers within 24.1 ps of the top's mean and 16.5 ps
+of each slice's. Capture and shift read as function, shift with a 10 ns period.
+The eight benches passed in four states, every scan chain flushed (8 in the
+slice, 38 in the top) and both fault copies failed as they should. The maps
+``ir_vdd_final.png`` and ``ir_vss_final.png`` are those of this run. The run
+wrote both levels' figures to runs/signoff.csv.

@@ -12,18 +12,18 @@ node_addresser,bench_virus_from_ns,786.6
 node_addresser,bench_virus_line_toggle,1
 node_addresser,bench_virus_r_duty,0
 node_addresser,bench_virus_to_ns,4119.6
-node_addresser,cell_area_um2,9178.53
+node_addresser,cell_area_um2,9175.84
 node_addresser,core_area_um2,155614
 node_addresser,die_area_um2,157931
 node_addresser,excepted_endpoints,0
 node_addresser,exceptions,6
-node_addresser,hold_slack_ns,0.009579
+node_addresser,hold_slack_ns,0.009598
 node_addresser,period_ns,1.111
 node_addresser,power_mw,291.396
-node_addresser,setup_slack_ns,0.009303
+node_addresser,setup_slack_ns,0.040169
 node_addresser,synth_cells,37075
 node_addresser,timed_endpoints,83907
-node_addresser,wire_length_um,1.141e+06
+node_addresser,wire_length_um,1.14094e+06
 traversal_slice,bench_cycles,4690
 traversal_slice,bench_fills_bank_duty,0.61
 traversal_slice,bench_fills_line_toggle,0.348

@@ -2,10 +2,11 @@
 
 Each run is named in the table, and a record (`.rst`) is kept for each run that
 decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV,
-30 ps setup and 8 ps hold uncertainty and ideal clocks, as the placement
-stages report it; sign-off has not been run on a layout yet. Area is the
-design area (cells and macros) of the placed level, the slices counted as
-macros at the top.
+30 ps setup and 8 ps hold uncertainty. Placement runs report it with ideal
+clocks, routed runs with the built tree on the flow's extraction, and
+sign-off runs as the sign-off command reads it; hold is at FF where a run
+names it. Area is the design area (cells and macros) of the level, the
+slices counted as macros at the top, or the die where the row says so.
 
 | Run | Commit | Level | Stage reached | WNS (ps) | TNS (ps) | Hold WNS (ps) | Overflow | DRC | Area (um2) | Record |
 |---|---|---|---|---|---|---|---|---|---|---|
@@ -45,3 +46,5 @@ macros at the top.
 | `own-3` | `c910fcd` | both | flat IR 1.31% and 1.57%, flat timing (skew 65.5 ps at SS), scan flush, SLVT 2.74%, floorplan targets: all pass | +0.3 (flat) | 0 | +9.4 (flat, FF) | | | | [closure.rst](closure.rst) |
 | `signoff-4` | `c910fcd` | top | whole run with `--record` on `route-10`: every check passed but levels (the build held only a partial slice run); ir counted the slices at 0 mW | +9.3 | 0 | +9.6 | within the adjustment | 0 | 157,931 (die) | [closure.rst](closure.rst) |
 | `ir-10` | `675ca63` with the slice power given | top | power and ir of `route-10` with each slice at 56.445 mW: 1.071% VDD, 1.474% VSS, both pass | | | | | | | [closure.rst](closure.rst) |
+| `route-11` | `5d51967` | top | ECO round takes 33 hold buffers off late paths and sizes gates for 25 ps; flat setup +25.6 ps | +27.4 (flow) | 0 | +9.4 (flow, FF) | within the adjustment | 0 (router) | | [closure.rst](closure.rst) |
+| `signoff-5` | `5d51967` | both | `make signoff SIGNOFF_FLAGS=--record` from a clean clone: SIGNOFF PASS at both levels, every project check passes | +54.5 (slice), +40.2 (top) | 0 | +12.0 (slice), +9.6 (top) | within the adjustment | 0 | 27,537 and 157,931 (die) | [closure.rst](closure.rst) |
