@@ -292,12 +292,31 @@ test-clock-gate: tests/clock_gate_tb.sv rtl/clock_gate.v tests/cases/faults/cloc
 ci:
 	signoff run signoff/$(SLICE).toml --only lock,design,bench
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants
-	$(MAKE) four-state test-clock-gate
+	$(MAKE) four-state test-clock-gate leaf-tag
 	$(MAKE) ci-flow
 	$(MAKE) early check-flow-faults check-targets-faults check-equivalence-faults VIEW_STAGE=5_detail_place
 	@echo "ci: 5 passed, 0 failed"
 
 .PHONY: test-clock-gate ci
+
+# leaf tag proof
+# The leaf flag of a slot is proved for every cycle by induction, with the
+# clock gates taken as enables. The copy with the queue's slot input on the
+# wrong slot must fail, or the proof shows nothing.
+LEAF_TAG_DIR = $(abspath $(BUILD_DIR))/leaf_tag
+leaf-tag:
+	@rm -rf $(LEAF_TAG_DIR) && mkdir -p $(LEAF_TAG_DIR)
+	@cd tests/leaf_tag && sby -f -d $(LEAF_TAG_DIR)/induction leaf_tag.sby induction \
+	  > $(LEAF_TAG_DIR)/induction.log 2>&1; \
+	grep -q 'successful proof by k-induction' $(LEAF_TAG_DIR)/induction.log \
+	  || { tail -5 $(LEAF_TAG_DIR)/induction.log; echo "leaf tag: proof not shown"; exit 1; }
+	@cd tests/leaf_tag && sby -f -d $(LEAF_TAG_DIR)/wrong_slot leaf_tag.sby wrong_slot \
+	  > $(LEAF_TAG_DIR)/wrong_slot.log 2>&1; \
+	grep -q 'failed assertion' $(LEAF_TAG_DIR)/wrong_slot.log \
+	  || { tail -5 $(LEAF_TAG_DIR)/wrong_slot.log; echo "leaf tag: the wrong-slot copy did not fail"; exit 1; }
+	@echo "leaf tag: proved by induction; the wrong-slot copy fails as it should"
+
+.PHONY: leaf-tag
 
 # own sign-off checks
 # Scan shift, flat timing, SLVT share and flat static IR, each on whatever

@@ -121,28 +121,49 @@ The other five survivors stay, for the reasons below.
      - The slot would clear its leaf flag whenever any group with its tag
        sends its last leaf. Its tag names the queue position of its own last
        group, and no other group can hold that position until that group has
-       gone, so the extra clear never acts. A formal check shows it for
-       50 cycles from the start.
+       gone, so the extra clear never acts. Proved equivalent for every
+       cycle by induction (``make leaf-tag``).
 
 The leaf tag check is ``tests/leaf_tag/leaf_tag.sby``. It wires the real leaf
 queue and 25 real ray slots as the slice does, leaves every decision of the
 hit path free but the structure of its ``leaf_add`` and ``take`` signals, and
 asserts that a slot with its leaf flag set owns the position that its tag
-names, so that a last leaf with that tag always belongs to it. The bounded
-task passed all 100 steps, which hold up to 50 clock cycles from the start,
-reset included, enough to wrap the 16-entry queue twice::
+names, so that a last leaf with that tag always belongs to it. A further copy
+of slot 20 takes the mutant's compare (the queue's last leaf with no slot
+compare), and two more assertions require its leaf flag and tag to equal
+slot 20's in every cycle. That compare reaches nothing but slot 20's leaf
+flag, so equal flags make the mutant equivalent.
 
-    sby -f -d build/leaf_tag tests/leaf_tag/leaf_tag.sby bounded
-    engine_0: No output asserted in 100 frames.
-    summary: engine_0 (abc bmc3) returned PASS
+The bounded task passed all 100 steps (50 cycles from the start, reset
+included, enough to wrap the 16-entry queue twice). The unbounded task
+(``abc pdr``) had no answer after 30 minutes, nor k-induction with yices
+after 15, because the queue's clock-gated storage brings the gates' latches
+into the model. A second ``abc pdr`` run of 20 minutes on the final harness
+reached frame 12 without an answer.
 
-With the queue's slot input wired to the wrong slot, it fails in step 3. The
-unbounded task (``abc pdr``) had not finished after 30 minutes, nor k-induction
-with yices after 15, because the queue's clock-gated storage brings the gates'
-latches into the model. The argument for every cycle is that the assertions,
-taken together, carry over from one cycle to the next: an added group takes
-the free position at the tail, a written position is never one that is held,
-and a group that sends its last leaf leaves its position empty in the same
-cycle.
-The mutant is therefore kept as a survivor, shown equivalent to 50 cycles but
-not proved.
+The ``induction`` task decides it. It folds each of the 16 clock gates into a
+clock enable on the entry flops that it clocks, and the script stops unless no
+latch is left and exactly 16 enable flops stand. This holds while the enable
+settles before the rising edge, as the gate's latch provides, and the gate
+cell itself is tested by the clock-gate testbench. The ownership assertion is
+written once for each queue position, because with the tag as an index the
+induction step did not close (yices, 20 minutes at depth 4). Every assertion
+is proved, and the only assumption is ``scan_en`` low. ``make leaf-tag`` runs
+the proof and its fault copy, which wires the queue's slot input to the next
+slot, and is part of ``make ci``::
+
+    cd tests/leaf_tag && sby -f -d build/leaf_tag/induction leaf_tag.sby induction
+    summary: engine_0 (smtbmc yices) returned pass for induction
+    summary: successful proof by k-induction.
+    DONE (PASS, rc=0)                                      16 s
+
+    cd tests/leaf_tag && sby -f -d build/leaf_tag/wrong_slot leaf_tag.sby wrong_slot
+    summary:   failed assertion ... at leaf_tag_proof.sv:141.25-142.114
+    DONE (FAIL, rc=2)                                      4 s, step 2
+
+The two assertions on the mutant's copy were also seen to fail on their own,
+with the others left out and the wrong slot wired, at step 4, in a scratch
+copy of the harness that is not kept. The mutant is therefore proved
+equivalent, with the clock-gate abstraction and functional mode as the
+proof's premises. It still counts as a survivor in the sign-off command's
+mutant check, which takes no proof.

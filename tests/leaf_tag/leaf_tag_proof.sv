@@ -43,7 +43,11 @@ module leaf_tag_proof (
         .offer(select_valid),
         .add(leaf_add),
         .add_ray(add_ray),
+`ifdef WRONG_SLOT
+        .add_slot(select_slot + 5'd1),
+`else
         .add_slot(select_slot),
+`endif
         .add_mask(leaf_hits),
         .add_key(add_key),
         .add_base(add_base),
@@ -115,29 +119,56 @@ module leaf_tag_proof (
     // A slot that waits for its last leaf group owns the queue position that
     // its leaf tag names, until the last leaf of that group has left. The
     // second assertion is the case in which a slot compare stuck at 1 would
-    // clear the flag of another slot.
+    // clear the flag of another slot. The first is written once for every
+    // position rather than with the tag as an index, because the solver does
+    // not close the induction step in the indexed form.
     wire [`SLOT_BITS-1:0] owner [16];
+    wire [15:0] held;
 
     genvar position;
     generate
         for (position = 0; position < 16; position = position + 1) begin : g_position
             assign owner[position] = u_leaf_queue.g_entry[position].data[61 +: `SLOT_BITS];
+            assign held[position] = {1'b0, position[3:0] - head} < count;
         end
 
         for (slot = 0; slot < RAYS; slot = slot + 1) begin : g_check
             wire [3:0] tag = g_ray[slot].u_ray.leaf_tag;
-            wire [3:0] ahead = tag - head;
-            wire held = {1'b0, ahead} < count;
 
-            always @(*) begin
-                if (reset_seen && has_leaves[slot]) begin
-                    assert ((held && owner[tag] == slot)
-                            || (sending && sending_last && sending_tag == tag && sending_slot == slot));
-                    if (leaf_last && leaf_last_tag == tag)
-                        assert (leaf_last_slot == slot);
-                end
+            for (position = 0; position < 16; position = position + 1) begin : g_tag
+                always @(*)
+                    if (reset_seen && has_leaves[slot] && tag == position)
+                        assert ((held[position] && owner[position] == slot)
+                                || (sending && sending_last && sending_tag == position && sending_slot == slot));
             end
+
+            always @(*)
+                if (reset_seen && has_leaves[slot] && leaf_last && leaf_last_tag == tag)
+                    assert (leaf_last_slot == slot);
         end
     endgenerate
+
+    // slot 20 with its slot compare stuck at 1
+    wire mutant_has_leaves;
+
+    slice_ray u_mutant (
+        .clk(clk),
+        .rst_n(rst_n),
+        .scan_en(scan_en),
+        .free(free[20]),
+        .leaf_add(take[20] & leaf_add),
+        .leaf_add_tag(leaf_add_tag),
+        .leaf_last(leaf_last),
+        .leaf_last_tag(leaf_last_tag),
+        .has_leaves(mutant_has_leaves)
+    );
+
+    always @(*) begin
+        if (reset_seen) begin
+            assert (mutant_has_leaves == has_leaves[20]);
+            if (has_leaves[20])
+                assert (u_mutant.leaf_tag == g_ray[20].u_ray.leaf_tag);
+        end
+    end
 
 endmodule
