@@ -170,11 +170,11 @@ are.
    * - flat, 1.25 times the virus load
      - 3%
      - 1.31% VDD, 1.57% VSS
-     - ``own-3``
+     - ``signoff-5``
    * - top share, virus load
      - 1.8%
      - 1.071% VDD, 1.474% VSS
-     - ``ir-10``
+     - ``signoff-5``
    * - slice share, virus load
      - 0.6%
      - 0.353% VDD, 0.389% VSS
@@ -201,20 +201,20 @@ block's mean insertion at the same corner.
      - Run
    * - insertion, ``clk`` pin to any flop or SRAM, flat
      - at most 595 ps
-     - 506.7 ps at SS, 318.1 ps at FF
-     - ``own-3``
+     - 506.3 ps at SS, 319.3 ps at FF
+     - ``signoff-5``
    * - skew, flat
      - within 100 ps
-     - 65.5 ps at SS, 44.5 ps at FF
-     - ``own-3``
+     - 64.5 ps at SS, 44.1 ps at FF
+     - ``signoff-5``
    * - top's port registers from the top's mean
      - within 55 ps
-     - 25.6 ps at SS, 23.6 ps at FF
-     - ``own-3``
+     - 24.1 ps at SS, 21.8 ps at FF
+     - ``signoff-5``
    * - a slice's port registers from the slice's mean
      - within 55 ps
-     - 17.2 ps at SS, 13.5 ps at FF
-     - ``own-3``
+     - 16.5 ps at SS, 13.0 ps at FF
+     - ``signoff-5``
 
 Reset and credits
 -----------------
@@ -298,10 +298,10 @@ netlist.
      - Flops in a chain
    * - slice N, 8
      - ``scan_in[8N+7:8N]``, ``scan_out[8N+7:8N]``
-     - seven of 1,243 and one of 1,242 (run ``own-3``)
+     - seven of 1,243 and one of 1,242 (run ``signoff-5``)
    * - top, 6
      - ``scan_in[37:32]``, ``scan_out[37:32]``
-     - 1,801 (run ``own-3``)
+     - 1,801 (run ``signoff-5``)
 
 .. list-table:: Test sequence
    :header-rows: 1
@@ -316,7 +316,7 @@ netlist.
      - 1
      - 1
      - 10 ns
-     - the longest chain, 1,801 (run ``own-3``)
+     - the longest chain, 1,801 (run ``signoff-5``)
    * - capture
      - 0
      - 1
@@ -398,16 +398,16 @@ and the totals are estimates too.
      - Run
    * - standard cells of the four slices and the top
      - 131.6
-     - ``own-3``
+     - ``signoff-5``
    * - 31 SRAMs (estimate)
      - 77.8
      - estimate
    * - block (estimate)
      - 209.4, and 261.7 at 1.25 times
-     - ``own-3``
+     - ``signoff-5``
 
 At 0.7 V the block draws about 300 mA at the virus load. The virus run reads
 every bank in every cycle (bank duty 1.000) and turns every bit of every
 return path in every cycle (run ``bench-3``). The sign-off command's figure
-for the block, 290.9 mW (run ``signoff-3``), counts each SRAM both by its view
+for the block, 291.4 mW (run ``signoff-5``), counts each SRAM both by its view
 and by its estimate, so it is higher than the sum above.

@@ -884,20 +884,20 @@ um.
      - 2.40% (missed)
      - 1.8%
    * - the same with the spine's M5 at 2.7 um and M7 at 5.4 um
-     - ``ir-10``
+     - ``ir-10``, ``signoff-5``
      - 1.071%
      - 1.474%
      - 1.8%
    * - flat through the slices at 1.25 times virus power
-     - ``own-3``
+     - ``signoff-5``
      - 1.31%
      - 1.57%
      - 3%
 
 The top's worst points are a buffer at the spine's north edge on VDD and one
 at its south edge, next to the crossbars, on VSS. In ``signoff-3`` the slices
-count at the 56.4 mW of their own sign-off run, and in ``ir-10`` at the same
-figure, given to the command as each slice's power. The flat analysis
+count at the 56.4 mW of their own sign-off run, and in ``ir-10`` and
+``signoff-5`` at the same figure, given to the command as each slice's power. The flat analysis
 loads the 31 SRAMs with 77.8 mW and the cells with 131.6 mW, 261.7 mW at 1.25
 times.
 
@@ -1001,8 +1001,28 @@ of its inputs has changed.
      - ``detail_place.tcl``
    * - check of constraints, macros and supplies
      - ``check.tcl``
+   * - clock tree, the top's trunk and branches first, then timing repair
+     - ``cts.tcl``, ``node_addresser/clock.tcl``
+   * - global route, slew and timing repair on the routes
+     - ``global_route.tcl``
+   * - detailed route
+     - ``detail_route.tcl``
+   * - ECO on the extracted wires
+     - ``eco.tcl``
+   * - fillers, placement check, final database and netlist
+     - ``finish.tcl``
    * - timing model and abstract, one corner a session
      - ``views.tcl``
+   * - GDS merge
+     - ``gds.py``
+
+The ECO round differs by level. The slice mends slews, capacitance, setup
+and hold on its extracted wires. The top adds no buffer to a late path there,
+because its long nets over the slices cannot be buffered and their reroute
+cost more than it mended. Instead it takes out the hold buffers that the
+repair on the global routes left on paths with under 30 ps of setup slack
+where the hold slack behind them exceeds 60 ps, sizes gates for 25 ps of
+setup, and then mends hold with that setup margin kept.
 
 The flow's own constraints leave ``scan_en`` and ``test_mode`` free, so that
 placement and repair see both the functional and the shift paths, and give
@@ -1048,6 +1068,12 @@ um) came from the placed netlist and an 8% allowance, and the routed slice
 filled 53.4% of it. The outline was therefore grown after the freeze to the
 52% that the Slice outline section derives, 166.104 x 165.78 um, and the top
 with it to 354.456 x 445.56 um. No RTL changed with it.
+
+Later changes were to the layout alone, each for a failing or weak figure:
+the specified clock trunk in place of the tree builder's top tree (flat skew),
+the M8 and M9 meshes with nine feed points a bump and the denser spine grid
+(the top's drop), closed edge strips and slew repair on the global routes
+(slews over the slices), and the top's ECO round above (setup margin).
 
 Verification
 ------------
