@@ -178,7 +178,7 @@ are.
    * - slice share, virus load
      - 0.6%
      - 0.353% VDD, 0.389% VSS
-     - ``signoff-3``
+     - ``release-2``
 
 Clock
 -----
@@ -342,7 +342,7 @@ Views
 Each level's views are written from its final routed database. The ray core
 takes those of ``node_addresser``, and the slice's own are used inside the
 block. ``make handoff`` writes both levels' views and reads them back (run
-``handoff-2``).
+``handoff-3``).
 
 .. list-table:: Views of ``node_addresser``
    :header-rows: 1

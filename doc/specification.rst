@@ -873,7 +873,7 @@ um.
      - VSS
      - Limit
    * - slice's share at virus power (sign-off)
-     - ``signoff-3``
+     - ``signoff-3``, ``release-2``
      - 0.353%
      - 0.389%
      - 0.6%

@@ -290,3 +290,17 @@ flow), took 1 minute 46 seconds and read both levels back::
 ``make handoff-faults`` failed on each of the five broken views as before.
 What the earlier section leaves unchecked holds here too, but for the last
 two sentences: these views rest on the layouts of the release runs.
+
+handoff-3
+---------
+
+``make handoff handoff-faults`` at commit ``9419816``, on the layouts that
+``signoff-5`` signed off (the project's build folder held byte for byte the
+same final databases as that run's clean clone), took 2 minutes 39 seconds::
+
+    HANDOFF READ-BACK PASS traversal_slice in 4 s
+    HANDOFF READ-BACK PASS node_addresser in 6 s
+    node_addresser: 16 reads, 0 faults
+
+Each of the five broken views failed as it should. What the earlier sections
+leave unchecked holds here too; these views rest on the signed-off layouts.
