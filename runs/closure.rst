@@ -444,3 +444,29 @@ The eight benches passed in four states, every scan chain flushed (8 in the
 slice, 38 in the top) and both fault copies failed as they should. The maps
 ``ir_vdd_final.png`` and ``ir_vss_final.png`` are those of this run. The run
 wrote both levels' figures to runs/signoff.csv.
+
+release-2: the release runs of both levels
+------------------------------------------
+
+``signoff run signoff/LEVEL.toml --release``, the slice first, in the clean
+clone of ``signoff-5`` after that run, with its runs/signoff.csv (the record
+committed in ``3f8df5b``). No design, constraint or flow file differs from
+``5d51967``. The slice took 14 minutes and the top 63::
+
+    PASS  slack        54 of 54 items passed, 148 s
+    PASS  drc          3 of 3 items passed, 481 s
+    PASS  ir           2 of 2 items passed, 626 s
+            pass drop/VDD: 0.35314 % (at most 0.6), 2.47 mV at input4178 (92.907, 1.62)
+            pass drop/VSS: 0.38886 % (at most 0.6), 2.72 mV at input4147 (92.097, 1.89)
+    PASS  record       27 of 27 items passed, 0 s
+    SIGNOFF PASS traversal_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    PASS  slack        54 of 54 items passed, 1042 s
+    PASS  ir           2 of 2 items passed, 1638 s
+    PASS  drc          3 of 3 items passed, 2221 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       27 of 27 items passed, 0 s
+    SIGNOFF PASS node_addresser: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both levels pass the release bars, with every figure within the record's
+tolerance and nothing on the pending list.
