@@ -292,7 +292,7 @@ test-clock-gate: tests/clock_gate_tb.sv rtl/clock_gate.v tests/cases/faults/cloc
 ci:
 	signoff run signoff/$(SLICE).toml --only lock,design,bench
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants
-	$(MAKE) four-state test-clock-gate leaf-tag
+	$(MAKE) four-state test-clock-gate leaf-tag start-gate
 	$(MAKE) ci-flow
 	$(MAKE) early check-flow-faults check-targets-faults check-equivalence-faults VIEW_STAGE=5_detail_place
 	@echo "ci: 5 passed, 0 failed"
@@ -317,6 +317,26 @@ leaf-tag:
 	@echo "leaf tag: proved by induction; the wrong-slot copy fails as it should"
 
 .PHONY: leaf-tag
+
+# slice start gate proof
+# A slice grants no start credit after reset until link_up has been high in a
+# cycle with inv_busy low. The top holds ray starts until every sweep has
+# ended, so this can only be seen at the slice's own ports. The copy with the
+# gate open from reset must fail, or the proof shows nothing.
+START_GATE_DIR = $(abspath $(BUILD_DIR))/start_gate
+start-gate:
+	@rm -rf $(START_GATE_DIR) && mkdir -p $(START_GATE_DIR)
+	@cd tests/start_gate && timeout 600 sby -f -d $(START_GATE_DIR)/proof start_gate.sby proof \
+	  > $(START_GATE_DIR)/proof.log 2>&1; \
+	grep -q 'engine_0 (abc pdr) returned PASS' $(START_GATE_DIR)/proof.log \
+	  || { tail -5 $(START_GATE_DIR)/proof.log; echo "start gate: proof not shown"; exit 1; }
+	@cd tests/start_gate && timeout 600 sby -f -d $(START_GATE_DIR)/open_proof start_gate.sby open_proof \
+	  > $(START_GATE_DIR)/open_proof.log 2>&1; \
+	grep -q 'failed assertion' $(START_GATE_DIR)/open_proof.log \
+	  || { tail -5 $(START_GATE_DIR)/open_proof.log; echo "start gate: the open-gate copy did not fail"; exit 1; }
+	@echo "start gate: proved by PDR; the open-gate copy fails as it should"
+
+.PHONY: start-gate
 
 # own sign-off checks
 # Scan shift, flat timing, SLVT share and flat static IR, each on whatever

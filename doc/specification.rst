@@ -299,7 +299,8 @@ block under the names ``bt_*`` (without the slice number), and these.
    * - ``start_credit``
      - out
      - 1
-     - one free slot
+     - one free slot; none until a cycle after reset with ``link_up`` high and
+       ``inv_busy`` low
    * - ``done_valid``
      - out
      - 1

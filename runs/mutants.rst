@@ -113,8 +113,8 @@ The other five survivors stay, for the reasons below.
      - The slice then grants its start credits to the top before the reset
        sweep ends. The top grants ray-start credits at the pins only once
        every bank's sweep has ended, so no start reaches a slice earlier, and
-       nothing at the pins changes. Only a test of the slice at its own
-       ports could see it, and the slice is tested where it stands.
+       nothing at the pins changes. It is killed at the slice's own
+       ports by a formal check (``make start-gate``).
    * - slice 8
      - the slot compare of the leaf-queue tag stuck at 1 for slot 20
        (``traversal_slice.v:163``)
@@ -167,3 +167,23 @@ copy of the harness that is not kept. The mutant is therefore proved
 equivalent, with the clock-gate abstraction and functional mode as the
 proof's premises. It still counts as a survivor in the sign-off command's
 mutant check, which takes no proof.
+
+The start gate check is ``tests/start_gate/start_gate.sby``. It leaves every
+input of the slice's control free, with reset low in the first cycle, and
+asserts that ``start_credit`` stays low after any reset until a cycle in
+which ``link_up`` is high and ``inv_busy`` low, as the partition interface
+of the specification states. ``abc pdr`` proves it on the RTL in under a
+second, and on the copy with the gate open from reset it fails at step 2::
+
+    summary: engine_0 (abc pdr) returned PASS
+    DONE (PASS, rc=0)
+    summary: engine_0 (abc pdr) returned FAIL
+    summary:   failed assertion ... at start_gate_proof.sv:122.13-122.33 step 2
+    DONE (FAIL, rc=2)
+
+Two further copies, not kept, opened the gate on ``link_up`` alone and on
+``inv_busy`` low alone, and each failed the proof at step 5, so both halves
+of the rule are checked. ``make start-gate`` runs the proof and the
+open-gate copy and is part of ``make ci``. The mutant still counts as a
+survivor in the sign-off command's check, whose benches drive the block's
+pins only.

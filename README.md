@@ -65,10 +65,11 @@ Open, as `signoff/pending` lists them: nothing.
 
 Weak, but not failing a check:
 
-- One slice mutant survives without a test: the ray-start gate, which no
-  test at the block's pins can see, because the top holds ray starts until
-  every sweep ends. The leaf tag compare survives the sign-off command's
-  mutant check but is proved equivalent for every cycle by induction, with
+- Two slice mutants survive the sign-off command's mutant check, whose
+  benches drive only the block's pins. The ray-start gate cannot be seen
+  there, because the top holds ray starts until every sweep ends, and a
+  formal check at the slice's own ports kills it (`make start-gate`). The
+  leaf tag compare is proved equivalent for every cycle by induction, with
   the clock gates taken as enables (`make leaf-tag`). Three more change only
   orders that the interface leaves free (`runs/mutants.rst`).
 - The virus has no misses, because misses lower the power (`bench-3`), so its
@@ -92,8 +93,8 @@ The test command, run by CI, is
 
 It runs the sign-off command's lock, design and bench checks on both levels
 and its coverage and mutant checks on the top, the testbench in four states,
-the clock-gate test, the leaf tag proof with its fault copy, the slice's
-flow through placement with its checks and
+the clock-gate test, the leaf tag and start gate proofs with their fault
+copies, the slice's flow through placement with its checks and
 an equivalence proof of the placed netlist, the early sign-off checks of both
 levels, and the fault inputs on which each of the project's own checks must
 fail. It takes about 17 minutes on 15 cores.
