@@ -470,3 +470,23 @@ committed in ``3f8df5b``). No design, constraint or flow file differs from
 
 Both levels pass the release bars, with every figure within the record's
 tolerance and nothing on the pending list.
+
+signoff-6: make signoff at the release commit
+---------------------------------------------
+
+``make signoff`` and then ``make handoff handoff-faults`` in a fresh clone of
+``a75159a`` (Release 1.0), with an empty build folder, 78 and 1 minutes. The
+run compares its figures with the record of ``signoff-5``::
+
+    PASS  record       27 of 27 items passed, 0 s
+    SIGNOFF PASS traversal_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       27 of 27 items passed, 0 s
+    SIGNOFF PASS node_addresser: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    HANDOFF READ-BACK PASS traversal_slice in 3 s
+    HANDOFF READ-BACK PASS node_addresser in 5 s
+
+The top's final database came out byte for byte that of ``signoff-5``, and
+every figure of the README repeated: setup +54.5 and +40.2 ps, hold +12.0 and
++9.6 ps, 56.445 and 291.396 mW, drop 0.389% and 1.474%, flat setup +24.5 ps
+and hold +9.6 ps, flat drop 1.31% and 1.57%, SLVT 2.74%. The project's own
+checks all passed, and the five broken hand-off views failed as they should.

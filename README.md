@@ -19,12 +19,14 @@ as their abstracts, the spine with the crossbars across the middle.
 
 Both levels are **signed off**. The layouts of commit `5d51967` gave SIGNOFF
 PASS at the slice and at the top in one `make signoff` from a clean checkout
-(run `signoff-5`), and every project check passed in the same run.
-The release runs of both levels (`signoff run --release`, run `release-2`)
-gave SIGNOFF PASS too. This is release 1.0. It differs from `5d51967` only
-in tests, documents and records, so its layouts and figures are those of the
-`make signoff` run `signoff-5` of that commit. Every figure below comes from
-`signoff-5` unless its row names another run; the records are in
+(run `signoff-5`), and every project check passed in the same run. The
+release runs of both levels (`signoff run --release`, run `release-2`) gave
+SIGNOFF PASS too. Release 1.0 is commit `a75159a`. It differs from `5d51967`
+only in tests, documents and records, so its layouts and figures are those
+of `signoff-5`. A `make signoff` and `make handoff` from a clean checkout of
+`a75159a` (run `signoff-6`) passed again at both levels and repeated every
+figure. Later commits add tests and records only. Every figure below comes
+from `signoff-5` unless its row names another run; the records are in
 [runs/](runs/README.md). The RTL is frozen.
 
 | Target | Specification | Measured | Run |

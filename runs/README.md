@@ -50,3 +50,4 @@ slices counted as macros at the top, or the die where the row says so.
 | `signoff-5` | `5d51967` | both | `make signoff SIGNOFF_FLAGS=--record` from a clean clone: SIGNOFF PASS at both levels, every project check passes | +54.5 (slice), +40.2 (top) | 0 | +12.0 (slice), +9.6 (top) | within the adjustment | 0 | 27,537 and 157,931 (die) | [closure.rst](closure.rst) |
 | `handoff-3` | `9419816` | both | hand-off views of the `signoff-5` layouts built and read back, both levels pass; the five fault copies fail | | | | | | | [handoff.rst](handoff.rst) |
 | `release-2` | `5d51967` layouts, record of `3f8df5b` | both | `signoff run --release` on each level: SIGNOFF PASS at both, record within tolerance | +54.5 (slice), +40.2 (top) | 0 | +12.0 (slice), +9.6 (top) | | 0 | | [closure.rst](closure.rst) |
+| `signoff-6` | `a75159a` (Release 1.0) | both | `make signoff` and `make handoff` from a clean clone of the release: SIGNOFF PASS at both levels with the record compared, every figure repeated | +54.5 (slice), +40.2 (top) | 0 | +12.0 (slice), +9.6 (top) | within the adjustment | 0 | 27,537 and 157,931 (die) | [closure.rst](closure.rst) |
