@@ -25,7 +25,7 @@ SIGNOFF PASS too. Release 1.0 is commit `a75159a`. It differs from `5d51967`
 only in tests, documents and records, so its layouts and figures are those
 of `signoff-5`. A `make signoff` and `make handoff` from a clean checkout of
 `a75159a` (run `signoff-6`) passed again at both levels and repeated every
-figure. Later commits add tests and records only. Every figure below comes
+figure. Later commits add a test, documents and records only. Every figure below comes
 from `signoff-5` unless its row names another run; the records are in
 [runs/](runs/README.md). The RTL is frozen.
 
