@@ -97,8 +97,8 @@ module node_addresser (
     input axi_rlast,
     input scan_en,
     input test_mode,
-    input [37:0] scan_in,
-    output [37:0] scan_out
+    input [40:0] scan_in,
+    output [40:0] scan_out
 );
 
     // slice ports, slice N in bits [W*N+W-1:W*N]
@@ -162,7 +162,7 @@ module node_addresser (
         .grant_init(grant_init)
     );
 
-    assign scan_out[37:32] = 6'd0;
+    assign scan_out[40:32] = 9'd0;
 
     // register port
     wire enable;

@@ -67,8 +67,8 @@ module node_addresser_tb;
 
   logic        scan_en = 0;
   logic        test_mode = 0;
-  logic [37:0] scan_in = 0;
-  wire  [37:0] scan_out;
+  logic [40:0] scan_in = 0;
+  wire  [40:0] scan_out;
 
   node_addresser dut (
     .clk(clk),
