@@ -57,9 +57,11 @@ LAYOUT_INPUTS_$(SLICE) := $(BUILD_DIR)/$(SLICE)/synth/netlist.v $(wildcard flow/
 LAYOUT_INPUTS_$(TOP) := $(BUILD_DIR)/$(TOP)/synth/netlist.v $(wildcard flow/$(TOP)/*.tcl) constraints/$(TOP).sdc \
   $(BUILD_DIR)/$(SLICE)/views/$(SLICE).lef $(BUILD_DIR)/$(SLICE)/views/$(SLICE)_slow.lib
 
+STAGE_INPUTS_global_place := flow/spares.tcl
+
 # stage LEVEL NUMBER_NAME SCRIPT PREVIOUS
 define layout_stage
-$(STAMPS)/$(1)/$(2).layout: $(LAYOUT_INPUTS_$(1)) flow/$(3).tcl $(FLOW_COMMON) $(if $(4),$(STAMPS)/$(1)/$(4).layout) FORCE
+$(STAMPS)/$(1)/$(2).layout: $(LAYOUT_INPUTS_$(1)) flow/$(3).tcl $(STAGE_INPUTS_$(3)) $(FLOW_COMMON) $(if $(4),$(STAMPS)/$(1)/$(4).layout) FORCE
 	$$(stamp)
 
 $(BUILD_DIR)/$(1)/layout/$(2).odb: $(STAMPS)/$(1)/$(2).layout | $(if $(4),$(BUILD_DIR)/$(1)/layout/$(4).odb)

@@ -138,6 +138,13 @@ foreach iterm $macro_pins {
 }
 detailed_placement
 
+# Spare flops are kept from repair once they hang on the tree.
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # constraints after the tree
 # Port budgets count from the mean arrival at the registers, which exists
 # only now, so the constraints are read again.

@@ -98,6 +98,49 @@ proc recover_hold_buffers {} {
   }
 }
 
+# slew drivers
+# Where a pin's slew is over its limit, the cell that drives its net is
+# replaced by one of its family and threshold with at least twice the
+# drive. No buffer is added, so only the nets at that cell are routed again.
+proc upsize_slew_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} continue
+    set net [get_nets -of_objects [get_pins [string map {[ \\[ ] \\]} $name]]]
+    foreach pin [get_pins -of_objects $net -filter "direction == output"] {
+      dict set drivers [get_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  set sized 0
+  foreach name [dict keys $drivers] {
+    set master [get_property [get_cells $name] ref_name]
+    if {![regexp {^([A-Z0-9]+)x(\d+)([a-z]*)_(ASAP7_75t_\w+)$} $master -> family drive flavour suffix]} {
+      puts "slew driver $name ($master) has no stronger twin"
+      continue
+    }
+    set best ""
+    foreach candidate [get_lib_cells */${family}x*_$suffix] {
+      set other [get_name $candidate]
+      if {![regexp "^${family}x(\\d+)(\[a-z\]*)_$suffix\$" $other -> size]} continue
+      if {$size >= 2 * $drive && ($best eq "" || $size < $best_size)} {
+        set best $other
+        set best_size $size
+      }
+    }
+    if {$best eq ""} {
+      puts "slew driver $name ($master) has no stronger twin"
+      continue
+    }
+    replace_cell $name $best
+    puts "slew driver $name: $master to $best"
+    incr sized
+  }
+  puts "slew drivers made stronger: $sized"
+}
+
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {$round > 1 && ![misses]} break
   global_route -start_incremental
@@ -105,6 +148,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     recover_hold_buffers
     repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -skip_pin_swap
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+    upsize_slew_drivers
   } else {
     repair_design -slew_margin $slew_margin -cap_margin $slew_margin
     repair_timing -setup -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin

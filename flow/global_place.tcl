@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage 2_scan_swap
 
 global_placement -timing_driven -routability_driven -density $place_density
+source $flow_dir/spares.tcl
 
 # electrical repair
 # Long nets of the placement get their buffers before timing is read, or

@@ -5,7 +5,7 @@ load_stage 3_global_place
 set block [ord::get_db_block]
 set flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     lassign [$inst getLocation] x y
     lappend flops [list $inst [microns $x] [microns $y]]
   }

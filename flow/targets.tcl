@@ -20,13 +20,18 @@ set chain_limit 2000
 set clock_offset 2.0
 dict set level_targets traversal_slice {
   utilization {0.45 0.55} final_utilization {0.515 0.525} chains 8 signal_layer M6 pin_layer M5
-  supply_layer M6
+  supply_layer M6 spare_groups 8
 }
+# The top's chains may be no longer than the slices' longest, so that the
+# slices set the shift time.
 dict set level_targets node_addresser {
-  chains 6 signal_layer M7 supply_layer M9
-  slices {u_slice0 R0 u_slice1 MY u_slice2 MX u_slice3 R180} channel 12
+  chains 9 chain_limit 1243 signal_layer M7 supply_layer M9
+  slices {u_slice0 R0 u_slice1 MY u_slice2 MX u_slice3 R180} channel 12 spare_groups 12
 }
 set targets [dict get $level_targets $design]
+if {[dict exists $targets chain_limit]} {
+  set chain_limit [dict get $targets chain_limit]
+}
 
 set macros {}
 set cells {}
@@ -324,6 +329,7 @@ set plain {}
 set scan_flops {}
 foreach inst $cells {
   set master [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]]} continue
   if {[string match SDF* $master]} {
     lappend scan_flops $inst
   } elseif {[regexp {^(DFF|ASYNC_DFF|DHL|DLL)} $master]} {
@@ -412,6 +418,48 @@ if {$step >= 4} {
   if {[llength $loose]} {
     miss "scan: [llength $loose] scan flops on no chain: [lrange $loose 0 2]"
   }
+}
+
+# spare cells
+# Every input of a spare is tied low, every output is open and the cell is
+# kept from repair, flops from the clock tree on.
+set spares {}
+set spare_area 0.0
+set spare_groups {}
+foreach inst $cells {
+  if {![string match spare_* [$inst getName]]} continue
+  lappend spares $inst
+  set master [$inst getMaster]
+  set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  regexp {^spare_([a-z]+_\d+)_} [$inst getName] -> group
+  dict incr spare_groups $group
+  if {[string match TIELO* [$master getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {[$mterm getIoType] ne "INPUT"} {
+      if {$net ne "NULL"} {
+        miss "spares: [$inst getName]/[$mterm getName] drives [$net getName]"
+      }
+      continue
+    }
+    if {$net eq "NULL"} {
+      miss "spares: [$inst getName]/[$mterm getName] is open"
+    } elseif {[$mterm getName] eq "CLK" && [string match SDF* [$master getName]]} {
+      if {[$net getSigType] ne "CLOCK" && $step >= 6} {
+        miss "spares: [$inst getName] is clocked by [$net getName], off the tree"
+      }
+    } elseif {![string match spare_*_low_* [$net getName]]} {
+      miss "spares: [$inst getName]/[$mterm getName] is on [$net getName], not a spare tie"
+    }
+  }
+  if {![$inst isDoNotTouch] && ($step >= 6 || ![string match SDF* [$master getName]])} {
+    miss "spares: [$inst getName] is not kept from repair"
+  }
+}
+if {$step >= 3 && [dict size $spare_groups] != [dict get $targets spare_groups]} {
+  miss "spares: [dict size $spare_groups] groups, not [dict get $targets spare_groups]"
 }
 
 # routing layers
@@ -525,6 +573,16 @@ if {$step >= 4} {
 } else {
   puts "scan chains     not stitched before 4_scan_stitch, [llength $scan_flops] scan flops"
 }
+set logic_cells 0
+foreach inst $cells {
+  if {![regexp {^(CORE_SPACER|CORE_WELLTAP|ENDCAP)} [[$inst getMaster] getType]]} {
+    incr logic_cells
+  }
+}
+puts [format "spare cells     %d in %d groups, %.2f um2 (%.3f%% of the core, %.2f%% of %d placed cells)" \
+  [llength $spares] [dict size $spare_groups] $spare_area \
+  [expr {100 * $spare_area / ([microns [$core dx]] * [microns [$core dy]])}] \
+  [expr {100.0 * [llength $spares] / max(1, $logic_cells)}] $logic_cells]
 foreach text $misses {
   puts "MISS $text"
 }

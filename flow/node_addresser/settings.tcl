@@ -18,7 +18,22 @@ set west_band 28
 set place_density 0.5
 
 # scan
-set scan_ports {32 33 34 35 36 37}
+# Nine chains of at most 1,201 flops stay under the slices' longest chain.
+set scan_ports {32 33 34 35 36 37 38 39 40}
+
+# spare cells
+# Two groups beside each crossbar's allocator, the fill buffer, the AXI
+# manager, the treelet table and the register port, with a clock gate each.
+set spare_regions {
+  request {u_request.u_allocator.*}
+  return {u_return.hit_select*}
+  fill {u_fill.*}
+  axi {u_axi.*}
+  treelet {u_treelet.*}
+  registers {u_registers.*}
+}
+set spare_groups 2
+set spare_level_cells {clock_gate ICGx1_ASAP7_75t_R 1}
 
 # clock tree
 set tree_trunk_buffer BUFx16f_ASAP7_75t_L
@@ -50,9 +65,9 @@ set eco_hold_margin 5
 # of them takes at SS with the 15 ps of the hold margin on top.
 set eco_recover_setup 30
 set eco_recover_hold 60
-# One round of the top's ECO without new buffers on late paths: hold
-# buffers taken out where they are no longer needed, gates sized for setup,
-# then hold mended. A full round buffers some 700 nets that run over the
+# One round of the top's ECO without new buffers: hold buffers taken out
+# where they are no longer needed, gates sized for setup, hold mended, and
+# the driver of any net over its slew limit made stronger. A full round buffers some 700 nets that run over the
 # slices, and its reroute broke more than it mended: setup fell from +35.7
 # to -55.4 ps and a second round did not route.
 set eco_rounds 1

@@ -17,6 +17,18 @@ set place_density 0.62
 # scan
 set scan_ports {0 1 2 3 4 5 6 7}
 
+# spare cells
+# Two groups beside the bank's control, its tag compare, the child pick of
+# the hit path and the stack.
+set spare_regions {
+  control {u_control.*}
+  tags {u_bank.u_tags* u_bank.check_line*}
+  pick {u_hit_path.*}
+  stack {u_stack*}
+}
+set spare_groups 2
+set spare_level_cells {}
+
 # clock tree
 # An LVT BUFx12 tree on M5 wires gives about 270 ps of insertion at SS.
 set tree_buffers BUFx12_ASAP7_75t_L
