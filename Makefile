@@ -366,6 +366,36 @@ scan-flush-faults: scripts/scan_flush.py tests/scan_flush_tb.sv
 	$(call scan_flush_fault,cut_link,chain 3: not traced)
 	$(call scan_flush_fault,scan_enable_low,chain 3: cycle)
 
+# scan load, one capture pulse and unload, each flop against the netlist's
+# function as the Liberty gives it
+SCAN_CAPTURE = SIM="$(SIM)" SIM_TOP="$(SIM_TOP)" BUILD_DIR=$(BUILD_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+  python3 scripts/scan_capture.py
+
+scan-capture: scripts/scan_capture.py scripts/scan_flush.py tests/scan_capture_tb.sv
+	@mkdir -p $(BUILD_DIR)/scan_capture
+	@$(SCAN_CAPTURE) > $(BUILD_DIR)/scan_capture/scan_capture.log 2>&1; status=$$?; \
+	cat $(BUILD_DIR)/scan_capture/scan_capture.log; exit $$status
+
+# The prediction comes from the unbroken netlist, so a broken copy must fail
+# with a mismatch on the flop that its fault line names.
+define scan_capture_fault
+	@mkdir -p $(BUILD_DIR)/scan_capture
+	@rm -f $(BUILD_DIR)/scan_capture/$(1)/mismatches.txt
+	@if $(SCAN_CAPTURE) --fault $(1) > $(BUILD_DIR)/scan_capture/$(1).log 2>&1; then \
+	  echo "$(1): passed on a broken netlist"; exit 1; fi
+	@log=$(BUILD_DIR)/scan_capture/$(1).log; \
+	flop=$$(sed -n 's/^fault $(1): .*flop \([^ ,]*\).*/\1/p' $$log); \
+	if [ -z "$$flop" ] || ! cut -d' ' -f1 $(BUILD_DIR)/scan_capture/$(1)/mismatches.txt | grep -qxF "$$flop:"; then \
+	  tail -5 $$log; echo "$(1): no mismatch names the broken flop"; exit 1; fi; \
+	grep -m1 "^fault $(1):" $$log; \
+	echo "$(1): fails as it should ($$(grep -m1 "mismatches [0-9]" $$log), $$(grep -m1 -F "$$flop: " $(BUILD_DIR)/scan_capture/$(1)/mismatches.txt))"
+endef
+
+scan-capture-faults: scripts/scan_capture.py scripts/scan_flush.py tests/scan_capture_tb.sv
+	$(call scan_capture_fault,gate_function)
+	$(call scan_capture_fault,scan_enable_high)
+	$(call scan_capture_fault,clock_gate_open)
+
 # flat timing, one mode and corner a session
 FLAT_MODES := func capture shift
 FLAT_CORNERS := SS FF

@@ -277,8 +277,10 @@ def trace_level(level, width):
             if flop in placed:
                 problems.append(f"{flop} is on chains {placed[flop]} and {index}")
             placed[flop] = index
+    # spare flops stand on no chain
     if not problems:
-        missing = [flop for flop in level.scan_flops() if flop not in placed]
+        missing = [flop for flop in level.scan_flops()
+                   if flop not in placed and not flop.split("/")[-1].startswith("spare_")]
         if missing:
             problems.append(f"{len(missing)} scan flops are on no chain (first {missing[0]})")
     return chains, problems
@@ -298,6 +300,10 @@ def break_netlist(text, fault, flop):
         body, count = re.subn(r"\.SI\([^)]*\)", ".SI()", body)
     elif fault == "scan_enable_low":
         body, count = re.subn(r"\.SE\([^)]*\)", ".SE(1'b0)", body)
+    elif fault == "scan_enable_high":
+        body, count = re.subn(r"\.SE\([^)]*\)", ".SE(1'b1)", body)
+    elif fault == "clock_gate_open":
+        body, count = re.subn(r"\.ENA\([^)]*\)", ".ENA(1'b1)", body)
     else:
         raise Failure(f"unknown fault {fault}")
     if count != 1:
