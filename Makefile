@@ -186,14 +186,21 @@ check-equivalence-faults: tests/cases/faults/database/gate_changed.tcl tools/eqc
 	grep -qF -- "$$gate " $(EQUIVALENCE_FAULT_DIR)/equivalence.log || (tail -5 $(EQUIVALENCE_FAULT_DIR)/equivalence.log; exit 1); \
 	echo "gate_changed: fails as it should in $$(( $$(date +%s) - start )) s ($$(grep -m1 -F -- "$$gate " $(EQUIVALENCE_FAULT_DIR)/equivalence.log | cut -c1-160))"
 
-# sign-off's early checks of the stitched databases, one level after the other
+# sign-off's early checks of the stitched databases, both levels side by side
 early: $(LEVELS:%=$(BUILD_DIR)/%/layout/4_scan_stitch.odb)
-	@status=0; \
+	@mkdir -p $(BUILD_DIR)/early
+	@start=$$(date +%s); \
 	for level in $(LEVELS); do \
-	  start=$$(date +%s); \
-	  signoff run signoff/$$level.toml -j $(THREADS) --early $(BUILD_DIR)/$$level/layout/4_scan_stitch.def || status=1; \
-	  echo "early checks of $$level: $$(( $$(date +%s) - start )) s"; \
+	  { signoff run signoff/$$level.toml -j $(THREADS) --early $(BUILD_DIR)/$$level/layout/4_scan_stitch.def \
+	      > $(BUILD_DIR)/early/$$level.log 2>&1; echo $$? > $(BUILD_DIR)/early/$$level.status; } & \
 	done; \
+	wait; \
+	status=0; \
+	for level in $(LEVELS); do \
+	  cat $(BUILD_DIR)/early/$$level.log; \
+	  test "$$(cat $(BUILD_DIR)/early/$$level.status)" = 0 || status=1; \
+	done; \
+	echo "early checks of both levels: $$(( $$(date +%s) - start )) s"; \
 	exit $$status
 
 # faults
@@ -291,13 +298,23 @@ test-clock-gate: tests/clock_gate_tb.sv rtl/clock_gate.v tests/cases/faults/cloc
 
 # continuous integration
 # The top is placed on views of the placed slice, so CI needs no routing.
+# The sign-off command's function checks run on both levels side by side,
+# seven cores each.
+CI_CHECKS := lock,design,bench,coverage,mutants
 ci:
-	signoff run signoff/$(SLICE).toml --only lock,design,bench
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants
+	$(MAKE) -j 2 $(LEVELS:%=ci-function-%)
 	$(MAKE) four-state test-clock-gate leaf-tag start-gate
 	$(MAKE) ci-flow
 	$(MAKE) early check-flow-faults check-targets-faults check-equivalence-faults VIEW_STAGE=5_detail_place
 	@echo "ci: 5 passed, 0 failed"
+
+ci-function-%:
+	@mkdir -p $(BUILD_DIR)/ci
+	@start=$$(date +%s); \
+	signoff run signoff/$*.toml -j 7 --only $(CI_CHECKS) > $(BUILD_DIR)/ci/$*.log 2>&1; status=$$?; \
+	cat $(BUILD_DIR)/ci/$*.log; \
+	echo "function checks of $*: $$(( $$(date +%s) - start )) s"; \
+	exit $$status
 
 .PHONY: test-clock-gate ci
 
