@@ -453,12 +453,53 @@ vt-share: scripts/vt_share.tcl
 	  test $$status -eq 0 || exit 1; \
 	done
 
-# flat static IR through the slices, with sign-off's per-instance power at
-# virus load and fixed SRAM estimates
+# flat static IR through the slices, with sign-off's per-instance power and
+# fixed SRAM estimates, under the sign-off workload and under the fill mix
+FLAT_IR_MIX := fill_virus
+FLAT_IR = PNR="$(PNR)" PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/flat_ir.py
 flat-ir: scripts/flat_ir.py scripts/flat_ir.tcl signoff/$(TOP).toml
-	@PNR="$(PNR)" BUILD_DIR=$(BUILD_DIR) PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/flat_ir.py
+	@BUILD_DIR=$(BUILD_DIR) $(FLAT_IR) --mix $(FLAT_IR_MIX)
 
-.PHONY: scan-flush scan-flush-faults flat-timing vt-share flat-ir
+# The power virus is the worse of the virus and the fill mix at each cell,
+# so the sign-off command also judges each level's power and drop under the
+# fill mix, the slice first, each beside the level's own sign-off run.
+flat-ir-power:
+	@for level in $(LEVELS); do \
+	  start=$$(date +%s); \
+	  signoff run signoff/$$level.toml --only power,ir -D workload=$(FLAT_IR_MIX) -j $(THREADS) \
+	    --out $(BUILD_DIR)/signoff/$${level}_$(FLAT_IR_MIX) || exit 1; \
+	  echo "power and drop of $$level under $(FLAT_IR_MIX): $$(( $$(date +%s) - start )) s"; \
+	done
+
+# The comparison must fail when the top's fill-mix table is scaled by 1.1,
+# so that it no longer adds up to its run's figures, and when it is missing.
+# Each copy of the build links to the real layouts and tables.
+FLAT_IR_FAULT_DIR = $(BUILD_DIR)/faults/flat_ir
+FLAT_IR_FILL_TABLE = signoff/$(TOP)_$(FLAT_IR_MIX)/power/instances.tsv
+define flat_ir_fault
+	@rm -rf $(FLAT_IR_FAULT_DIR)/$(1)
+	@mkdir -p $(FLAT_IR_FAULT_DIR)/$(1)/signoff/$(TOP)_$(FLAT_IR_MIX)/power
+	@for level in $(LEVELS); do \
+	  mkdir -p $(FLAT_IR_FAULT_DIR)/$(1)/$$level; \
+	  ln -s $(abspath $(BUILD_DIR))/$$level/layout $(FLAT_IR_FAULT_DIR)/$(1)/$$level/layout; \
+	  ln -s $(abspath $(BUILD_DIR))/signoff/$$level $(FLAT_IR_FAULT_DIR)/$(1)/signoff/$$level; \
+	done
+	@ln -s $(abspath $(BUILD_DIR))/signoff/$(SLICE)_$(FLAT_IR_MIX) $(FLAT_IR_FAULT_DIR)/$(1)/signoff/
+	@ln -s $(abspath $(BUILD_DIR))/signoff/$(TOP)_$(FLAT_IR_MIX)/report.json $(FLAT_IR_FAULT_DIR)/$(1)/signoff/$(TOP)_$(FLAT_IR_MIX)/
+	$(2)
+	@if BUILD_DIR=$(FLAT_IR_FAULT_DIR)/$(1) $(FLAT_IR) --mix $(FLAT_IR_MIX) > $(FLAT_IR_FAULT_DIR)/$(1).log 2>&1; then \
+	  echo "$(1): passed on a bad table"; exit 1; fi
+	@grep -q '$(3)' $(FLAT_IR_FAULT_DIR)/$(1).log || (tail -5 $(FLAT_IR_FAULT_DIR)/$(1).log; exit 1)
+	@echo "$(1): fails as it should ($$(grep -m1 '$(3)' $(FLAT_IR_FAULT_DIR)/$(1).log | cut -c1-200))"
+endef
+
+flat-ir-faults: scripts/flat_ir.py
+	$(call flat_ir_fault,table_scaled,@awk 'BEGIN { FS = OFS = "\t" } NR > 1 { $$6 = 1.1 * $$6 } { print }' \
+	  $(BUILD_DIR)/$(FLAT_IR_FILL_TABLE) > $(FLAT_IR_FAULT_DIR)/table_scaled/$(FLAT_IR_FILL_TABLE),adds up to)
+	$(call flat_ir_fault,table_missing,,cannot read)
+
+.PHONY: scan-flush scan-flush-faults scan-capture scan-capture-faults flat-timing vt-share flat-ir
+.PHONY: flat-ir-power flat-ir-faults
 
 # sign-off of every level from a clean checkout, outside CI
 # Each level is built to GDS and signed off whole, the slice first because
@@ -469,9 +510,11 @@ SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) gds-$(SLICE) $(BUILD_DIR)/$(SLICE)/views/$(SLICE)_slow.lib
 	signoff run signoff/$(SLICE).toml $(SIGNOFF_FLAGS)
+	$(MAKE) slice-power slice-power-faults
 	$(MAKE) gds-$(TOP)
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS)
-	$(MAKE) four-state scan-flush scan-flush-faults flat-timing vt-share flat-ir targets-final
+	$(MAKE) four-state scan-flush scan-flush-faults scan-capture scan-capture-faults flat-timing vt-share \
+	  flat-ir-power flat-ir flat-ir-faults targets-final
 
 # the floorplan targets on the final databases: utilization in the
 # specification's window, channels, pin sides, chains and layers
@@ -485,6 +528,27 @@ targets-final: flow/targets.tcl
 	exit $$status
 
 .PHONY: signoff targets-final
+
+# slice power at the top
+# The top counts each slice at a figure of its configuration, which must not
+# lie below the power that the slice's own whole run measures. A copy of the
+# configuration with the figure 10% under the measured one must fail.
+SLICE_POWER_FAULT = $(BUILD_DIR)/faults/slice_power/$(TOP).toml
+slice-power: scripts/slice_power.py signoff/$(TOP).toml
+	@python3 scripts/slice_power.py
+
+slice-power-faults: scripts/slice_power.py signoff/$(TOP).toml
+	@mkdir -p $(dir $(SLICE_POWER_FAULT))
+	@measured=$$(python3 -c 'import json; print(json.load(open("$(BUILD_DIR)/signoff/$(SLICE)/report.json"))["figures"]["power_mw"])'); \
+	sed "s/^macro_mw.$(SLICE) = .*/macro_mw.$(SLICE) = $$(python3 -c "print(round(0.9 * $$measured, 3))")/" \
+	  signoff/$(TOP).toml > $(SLICE_POWER_FAULT)
+	@grep -q '^macro_mw.$(SLICE) = ' $(SLICE_POWER_FAULT) || (echo "slice power fault: no figure to lower"; exit 1)
+	@if python3 scripts/slice_power.py --config $(SLICE_POWER_FAULT) > $(SLICE_POWER_FAULT).log 2>&1; then \
+	  echo "slice_power_low: passed with the figure lowered"; exit 1; fi
+	@grep -q ': FAIL$$' $(SLICE_POWER_FAULT).log || (cat $(SLICE_POWER_FAULT).log; exit 1)
+	@echo "slice_power_low: fails as it should ($$(cat $(SLICE_POWER_FAULT).log))"
+
+.PHONY: slice-power slice-power-faults
 
 # hand-off views
 # Both levels are handed off from their final databases: GDS, netlist,

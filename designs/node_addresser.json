@@ -83,7 +83,8 @@
       "+test=treelet",
       "+test=overflow",
       "+test=registers",
-      "+test=reset"
+      "+test=reset",
+      "+test=fill_virus"
     ]
   },
   "spec": "doc/specification.rst",

@@ -85,7 +85,8 @@
       "+test=treelet",
       "+test=overflow",
       "+test=registers",
-      "+test=reset"
+      "+test=reset",
+      "+test=fill_virus"
     ],
     "instance": "dut.u_slice0"
   },

@@ -555,6 +555,14 @@ def make_virus(cold=0):
     return case
 
 
+def make_fill_virus():
+    # every ray runs on lines that miss, so that the read channel takes a beat
+    # in every cycle that the fill buffer leaves it
+    case = Case("fill_virus", 0x140000000, 4096, 9)
+    loops(case, 0, 16, 10, 640, RAYS, 128)
+    return case
+
+
 def dags(case, treelet, levels, count, place):
     roots = []
     for dag in range(count):
@@ -894,6 +902,7 @@ def make_reset():
 
 RUNS = {
     "virus": make_virus,
+    "fill_virus": make_fill_virus,
     "hits": make_hits,
     "hits_random": make_hits_random,
     "misses": make_misses,

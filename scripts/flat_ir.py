@@ -1,8 +1,11 @@
 #!/usr/bin/env python3
 import argparse
+import hashlib
+import json
 import os
 import re
 import shlex
+import shutil
 import struct
 import subprocess
 import sys
@@ -17,11 +20,18 @@ TOP = "node_addresser"
 SUPPLY_VOLTS = 0.7
 LIMIT_PCT = 3.0
 POWER_SCALE = 1.25
+ENVELOPE = "envelope"
 SRAM_MILLIWATTS = {"fakeram_256x128": 3.2, "fakeram_256x64": 1.8, "fakeram7_128x64": 1.4, "fakeram7_64x256": 2.6}
 PHYSICAL_CLASSES = {"CORE SPACER", "CORE WELLTAP", "CORE ANTENNACELL", "ENDCAP", "ENDCAP PRE", "ENDCAP POST"}
 STRAP_UM = 2.0
 PIXEL_UM = 2.0
 ZOOM = 2
+CELL_POWER = ("internal_power_mw", "switching_power_mw", "leakage_power_mw")
+
+# the east end of the spine: the AXI read manager, the fill buffer and its
+# two SRAMs, by their instance names in the top
+REGION = re.compile(r"^u_(axi|fill|fill_lo|fill_hi)[./]")
+REGION_SHARE = 0.02
 
 # whether x and whether y is mirrored
 ORIENTATIONS = {"N": (0, 0), "FN": (1, 0), "FS": (0, 1), "S": (1, 1)}
@@ -193,18 +203,51 @@ def build_flat_def(build, masters, path):
 # Each slice copy draws the power of the one that the workload names, cell
 # by cell. The SRAMs draw fixed estimates, since their views have no power
 # model.
-def read_power(path, components, masters, level):
-    text = read(path)
-    rows = [line.split("\t") for line in text.splitlines()]
-    if not rows or rows[0][:2] != ["instance", "cell"] or rows[0][5] != "total_w":
+def power_folder(build, level, workload, default):
+    return build / "signoff" / (level if workload == default else f"{level}_{workload}")
+
+
+# A table is taken only from a power run of the named workload on the layout
+# that is analysed, and must add up to the cell power that its run reported.
+def read_power(folder, workload, components, masters, level, layout):
+    path = folder / "power" / "instances.tsv"
+    lines = read(path).splitlines()
+    if not lines or lines[0].split("\t") != ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]:
         raise Failure(f"{path}: not a table of instance power")
-    table = {row[0]: float(row[5]) for row in rows[1:] if len(row) >= 6}
+    table = {}
+    for line in lines[1:]:
+        fields = line.split("\t")
+        try:
+            if len(fields) != 6:
+                raise ValueError
+            table[fields[0]] = float(fields[5])
+        except ValueError:
+            raise Failure(f"{path}: cannot read {line}")
+
+    report_path = folder / "report.json"
+    try:
+        report = json.loads(read(report_path))
+        check = report["checks"]["power"]
+        total = next(item["text"] for item in check["items"] if item["name"] == "total")
+        cell_mw = sum(report["figures"][name] for name in CELL_POWER)
+        layout_hash = report["inputs"][f"build/{level}/layout/final.def"]
+        window = next(note for note in check["notes"] if note.startswith("activity is counted from"))
+    except (ValueError, KeyError, TypeError, StopIteration):
+        raise Failure(f"{report_path} gives no power total, cell power, window or layout")
+    if f" on the run test={workload}," not in total:
+        raise Failure(f"{path} is not of the workload test={workload}: {total}")
+    if hashlib.sha256(layout.read_bytes()).hexdigest() != layout_hash:
+        raise Failure(f"{path} was made on another layout than {layout}")
+    table_mw = sum(table.values()) * 1e3
+    if abs(table_mw - cell_mw) > 1e-3 * cell_mw:
+        raise Failure(f"{path} adds up to {table_mw:.2f} mW, but its run reported {cell_mw:.2f} mW")
+
     logic = {plain(name) for name, master, *_ in components
              if master in masters and masters[master][2] not in PHYSICAL_CLASSES and masters[master][2] != "BLOCK"}
     missing = logic - table.keys()
     if missing:
         raise Failure(f"{path} has no power for {len(missing)} cells of the {level} layout (first {sorted(missing)[0]}); it is older than the layout")
-    return table
+    return table, window.removeprefix("activity is counted ")
 
 
 def write_power(path, top_components, slice_components, copies, masters, top_power, slice_power):
@@ -241,7 +284,7 @@ def write_sources(config, net, path):
             raise Failure(f"{config}: a source of {net} on {layer}, not on the M9 bump straps")
         lines.append(f"{x}, {y}, {STRAP_UM}, {0.0 if net == 'VSS' else SUPPLY_VOLTS}")
     Path(path).write_text("\n".join(lines) + "\n")
-    return len(lines)
+    return [(x, y) for layer, x, y in sources]
 
 
 # IR maps
@@ -278,44 +321,162 @@ def read_voltages(path, net):
         if len(parts) != 6:
             raise Failure(f"{path}: cannot read {line}")
         instance, terminal, layer, x, y, volts = parts
-        drop = SUPPLY_VOLTS - float(volts) if net == "VDD" else float(volts)
-        drops.append((drop, plain(instance), float(x), float(y)))
+        try:
+            drop = SUPPLY_VOLTS - float(volts) if net == "VDD" else float(volts)
+            drops.append((drop, plain(instance), float(x), float(y)))
+        except ValueError:
+            raise Failure(f"{path}: cannot read {line}")
     if not drops:
         raise Failure(f"{path} holds no voltages")
     return drops
 
 
-def draw(drops, die_um, limit, path):
-    width = int(die_um[0] / PIXEL_UM) + 1
-    height = int(die_um[1] / PIXEL_UM) + 1
-    worst = [None] * (width * height)
+# 5 x 7 glyphs for the scale's labels, a row of five bits a line
+GLYPHS = {
+    "0": ("01110", "10001", "10011", "10101", "11001", "10001", "01110"),
+    "1": ("00100", "01100", "00100", "00100", "00100", "00100", "01110"),
+    "2": ("01110", "10001", "00001", "00010", "00100", "01000", "11111"),
+    "3": ("11110", "00001", "00001", "01110", "00001", "00001", "11110"),
+    "4": ("00010", "00110", "01010", "10010", "11111", "00010", "00010"),
+    "5": ("11111", "10000", "11110", "00001", "00001", "10001", "01110"),
+    "6": ("00110", "01000", "10000", "11110", "10001", "10001", "01110"),
+    "7": ("11111", "00001", "00010", "00100", "01000", "01000", "01000"),
+    "8": ("01110", "10001", "10001", "01110", "10001", "10001", "01110"),
+    "9": ("01110", "10001", "10001", "01111", "00001", "00010", "01100"),
+    ".": ("00000", "00000", "00000", "00000", "00000", "01100", "01100"),
+    "%": ("11000", "11001", "00010", "00100", "01000", "10011", "00011"),
+    "m": ("00000", "00000", "11010", "10101", "10101", "10101", "10101"),
+    "V": ("10001", "10001", "10001", "10001", "10001", "01010", "00100"),
+    " ": ("00000",) * 7,
+}
+BAR_PIXELS = 14
+LABEL_PIXELS = 6 * 14 + 8
+WHITE = (255, 255, 255)
+BLACK = (0, 0, 0)
+
+
+def text(canvas, width, column, row, label, ink):
+    for offset, char in enumerate(label):
+        for line, bits in enumerate(GLYPHS[char]):
+            for bit, value in enumerate(bits):
+                if value == "1":
+                    canvas[(row + line) * width + column + 6 * offset + bit] = ink
+
+
+# The map, then a colour bar in mV and in percent of the supply, with the
+# net's bumps as white squares ringed in black and the fill and AXI region
+# outlined in white.
+def draw(drops, die_um, limit, bumps, region, path):
+    columns = int(die_um[0] / PIXEL_UM) + 1
+    rows = int(die_um[1] / PIXEL_UM) + 1
+    worst = [None] * (columns * rows)
     for drop, instance, x, y in drops:
-        column = min(int(x / PIXEL_UM), width - 1)
-        row = height - 1 - min(int(y / PIXEL_UM), height - 1)
-        index = row * width + column
+        column = min(int(x / PIXEL_UM), columns - 1)
+        row = rows - 1 - min(int(y / PIXEL_UM), rows - 1)
+        index = row * columns + column
         if worst[index] is None or drop > worst[index]:
             worst[index] = drop
-    pixels = [(40, 40, 40) if value is None else colour(value / limit) for value in worst]
-    scaled = []
-    for row in range(height):
-        line = [pixel for pixel in pixels[row * width:(row + 1) * width] for _ in range(ZOOM)]
-        scaled += line * ZOOM
-    write_png(path, width * ZOOM, height * ZOOM, scaled)
-    return width * ZOOM, height * ZOOM
+
+    map_width = columns * ZOOM
+    height = rows * ZOOM
+    width = map_width + 8 + BAR_PIXELS + LABEL_PIXELS
+    canvas = [WHITE] * (width * height)
+    for index, value in enumerate(worst):
+        pixel = (40, 40, 40) if value is None else colour(value / limit)
+        row, column = divmod(index, columns)
+        for dy in range(ZOOM):
+            start = (row * ZOOM + dy) * width + column * ZOOM
+            canvas[start:start + ZOOM] = [pixel] * ZOOM
+
+    left, right = (int(value / PIXEL_UM * ZOOM) for value in (region[0], region[2]))
+    upper, lower = (height - 1 - int(value / PIXEL_UM * ZOOM) for value in (region[3], region[1]))
+    for column in range(left, right + 1):
+        canvas[upper * width + column] = canvas[lower * width + column] = WHITE
+    for row in range(upper, lower + 1):
+        canvas[row * width + left] = canvas[row * width + right] = WHITE
+
+    for x, y in bumps:
+        centre = (int(x / PIXEL_UM * ZOOM), height - 1 - int(y / PIXEL_UM * ZOOM))
+        for dy in range(-2, 3):
+            for dx in range(-2, 3):
+                column, row = centre[0] + dx, centre[1] + dy
+                if 0 <= column < map_width and 0 <= row < height:
+                    canvas[row * width + column] = BLACK if max(abs(dx), abs(dy)) == 2 else WHITE
+
+    bar = map_width + 8
+    top, bottom = 4, height - 5
+    for row in range(top, bottom + 1):
+        shade = colour((bottom - row) / (bottom - top))
+        canvas[row * width + bar:row * width + bar + BAR_PIXELS] = [shade] * BAR_PIXELS
+    ticks = 6
+    for tick in range(ticks + 1):
+        volts = limit * tick / ticks
+        row = bottom - round((bottom - top) * tick / ticks)
+        canvas[row * width + bar + BAR_PIXELS:row * width + bar + BAR_PIXELS + 3] = [BLACK] * 3
+        label = f"{volts * 1e3:4.1f} mV {100 * volts / SUPPLY_VOLTS:4.2f}%"
+        text(canvas, width, bar + BAR_PIXELS + 5, min(max(row - 3, 0), height - 7), label, BLACK)
+
+    write_png(path, width, height, canvas)
+    return width, height
+
+
+# The region is the box from the 2nd to the 98th percentile of the outlines
+# of its cells on each axis, widened to hold its SRAMs whole, so that the few
+# cells placed out at the crossbar do not stretch it over the spine.
+def region_box(components, masters, units):
+    cells, macros = [], []
+    for name, master, status, x, y, orientation in components:
+        if not REGION.match(plain(name)):
+            continue
+        if master not in masters:
+            raise Failure(f"no LEF gives {master}")
+        width, height, kind = masters[master]
+        if kind in PHYSICAL_CLASSES:
+            continue
+        if orientation not in ORIENTATIONS:
+            raise Failure(f"{name} is placed {orientation}, which is not read")
+        box = (x / units, y / units, x / units + width, y / units + height)
+        (macros if kind == "BLOCK" else cells).append(box)
+    if not cells or len(macros) != 2:
+        raise Failure(f"the top holds {len(cells)} cells and {len(macros)} SRAMs of the fill buffer and AXI read manager, not some and 2")
+
+    def share(side, fraction):
+        values = sorted(box[side] for box in cells)
+        return values[round(fraction * (len(values) - 1))]
+
+    return (min([share(0, REGION_SHARE)] + [box[0] for box in macros]),
+            min([share(1, REGION_SHARE)] + [box[1] for box in macros]),
+            max([share(2, 1 - REGION_SHARE)] + [box[2] for box in macros]),
+            max([share(3, 1 - REGION_SHARE)] + [box[3] for box in macros])), len(cells)
+
+
+def inside(box, x, y):
+    return box[0] <= x <= box[2] and box[1] <= y <= box[3]
+
+
+def per_cell(drops):
+    worst = {}
+    for drop, instance, x, y in drops:
+        if instance not in worst or drop > worst[instance][0]:
+            worst[instance] = (drop, x, y)
+    return worst
 
 
 def main():
     parser = argparse.ArgumentParser(description="flat static IR of the block through the slices")
     parser.add_argument("--build", default=os.environ.get("BUILD_DIR", str(ROOT / "build")))
-    parser.add_argument("--slice-power", help="per-instance power of the slice (default: its sign-off run)")
-    parser.add_argument("--top-power", help="per-instance power of the top (default: its sign-off run)")
+    parser.add_argument("--mix", action="append", dest="mixes",
+                        help="testbench run whose power is analysed and compared with the sign-off workload's "
+                             "(default: fill_virus)")
     args = parser.parse_args()
     build = Path(args.build).resolve()
     platform = Path(os.environ.get("PLATFORM_DIR", Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"))
     work = build / "flat_ir"
     work.mkdir(parents=True, exist_ok=True)
-    for pattern in ("*.csv", "*.png", "*.txt", "*.tsv", "*.vsrc", "*.def", "*.log"):
-        for stale in work.glob(pattern):
+    for stale in work.iterdir():
+        if stale.is_dir() and not stale.is_symlink():
+            shutil.rmtree(stale)
+        else:
             stale.unlink()
 
     try:
@@ -325,6 +486,19 @@ def main():
         lefs = [platform / "lef" / f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")]
         lefs += [platform / "lef" / f"{sram}.lef" for sram in SRAM_MILLIWATTS]
         masters = read_masters(lefs)
+        config = ROOT / "signoff" / f"{TOP}.toml"
+        defaults = set()
+        for level in (SLICE, TOP):
+            try:
+                defaults.add(tomllib.loads(read(ROOT / "signoff" / f"{level}.toml"))["vars"]["workload"])
+            except KeyError:
+                raise Failure(f"the sign-off configuration of {level} names no workload in [vars]")
+        if len(defaults) != 1:
+            raise Failure(f"the two levels are signed off under different workloads: {sorted(defaults)}")
+        default = defaults.pop()
+        workloads = [default] + (args.mixes or ["fill_virus"])
+        if len(set(workloads)) != len(workloads):
+            raise Failure("a workload is named twice")
 
         slice_def = build / SLICE / "layout" / "final.def"
         top_def = build / TOP / "layout" / "final.def"
@@ -333,41 +507,103 @@ def main():
         start = time.time()
         units, die, copies, top_components, slice_components = build_flat_def(build, masters, work / "flat.def")
         print(f"flat layout: {len(copies)} slice copies merged into the top in {time.time() - start:.0f} s")
+        region, region_cells = region_box(top_components, masters, units)
+        print(f"fill and AXI region: ({region[0]:.1f}, {region[1]:.1f}) to ({region[2]:.1f}, {region[3]:.1f}) um, "
+              f"from {region_cells} cells and the 2 fill-buffer SRAMs")
 
-        slice_power = read_power(args.slice_power or build / "signoff" / SLICE / "power" / "instances.tsv", slice_components, masters, SLICE)
-        top_power = read_power(args.top_power or build / "signoff" / TOP / "power" / "instances.tsv", top_components, masters, TOP)
-        cell_watts, sram_watts = write_power(work / "power.tsv", top_components, slice_components, copies, masters, top_power, slice_power)
-        print(f"power at virus load: cells {cell_watts * 1e3:.1f} mW, SRAMs {sram_watts * 1e3:.1f} mW, "
-              f"analysed at {POWER_SCALE} times: {(cell_watts + sram_watts) * POWER_SCALE * 1e3:.1f} mW")
-
-        config = ROOT / "signoff" / f"{TOP}.toml"
+        bumps = {}
         for net in ("VDD", "VSS"):
-            count = write_sources(config, net, work / f"{net}.vsrc")
-            print(f"{net}: {count} feed points")
+            bumps[net] = write_sources(config, net, work / f"{net}.vsrc")
+            print(f"{net}: {len(bumps[net])} feed points")
 
-        command = shlex.split(layout_tool) + [str(ROOT / "scripts" / "flat_ir.tcl")]
-        environment = dict(os.environ, FLAT_IR_DIR=str(work), SUPPLY_VOLTS=str(SUPPLY_VOLTS))
-        start = time.time()
-        with open(work / "analysis.log", "w") as log:
-            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, env=environment, cwd=ROOT)
-        print(f"analysis: exit {result.returncode} in {time.time() - start:.0f} s ({work / 'analysis.log'})")
-        if result.returncode != 0:
-            raise Failure("the analysis did not finish: " + " / ".join(read(work / "analysis.log").splitlines()[-3:]))
+        # every table is read before the first analysis, so that a bad one fails at once
+        tables = {}
+        for workload in workloads:
+            folder = work / workload
+            folder.mkdir()
+            slice_power, slice_window = read_power(power_folder(build, SLICE, workload, default), workload,
+                                                   slice_components, masters, SLICE, slice_def)
+            top_power, top_window = read_power(power_folder(build, TOP, workload, default), workload,
+                                               top_components, masters, TOP, top_def)
+            print(f"{workload}: slice activity {slice_window}, top activity {top_window}")
+            tables[workload] = (top_power, slice_power)
 
+        # The power virus is the worse of the workloads at each cell, so the
+        # envelope takes each cell's largest power over them.
+        envelope = tuple({name: max(tables[workload][side].get(name, 0.0) for workload in workloads)
+                          for name in tables[default][side]} for side in (0, 1))
+        tables[ENVELOPE] = envelope
+        workloads.append(ENVELOPE)
+        (work / ENVELOPE).mkdir()
+        for workload in workloads:
+            top_power, slice_power = tables[workload]
+            cell_watts, sram_watts = write_power(work / workload / "power.tsv", top_components, slice_components,
+                                                 copies, masters, top_power, slice_power)
+            print(f"{workload}: cells {cell_watts * 1e3:.1f} mW, SRAMs {sram_watts * 1e3:.1f} mW, "
+                  f"analysed at {POWER_SCALE} times: {(cell_watts + sram_watts) * POWER_SCALE * 1e3:.1f} mW")
+
+        # one analysis for each workload, on the same flat layout
         limit = LIMIT_PCT / 100 * SUPPLY_VOLTS
         die_um = ((die[2] - die[0]) / units, (die[3] - die[1]) / units)
         failed = False
         rows = []
-        for net in ("VDD", "VSS"):
-            drops = read_voltages(work / f"{net}.csv", net)
-            drop, instance, x, y = max(drops)
-            width, height = draw(drops, die_um, limit, work / f"ir_{net}.png")
-            percent = 100 * drop / SUPPLY_VOLTS
-            verdict = "pass" if percent <= LIMIT_PCT else "FAIL"
-            failed |= verdict != "pass"
-            rows.append(f"| {net} | {len(drops)} | {drop * 1e3:.2f} mV | {percent:.2f}% | {LIMIT_PCT:.1f}% | {instance} ({x:.1f}, {y:.1f}) | {verdict}")
-            print(f"{net}: map {work / f'ir_{net}.png'} ({width} x {height} pixels, {PIXEL_UM} um a square, full scale {limit * 1e3:.0f} mV)")
-        summary = ["| rail | cell pins | worst drop | of 0.7 V | limit | where | result"] + rows
+        found = {}
+        for workload in workloads:
+            folder = work / workload
+            (folder / "flat.def").symlink_to(work / "flat.def")
+            for net in ("VDD", "VSS"):
+                shutil.copy(work / f"{net}.vsrc", folder / f"{net}.vsrc")
+
+            command = shlex.split(layout_tool) + [str(ROOT / "scripts" / "flat_ir.tcl")]
+            environment = dict(os.environ, FLAT_IR_DIR=str(folder), SUPPLY_VOLTS=str(SUPPLY_VOLTS))
+            start = time.time()
+            with open(folder / "analysis.log", "w") as log:
+                result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, env=environment, cwd=ROOT)
+            print(f"{workload}: analysis exit {result.returncode} in {time.time() - start:.0f} s ({folder / 'analysis.log'})")
+            if result.returncode != 0:
+                raise Failure(f"the analysis of {workload} did not finish: " + " / ".join(read(folder / "analysis.log").splitlines()[-3:]))
+
+            for net in ("VDD", "VSS"):
+                drops = read_voltages(folder / f"{net}.csv", net)
+                drop, instance, x, y = max(drops)
+                local = [entry for entry in drops if inside(region, entry[2], entry[3])]
+                if not local:
+                    raise Failure(f"{workload} {net}: no cell pin in the fill and AXI region")
+                region_drop, region_instance, region_x, region_y = max(local)
+                found[workload, net] = (drop, region_drop, per_cell(drops))
+                image = work / f"ir_{workload}_{net}.png"
+                width, height = draw(drops, die_um, limit, bumps[net], region, image)
+                percent = 100 * drop / SUPPLY_VOLTS
+                verdict = "pass" if percent <= LIMIT_PCT else "FAIL"
+                failed |= verdict != "pass"
+                rows.append(f"| {workload} | {net} | {len(drops)} | {drop * 1e3:.2f} mV | {percent:.2f}% "
+                            f"| {instance} ({x:.1f}, {y:.1f}) | {region_drop * 1e3:.2f} mV "
+                            f"| {100 * region_drop / SUPPLY_VOLTS:.2f}% | {region_instance} ({region_x:.1f}, {region_y:.1f}) "
+                            f"| {LIMIT_PCT:.1f}% | {verdict}")
+                print(f"{workload} {net}: map {image} ({width} x {height} pixels, {PIXEL_UM} um a square, "
+                      f"full scale {limit * 1e3:.0f} mV)")
+
+        summary = ["| workload | rail | cell pins | worst drop | of 0.7 V | where | fill and AXI region | of 0.7 V | where "
+                   "| limit | result"] + rows
+
+        # each further workload against the first, rail by rail
+        reference = workloads[0]
+        for workload in workloads[1:-1]:
+            for net in ("VDD", "VSS"):
+                drop, region_drop, cells = found[workload, net]
+                base_drop, base_region, base_cells = found[reference, net]
+                if cells.keys() != base_cells.keys():
+                    raise Failure(f"the {net} analyses of {workload} and {reference} hold different cells")
+                rises = [(value[0] - base_cells[name][0], name) for name, value in cells.items()
+                         if value[0] > base_cells[name][0]]
+                exceeds = drop > base_drop or region_drop > base_region or rises
+                line = (f"{workload} against {reference} on {net}: block {drop * 1e3:.2f} against {base_drop * 1e3:.2f} mV, "
+                        f"region {region_drop * 1e3:.2f} against {base_region * 1e3:.2f} mV, "
+                        f"{100 * len(rises) / len(cells):.1f}% of {len(cells)} cells drop more")
+                if rises:
+                    rise, name = max(rises)
+                    line += f", by up to {rise * 1e3:.2f} mV at {name} ({cells[name][1]:.1f}, {cells[name][2]:.1f})"
+                summary.append(f"{line}: {'exceeds' if exceeds else 'within'} the {reference}")
         (work / "summary.txt").write_text("\n".join(summary) + "\n")
         print("\n".join(summary))
         print(f"FLAT IR {'FAIL' if failed else 'PASS'}")

@@ -1,6 +1,10 @@
 include = "signoff/node_addresser.limits.toml"
 design = "designs/node_addresser.json"
 
+# the power and IR workload, a run of the testbench that prints its window
+[vars]
+workload = "virus"
+
 [files]
 synth = "build/node_addresser/synth/netlist.v"
 def = "build/node_addresser/layout/final.def"
@@ -58,13 +62,14 @@ names = ["axi_rlast", "axi_rresp[0]", "cfg_addr[0]", "cfg_addr[1]"]
 reason = "every read is one beat, OKAY and EXOKAY are both good, and registers are whole words, as the interface says"
 
 [power]
-workload = "test=virus"
-# each slice at the power of its own sign-off run (signoff-3), so that the
-# top counts it even where its build holds no whole slice run
-macro_mw.traversal_slice = 56.445
-# the steady window of the virus, after the rays have filled every slot
-from_ns = "virus_from_ns"
-to_ns = "virus_to_ns"
+workload = "test=$workload"
+# each slice at the virus power that the slice's own sign-off run of this
+# build measures (signoff-7), so that the top counts it even where its build
+# holds no whole slice run; make slice-power fails if a slice run measures more
+macro_mw.traversal_slice = 57.3
+# the steady window of the workload, after the rays have filled every slot
+from_ns = "${workload}_from_ns"
+to_ns = "${workload}_to_ns"
 # bump feed points: every crossing of a bump's own M9 and M8 straps wholly
 # under its 18 um pad, for bumps at (25 + 50i, 25 + 50j) um, VDD where i + j
 # is even. scripts/feed_points.py writes both lists from the floorplan's DEF.

@@ -1,6 +1,10 @@
 include = "signoff/traversal_slice.limits.toml"
 design = "designs/traversal_slice.json"
 
+# the power and IR workload, a run of the testbench that prints its window
+[vars]
+workload = "virus"
+
 [files]
 synth = "build/traversal_slice/synth/netlist.v"
 def = "build/traversal_slice/layout/final.def"
@@ -98,7 +102,7 @@ names = ["bt_hit_node[72]", "bt_hit_node[73]", "bt_hit_node[74]", "bt_hit_node[7
 reason = "fields that the interface carries and the slice takes elsewhere"
 
 [power]
-workload = "test=virus"
-# the steady window of the virus, after the rays have filled every slot
-from_ns = "virus_from_ns"
-to_ns = "virus_to_ns"
+workload = "test=$workload"
+# the steady window of the workload, after the rays have filled every slot
+from_ns = "${workload}_from_ns"
+to_ns = "${workload}_to_ns"

@@ -980,7 +980,7 @@ module node_addresser_tb;
   // runs
   // Every slot loops on lines of its own slice's bank, so that every bank is
   // read in every cycle while no ray starts or ends.
-  task automatic run_virus();
+  task automatic run_virus(input string name);
     real from_ns;
 
     // only the descriptors that the rays read, to keep the run short
@@ -996,15 +996,15 @@ module node_addresser_tb;
     check_slices(0);
     repeat (300) @(negedge clk);
     from_ns = $realtime;
-    measure_loop("virus", 3000);
-    $display("FIGURE virus_from_ns %0.1f", from_ns);
-    $display("FIGURE virus_to_ns %0.1f", from_ns + 3000.0 * period_ns);
+    measure_loop(name, 3000);
+    $display("FIGURE %s_from_ns %0.1f", name, from_ns);
+    $display("FIGURE %s_to_ns %0.1f", name, from_ns + 3000.0 * period_ns);
     if (window_reads == 0 && window_toggle < 1.0)
       fail("with no miss in the window, a node line was not the complement of the line before it on its port");
     hold = 1;
     wait_rays();
     loop = 0;
-    check_counters("virus");
+    check_counters(name);
   endtask
 
   // ray k must take slice k mod 4, as the dispatch rule gives when all
@@ -1498,7 +1498,7 @@ module node_addresser_tb;
     clear_reads();
 
     case (test)
-      "virus": begin
+      "virus", "fill_virus": begin
         leaf_credits = 16;
         done_credits = 8;
         tick_limit = 30000;
@@ -1565,7 +1565,7 @@ module node_addresser_tb;
 
     start_up();
     case (test)
-      "virus": run_virus();
+      "virus", "fill_virus": run_virus(test);
       "hits": run_hits(0);
       "hits_random": run_hits(1);
       "misses": run_misses();
