@@ -5,7 +5,8 @@ The plan was read against the requirements by reviewers who had no part in
 it. Each row gives the failing case they showed, its severity, the fix taken
 into the specification, and the test or run that covers it. Bench runs are
 named by their ``+test`` value. Rows 15 to 19 come from a second reading of the
-plan.
+plan, and rows 20 to 27 from reading Release 1.0 as a block hand-off, for
+integration and test.
 
 .. list-table::
    :header-rows: 1
@@ -157,3 +158,69 @@ plan.
        functional enables in capture. Gating checks are timed in capture.
      - clock-gate test (make test-clock-gate, which fails on a gate held
        open in capture), constraints (capture mode), scan shift simulation
+   * - 20
+     - The scan flush only shifts, so no run loads a pattern, captures once
+       and unloads it. The functional path through every scan mux, the clock
+       gates in capture and the change of ``scan_en`` are untested.
+     - serious
+     - A load, capture and unload test on both final netlists predicts each
+       flop's captured value from the netlist's cell functions and fails on
+       any mismatch. Flops fed by an SRAM output are left out and counted.
+     - ``make scan-capture`` and ``make scan-capture-faults`` (a changed
+       gate, a scan enable tied high and an open clock gate each fail), in
+       ``make signoff`` (run ``signoff-7``)
+   * - 21
+     - ``scan_en`` is a case-analysis constant in every sign-off mode, so
+       its network to the scan muxes and clock gates is never timed.
+     - moderate
+     - The ``shift`` mode leaves ``scan_en`` free at the 10 ns period. The
+       test sequence changes it with the clock stopped, one shift period
+       before the capture edge and one after, as the integration notes
+       state.
+     - sign-off slack and electrical checks in ``shift`` mode (run
+       ``signoff-7``), the capture test's sequence
+   * - 22
+     - The top's six chains of 1,801 flops set the shift time, about 45%
+       above the slices' 1,243.
+     - moderate
+     - The top has nine chains (``scan_in[40:32]``), none longer than
+       1,201 flops.
+     - floorplan targets (chain count and a limit of 1,243 flops at the
+       top), ``make scan-flush`` (run ``signoff-7``)
+   * - 23
+     - Neither level has spare cells, so any fix after tape-out changes the
+       base layers of all 96 instances.
+     - serious
+     - Spare groups of flops, gates, muxes and, at the top, a clock gate
+       stand beside the logic where fixes are expected, inputs tied, outputs
+       open, kept from repair, found by name. The integration notes give the
+       metal-only change rule.
+     - floorplan targets (group count, ties, open outputs, ``dont_touch``,
+       area), sign-off structure, equivalence and gate-level runs with the
+       spares in (run ``signoff-7``)
+   * - 24
+     - Spares could push the slice out of its utilization window.
+     - minor
+     - They take 19.25 um2, 0.07% of the slice's core.
+     - floorplan targets on the final database (run ``signoff-7``)
+   * - 25
+     - The virus has no misses, so the AXI manager, the fill buffer and the
+       install path never switch at their worst in any drop analysis.
+     - moderate
+     - The flat static drop is also run at 1.25 times the power of a fill
+       mix (bench run ``fill_virus``) and compared with the virus's, over
+       the block and within the fill buffer and AXI region, with maps of
+       both.
+     - ``make flat-ir`` (run ``signoff-7``), ``make flat-ir-faults``
+   * - 26
+     - The top counts each slice at a power typed in from an old slice run.
+     - minor
+     - The figure is that of the slice's sign-off run of the same build, and
+       a check fails when a slice run measures more.
+     - ``make slice-power`` and its fault copy, in ``make signoff`` (run
+       ``signoff-7``)
+   * - 27
+     - CI runs the coverage and mutant checks on the top only.
+     - minor
+     - CI runs them on both levels side by side.
+     - ``make ci``

@@ -284,7 +284,7 @@ Scan and test
 -------------
 
 Scan is full, with mux-D flops and synchronous resets only. Each slice has
-eight chains and the top six, stitched by placement, so the order of the flops
+eight chains and the top nine, stitched by placement, so the order of the flops
 in a chain is read from the netlist. Every scan flop has only an inverting
 output, and the test program takes the inversions along each chain from the
 netlist.
@@ -299,9 +299,9 @@ netlist.
    * - slice N, 8
      - ``scan_in[8N+7:8N]``, ``scan_out[8N+7:8N]``
      - seven of 1,243 and one of 1,242 (run ``signoff-5``)
-   * - top, 6
-     - ``scan_in[37:32]``, ``scan_out[37:32]``
-     - 1,801 (run ``signoff-5``)
+   * - top, 9
+     - ``scan_in[40:32]``, ``scan_out[40:32]``
+     - eight of 1,201 and one of 1,198 (run ``route-12``)
 
 .. list-table:: Test sequence
    :header-rows: 1
@@ -316,7 +316,7 @@ netlist.
      - 1
      - 1
      - 10 ns
-     - the longest chain, 1,801 (run ``signoff-5``)
+     - the longest chain, 1,243, a slice's (run ``route-12``)
    * - capture
      - 0
      - 1
@@ -335,6 +335,92 @@ capture the clock gates follow their functional enables, and a capture cycle
 can write any SRAM, which is why the treelet table is written again after a
 test. No logic of this revision reads ``test_mode``, which selects the timing
 mode only.
+
+Capture test
+~~~~~~~~~~~~
+
+A pattern is loaded and unloaded at the shift period, and between the two the
+shift clock is stopped for a single capture pulse shaped as one cycle of the
+functional clock (1.111 ns, high for 0.5555 ns). ``test_mode`` stays high
+throughout. ``scan_en`` is low for one shift period before the capture edge,
+rises one shift period after it and is high for one more shift period before
+the first unload edge, which gives each of its edges 10 ns to reach every flop
+and clock gate.
+
+.. list-table:: Capture sequence
+   :header-rows: 1
+   :widths: 40 24 18 18
+
+   * - Event
+     - Time from the capture edge (ns)
+     - ``scan_en``
+     - ``clk``
+   * - last load edge
+     - -15
+     - 1
+     - rises
+   * - end of the last load cycle
+     - -10
+     - falls
+     - low
+   * - capture edge
+     - 0
+     - 0
+     - rises
+   * - end of the capture pulse
+     - 0.5555
+     - 0
+     - falls
+   * - return to shift
+     - 10
+     - rises
+     - low
+   * - first unload edge
+     - 20
+     - 1
+     - rises
+
+A clock gate's latch is transparent while the clock is low, so at the capture
+edge it holds the functional enable alone, and a flop behind a gate whose
+enable is low keeps its loaded value.
+
+``make scan-capture`` runs this sequence on both final netlists, the top with
+its four slice netlists, from random patterns, with every other input held at
+a random value and ``rst_n`` held high. Each unloaded flop is compared with
+its next state computed from the netlist's cell functions as the slow-corner
+Liberty gives them, flat through the slices at the top. The SRAMs are not
+loaded, and flops whose next state depends on an SRAM output are left out.
+Spare flops are on no chain and are only counted, and any other flop off the
+chains fails the check. The simulation has no delays, so it checks the
+function of the capture and not its timing.
+
+.. list-table:: Capture test (run ``capture-1``)
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Flops on chains
+     - Clocked
+     - Held by a closed gate
+     - Left out (SRAM)
+     - Spare flops
+     - Mismatches
+   * - slice
+     - 8
+     - 9,943
+     - 1,812
+     - 7,618
+     - 513
+     - 16
+     - 0
+   * - top with its slices
+     - 41
+     - 50,578
+     - 13,400
+     - 35,156
+     - 2,022
+     - 88
+     - 0
 
 Views
 -----
@@ -381,6 +467,41 @@ block. ``make handoff`` writes both levels' views and reads them back (run
      -
      - merged layout of both levels. The SRAM cells are empty, because the
        kit has no SRAM layout.
+
+Metal-only changes
+------------------
+
+A fix after tape-out must leave the base layers of all 96 instances as they
+are. It may change the vias from V1 up and the signal wires on M2 to M6 in a
+slice, and on M2 to M7 at the top. Every cell keeps its place, its master and
+its M1, and no rail, strap or supply pin may move. A fix that needs a new gate
+or flop takes a spare.
+
+Each level carries spare groups beside the logic where fixes are expected,
+as the specification's Spare cells section lists (8 groups of 21 cells in a
+slice, 12 groups of 23 at the top). A group holds two scan flops, NAND2, NOR2,
+AOI21, OAI21, AOI22, OAI22, two AO22 for muxes, inverters, buffers, at the top
+a clock gate, and the tie cells that hold their inputs. Every spare input is
+on a tie net and every output is open. The spare flops already hang on the
+register tree.
+
+Spares are found by name, ``spare_REGION_N_KIND_M``, where ``REGION`` is
+``control``, ``tags``, ``pick`` or ``stack`` in a slice and ``request``,
+``return``, ``fill``, ``axi``, ``treelet`` or ``registers`` at the top, and
+``KIND`` is ``flop``, ``nand2``, ``nor2``, ``aoi21``, ``oai21``, ``aoi22``,
+``oai22``, ``mux``, ``inv``, ``buf`` or ``clock_gate``. In OpenROAD a query
+such as ``get_cells spare_tags_*_nand2_*`` gives them with their places, and a
+spare is still free while each of its inputs is on a net named
+``spare_*_low_*``.
+
+An ECO script takes the nearest free spare of the kind it needs, moves its
+input pins from the tie net to the new nets, connects its output, and removes
+the wires of every net that it changed. It then routes those nets again
+between ``global_route -start_incremental`` and ``global_route
+-end_incremental`` followed by ``detailed_route``, with no placement step, so
+no cell moves. The new database is signed off whole before its GDS is taken.
+Spares carry ``dont_touch``, so that the flow's own repair never uses one, and
+an ECO must clear it on the spares that it takes.
 
 Power
 -----

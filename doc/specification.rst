@@ -422,7 +422,7 @@ macro tree and hung on the register tree.
      - 1
      - 1.111 ns
    * - ``shift``
-     - 1
+     - 1 while shifting, timed free
      - 1
      - 10 ns
 
@@ -628,8 +628,11 @@ global route of the top must confirm the height.
 Power virus
 -----------
 
-The power virus is the testbench's virus run, and its activity on the routed
-netlists gives the power for the IR analysis. Every slot of every slice holds a
+The power virus is the worse, at each cell, of two runs of the testbench:
+``virus``, which holds every bank busy, and ``fill_virus``, which holds the
+read channel and the fill buffer as busy as the design allows (see Fill mix
+below). Their activity on the routed netlists gives the power for the IR
+analysis. In the ``virus`` run every slot of every slice holds a
 ray for the whole measurement window, and every ray stays in the bank of its
 own slice, so that all four banks are looked up in every cycle and no two
 slices compete for a bank. Each bank holds one pair of resident lines whose
@@ -754,6 +757,62 @@ cycles and a beat was taken in 0.177 of them, because the fill entries wait
 for the bank and return slots that their installs and deliveries need. The
 testbench holds the share of cycles with ``axi_rready`` high to 0.32 to 0.35
 in that phase.
+
+Fill mix
+~~~~~~~~
+
+The ``virus`` run has no misses, so the AXI manager, the fill buffer with
+its two SRAMs and the install path never switch at their worst in it. The
+``fill_virus`` run is the virus with every ray of every slice on a chain of
+lines that miss (32 to 39 visits each) and a zero-latency L1, over a window
+of the same length (``fill_virus_from_ns`` to ``fill_virus_to_ns``). The L1
+offers a beat in every cycle, and the block takes one in every third, the
+limit above, so the fill buffer's port is written or read in every cycle that
+the design allows.
+
+.. list-table:: R duty by mix (RTL bench)
+   :header-rows: 1
+
+   * - Rays a slice on missing lines
+     - Bank duty
+     - R duty
+     - Line toggle
+   * - 0 (``virus``)
+     - 1.000
+     - 0.000
+     - 1.000
+   * - 5 (``misses``, last phase)
+     - 0.610
+     - 0.177
+     - 0.348
+   * - 10
+     - 0.649
+     - 0.160
+     - 0.564
+   * - 20
+     - 0.310
+     - 0.257
+     - 0.198
+   * - 25 (``fill_virus``)
+     - 0.143
+     - 0.333
+     - 0.000
+
+The fill mix draws well under half the virus's cell power, so its worst drop
+lies below the virus's, over the block and within the fill buffer and AXI
+region. It raises the drop of some 8,800 cells above the virus's, most of
+them at the east end beside the fill buffer, by up to 1.8 mV (run
+``fill-ir-1``). Neither run alone therefore bounds the drop everywhere, and
+the power virus is defined as their worse at each cell.
+
+The sign-off command's whole run of each level uses ``virus``, and ``make
+signoff`` adds its power and drop checks of each level under ``fill_virus``
+(``-D workload=fill_virus``). The top then still counts each slice at its
+virus power, which lies above its fill-mix power. The flat analysis loads
+each cell with the larger of its two powers, and also analyses each run
+alone for the comparison. The SRAMs draw the fixed estimates below in both
+runs, so the fill-buffer SRAMs, idle under the virus, are counted as busy in
+both.
 
 Power
 -----
@@ -994,8 +1053,8 @@ of its inputs has changed.
      - ``floorplan.tcl``, ``LEVEL/floorplan.tcl``, ``LEVEL/power.tcl``
    * - scan flop swap
      - ``scan_swap.tcl``
-   * - global placement and electrical repair
-     - ``global_place.tcl``
+   * - global placement, spare cells, electrical repair
+     - ``global_place.tcl``, ``spares.tcl``
    * - scan stitching by location
      - ``scan_stitch.tcl``
    * - port buffers, repair, detailed placement
@@ -1028,8 +1087,13 @@ setup, and then mends hold with that setup margin kept.
 The flow's own constraints leave ``scan_en`` and ``test_mode`` free, so that
 placement and repair see both the functional and the shift paths, and give
 paths from them nine cycles for setup, because they change only while
-shifting at 10 ns. The sign-off modes hold them by case analysis and time
-shift at its own period, so this exception never reaches sign-off.
+shifting at 10 ns. The sign-off modes hold ``test_mode`` by case analysis,
+and ``scan_en`` too in ``func`` and ``capture``, so this exception never
+reaches sign-off. The ``shift`` mode leaves ``scan_en`` free at the 10 ns
+period, which times its network to every scan mux, clock gate and SRAM
+enable. A scan test changes ``scan_en`` only with the clock stopped, a whole
+shift period before the capture edge and a whole one after it, so this one
+cycle covers both changes.
 
 Each plain flop is replaced by its scan twin of the same drive and threshold
 after the floorplan. The chains are stitched after the first global placement:
@@ -1051,9 +1115,83 @@ only ``QN``, so every flop inverts the shifted data.
      - ``scan_in[7:0]``, ``scan_out[7:0]``
    * - top
      - 10,806
-     - 6 of about 1,801
-     - ``scan_in[37:32]``, ``scan_out[37:32]``
+     - 9 of about 1,201
+     - ``scan_in[40:32]``, ``scan_out[40:32]``
 
+The top has nine chains, so that none is longer than the slices' longest
+(1,243) and the slices set the shift time. With six, its chains held 1,801
+flops (run ``signoff-5``), and a test took about 45% longer than the slices
+need.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells let a fix after tape-out change metal and vias only, so that the
+96 instances keep their base layers. They are placed by the flow after global
+placement (``spares.tcl``) and are in no RTL. Each group holds the cells below,
+all of types that the level's own netlist uses. The kit has no 2-to-1 mux, so
+an AO22 with one of the inverters serves as one, as in the synthesized logic.
+
+.. list-table:: Spare group
+   :header-rows: 1
+
+   * - Cells
+     - Count
+   * - ``SDFHx1`` scan flop, clock on the register tree
+     - 2
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - 1 each
+   * - ``AO22x1`` (mux)
+     - 2
+   * - ``INVx2``, ``BUFx4``
+     - 2 each
+   * - ``ICGx1`` clock gate (top only)
+     - 1
+   * - ``TIELOx1``, one for every eight inputs
+     - 5
+
+Every input is tied low through the group's tie cells (nets
+``spare_REGION_N_low_M``) and every output is left open. The flops' clock pins
+are on the clock net before the tree is built, so a spare flop needs no new
+clock branch. Gates and tie cells carry ``dont_touch`` from placement on, and
+the flops from the clock tree on, because the tree builder stops on a
+``dont_touch`` sink, so repair and the ECO round never size, move or remove a
+spare. Instance names are ``spare_REGION_N_KIND_M``.
+
+Two groups stand in each region where fixes are expected, each at the centre
+of the registers of one half of the region.
+
+.. list-table:: Spare regions
+   :header-rows: 1
+
+   * - Level
+     - Regions (instance prefix)
+     - Groups
+     - Cells
+     - Area
+   * - slice
+     - bank control (``u_control``), tag compare (``u_bank.u_tags``,
+       ``u_bank.check_line``), child pick (``u_hit_path``), stack
+       (``u_stack``)
+     - 8
+     - 168
+     - 19.25 um2
+   * - top
+     - request crossbar allocator (``u_request.u_allocator``), return
+       crossbar allocator (``u_return.hit_select``), fill buffer
+       (``u_fill``), AXI manager (``u_axi``), treelet table (``u_treelet``),
+       register port (``u_registers``)
+     - 12
+     - 276
+     - 32.54 um2
+
+The spares are 0.45% of the slice's 37,112 placed cells and 0.072% of its core,
+and 0.44% of the top's 62,273 placed cells (run ``route-12``). The slice's
+final utilization stays inside its window with them. They are left out of
+every cell count that is compared with the estimates above, which count the
+synthesized netlist.
 RTL freeze
 ----------
 
@@ -1075,6 +1213,12 @@ the specified clock trunk in place of the tree builder's top tree (flat skew),
 the M8 and M9 meshes with nine feed points a bump and the denser spine grid
 (the top's drop), closed edge strips and slew repair on the global routes
 (slews over the slices), and the top's ECO round above (setup margin).
+
+Release 1.1 changed the RTL in one place. The top's scan ports grew from
+``scan_in[37:0]`` to ``scan_in[40:0]`` (and ``scan_out`` with them), because
+the chain lengths of ``signoff-5`` showed the top's six chains of 1,801 flops
+setting the shift time, 45% above the slices' 1,243. The function is
+unchanged. The spare cells came in with the layout alone.
 
 Verification
 ------------
