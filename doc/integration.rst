@@ -167,18 +167,27 @@ are.
      - Limit
      - Measured
      - Run
-   * - flat, 1.25 times the virus load
+   * - flat, 1.25 times the power virus (the worse of the virus and the
+       fill mix at each cell)
      - 3%
-     - 1.31% VDD, 1.57% VSS
-     - ``signoff-5``
+     - 1.30% VDD, 1.42% VSS
+     - ``signoff-7``
    * - top share, virus load
      - 1.8%
-     - 1.071% VDD, 1.474% VSS
-     - ``signoff-5``
+     - 1.081% VDD, 1.223% VSS
+     - ``signoff-7``
+   * - top share, fill mix
+     - 1.8%
+     - 1.068% VDD, 0.882% VSS
+     - ``signoff-7``
    * - slice share, virus load
      - 0.6%
-     - 0.353% VDD, 0.389% VSS
-     - ``release-2``
+     - 0.320% VDD, 0.352% VSS
+     - ``signoff-7``
+   * - slice share, fill mix
+     - 0.6%
+     - 0.266% VDD, 0.263% VSS
+     - ``signoff-7``
 
 Clock
 -----
@@ -201,20 +210,20 @@ block's mean insertion at the same corner.
      - Run
    * - insertion, ``clk`` pin to any flop or SRAM, flat
      - at most 595 ps
-     - 506.3 ps at SS, 319.3 ps at FF
-     - ``signoff-5``
+     - 504.9 ps at SS, 324.4 ps at FF
+     - ``signoff-7``
    * - skew, flat
      - within 100 ps
-     - 64.5 ps at SS, 44.1 ps at FF
-     - ``signoff-5``
+     - 82.7 ps at SS, 66.0 ps at FF
+     - ``signoff-7``
    * - top's port registers from the top's mean
      - within 55 ps
-     - 24.1 ps at SS, 21.8 ps at FF
-     - ``signoff-5``
+     - 23.7 ps at SS, 24.6 ps at FF
+     - ``signoff-7``
    * - a slice's port registers from the slice's mean
      - within 55 ps
-     - 16.5 ps at SS, 13.0 ps at FF
-     - ``signoff-5``
+     - 16.5 ps at SS, 11.6 ps at FF
+     - ``signoff-7``
 
 Reset and credits
 -----------------
@@ -298,10 +307,10 @@ netlist.
      - Flops in a chain
    * - slice N, 8
      - ``scan_in[8N+7:8N]``, ``scan_out[8N+7:8N]``
-     - seven of 1,243 and one of 1,242 (run ``signoff-5``)
+     - seven of 1,243 and one of 1,242 (run ``signoff-7``)
    * - top, 9
      - ``scan_in[40:32]``, ``scan_out[40:32]``
-     - eight of 1,201 and one of 1,198 (run ``route-12``)
+     - eight of 1,201 and one of 1,198 (run ``signoff-7``)
 
 .. list-table:: Test sequence
    :header-rows: 1
@@ -316,7 +325,7 @@ netlist.
      - 1
      - 1
      - 10 ns
-     - the longest chain, 1,243, a slice's (run ``route-12``)
+     - the longest chain, 1,243, a slice's (run ``signoff-7``)
    * - capture
      - 0
      - 1
@@ -345,7 +354,9 @@ functional clock (1.111 ns, high for 0.5555 ns). ``test_mode`` stays high
 throughout. ``scan_en`` is low for one shift period before the capture edge,
 rises one shift period after it and is high for one more shift period before
 the first unload edge, which gives each of its edges 10 ns to reach every flop
-and clock gate.
+and clock gate. The ``shift`` mode of sign-off leaves ``scan_en`` free at the
+10 ns period, with 4 ns of it taken outside the block, so both changes are
+timed.
 
 .. list-table:: Capture sequence
    :header-rows: 1
@@ -518,17 +529,23 @@ and the totals are estimates too.
      - Power (mW)
      - Run
    * - standard cells of the four slices and the top
-     - 131.6
-     - ``signoff-5``
+     - 133.2
+     - ``signoff-7``
    * - 31 SRAMs (estimate)
      - 77.8
      - estimate
    * - block (estimate)
-     - 209.4, and 261.7 at 1.25 times
-     - ``signoff-5``
+     - 211.0, and 263.8 at 1.25 times
+     - ``signoff-7``
+   * - block under the power virus, each cell at the larger of its virus and
+       fill-mix power (estimate)
+     - 218.6, and 273.2 at 1.25 times
+     - ``signoff-7``
 
 At 0.7 V the block draws about 300 mA at the virus load. The virus run reads
 every bank in every cycle (bank duty 1.000) and turns every bit of every
-return path in every cycle (run ``bench-3``). The sign-off command's figure
-for the block, 291.4 mW (run ``signoff-5``), counts each SRAM both by its view
-and by its estimate, so it is higher than the sum above.
+return path in every cycle (run ``signoff-7``, bench). The fill mix draws
+38.2 mW in the cells, because most slots wait on fills. The sign-off
+command's figure for the block, 293.0 mW (run ``signoff-7``), counts each
+SRAM both by its view and by its estimate, so it is higher than the sum
+above.

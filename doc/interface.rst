@@ -199,8 +199,8 @@ the north edge, slices 2 and 3 on the south edge.
      - 1 in capture and shift
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 38, 38
-     - chains: bits 8N to 8N+7 in slice N, bits 32 to 37 in the top
+     - 41, 41
+     - chains: bits 8N to 8N+7 in slice N, bits 32 to 40 in the top
 
 Formats
 -------

@@ -953,13 +953,41 @@ um.
      - 1.31%
      - 1.57%
      - 3%
+   * - slice's share, virus (sign-off), with the spare cells
+     - ``signoff-7``
+     - 0.320%
+     - 0.352%
+     - 0.6%
+   * - slice's share, fill mix (sign-off)
+     - ``signoff-7``
+     - 0.266%
+     - 0.263%
+     - 0.6%
+   * - top's share, virus (sign-off), with the spare cells
+     - ``signoff-7``
+     - 1.081%
+     - 1.223%
+     - 1.8%
+   * - top's share, fill mix (sign-off)
+     - ``signoff-7``
+     - 1.068%
+     - 0.882%
+     - 1.8%
+   * - flat at 1.25 times the power virus, the worse of the virus and the
+       fill mix at each cell
+     - ``signoff-7``
+     - 1.30%
+     - 1.42%
+     - 3%
 
 The top's worst points are a buffer at the spine's north edge on VDD and one
 at its south edge, next to the crossbars, on VSS. In ``signoff-3`` the slices
 count at the 56.4 mW of their own sign-off run, and in ``ir-10`` and
-``signoff-5`` at the same figure, given to the command as each slice's power. The flat analysis
-loads the 31 SRAMs with 77.8 mW and the cells with 131.6 mW, 261.7 mW at 1.25
-times.
+``signoff-5`` at the same figure, given to the command as each slice's power.
+In ``signoff-7`` they count at 57.3 mW, the power that the slice's own run of
+the same build measured. The flat analysis of ``signoff-7`` loads the 31 SRAMs
+with 77.8 mW and the cells with 133.2 mW under the virus (263.8 mW at 1.25
+times) and 140.8 mW under the power virus (273.2 mW at 1.25 times).
 
 Partition budgets
 -----------------
@@ -1188,7 +1216,8 @@ of the registers of one half of the region.
      - 32.54 um2
 
 The spares are 0.45% of the slice's 37,112 placed cells and 0.072% of its core,
-and 0.44% of the top's 62,273 placed cells (run ``route-12``). The slice's
+and 0.44% of the top's 62,273 placed cells (runs ``route-12`` and
+``signoff-7``). The slice's
 final utilization stays inside its window with them. They are left out of
 every cell count that is compared with the estimates above, which count the
 synthesized netlist.

@@ -139,3 +139,170 @@ What the capture test leaves out: one pattern a run, so three quarters of the
 flops sit behind a closed clock gate and show only that they hold. ``rst_n``
 is held high, so the reset paths are not captured. The simulation has no
 delays, so timing is left to the ``capture`` and ``shift`` modes of sign-off.
+
+fill-ir-1: the drop under fill traffic
+--------------------------------------
+
+The virus has no misses, so the east end of the spine never switched at its
+worst in a drop analysis. The new bench run ``fill_virus`` puts every ray of
+every slice on chains of lines that miss, with a zero-latency L1 and the
+virus's window length. Scratch mixes with 5 to 24 missing rays a slice gave
+R duties of 0.116 to 0.323, and ``axi_rready`` never rose above one cycle in
+three, so the R duty reaches its limit only with every ray missing. In the
+``fill_virus`` window the L1 offered a beat in every cycle and the block took
+1,000 beats in 3,000 cycles. A scratch copy of the testbench that counted
+the fill buffer's port saw 1,000 writes and 1,000 reads in the window. That
+copy is not kept, because the project's testbench does not reach inside the
+block. The run passes in the sign-off command's bench check and in the
+four-state simulator, and leaves every other run's figures as they were.
+
+The sign-off command gave each level's power under each workload on the
+route-12 layouts (``--only power``, ``-D workload=...``, 5.5 to 6.5 minutes
+a run):
+
+.. list-table:: Power over each run's window (typical corner)
+   :header-rows: 1
+
+   * - Level
+     - Workload
+     - Power (mW)
+     - Cells (mW)
+   * - slice
+     - ``virus``
+     - 57.30
+     - 39.50
+   * - slice
+     - ``fill_virus``
+     - 40.68
+     - 22.88
+   * - top
+     - ``virus``
+     - 293.05
+     - 57.25
+   * - top
+     - ``fill_virus``
+     - 262.21
+     - 26.41
+
+The top's figures count each slice at the configuration's figure under both
+workloads. ``make flat-ir`` then analysed the flat layout at 1.25 times each
+workload's power. The fill and AXI region is the box from the 2nd to the
+98th percentile of the outlines of the top's ``u_axi`` and ``u_fill`` cells
+on each axis, widened to hold both fill-buffer SRAMs, (217.4, 195.2) to
+(347.1, 253.5) um::
+
+    fill_virus against virus on VDD: block 4.42 against 8.83 mV, region 4.42 against 6.96 mV, 4.2% of 210752 cells drop more, by up to 1.80 mV at rebuffer7672 (282.5, 210.1): exceeds the virus
+    fill_virus against virus on VSS: block 5.08 against 9.71 mV, region 5.08 against 8.64 mV, 4.1% of 210752 cells drop more, by up to 1.68 mV at rebuffer8538 (283.0, 215.2): exceeds the virus
+
+The fill mix draws well under half the virus's cell power, so its worst
+drop over the block and in the region stays below the virus's. It exceeds
+the virus's drop at 8,832 cells on VDD and 8,589 on VSS, some 7,400 of them
+in the region, most beside ``u_fill_lo`` at x = 282 um, where the drop rises
+from 2.24 to 4.04 mV on VDD. The sign-off command's own drop check at the
+top (``--only power,ir``) agreed: 1.068% and 0.882% under the fill mix
+against 1.081% and 1.223% under the virus, with rises of up to 1.51 mV in
+the region.
+
+Because the fill mix's drop exceeds the virus's at some cells, the
+specification now defines the power virus as the worse of the two runs at
+each cell. ``make flat-ir`` analyses the per-cell envelope as well, which on
+route-12 read 9.07 mV (1.30%) on VDD and 9.96 mV (1.42%) on VSS, against a
+3% limit, and ``make signoff`` runs the sign-off command's power and drop
+checks of each level under ``fill_virus`` beside the whole run under
+``virus``. ``make flat-ir-faults`` saw the analysis fail on a scaled and on a
+missing fill-mix table.
+
+What this leaves out: the SRAMs draw fixed estimates under both workloads,
+so the fill-buffer SRAMs count as busy under the virus too, and the rise at
+the east end is understated. Each slice copy draws its own run's table,
+which sees the fill mix from slice 0. Glitch power is left out, as in the
+sign-off runs.
+
+signoff-7: make signoff from a clean checkout
+---------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in a clean clone of ``133c750``
+with its own empty build folder. It built both levels from synthesis to GDS
+and gave SIGNOFF PASS at both::
+
+    SIGNOFF PASS traversal_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    slice power: measured 57.300 mW at virus load, the top counts 57.300 mW: PASS
+    slice_power_low: fails as it should (slice power: measured 57.300 mW at virus load, the top counts 51.570 mW: FAIL)
+    SIGNOFF PASS node_addresser: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The clone had no copy of the locked limits beside it, so the lock check had
+nothing to compare; ``signoff lock`` passes in the working checkout, and the
+release runs below compare it. Every project check passed after the two
+runs: the four-state runs (nine, ``fill_virus`` among them), the scan flush
+(8 and 41 chains) and its faults, the scan capture (no mismatch, the same
+figures as ``capture-1``) and its three faults, flat timing, the SLVT share,
+the power and drop checks of both levels under ``fill_virus``, the flat drop
+and its faults, and the floorplan targets on both final databases. The run
+took 1 h 54 min on 15 cores, CI running beside it for its first 18 minutes,
+with 16 GB at its peak.
+
+.. list-table:: signoff-7 against signoff-5
+   :header-rows: 1
+
+   * - Figure
+     - ``signoff-5``
+     - ``signoff-7``
+   * - slice setup, hold
+     - +54.5 ps, +12.0 ps
+     - +72.2 ps, +13.4 ps
+   * - top setup, hold
+     - +40.2 ps, +9.6 ps
+     - +34.4 ps, +13.7 ps
+   * - shift setup with ``scan_en`` free, slice and top (SS)
+     - not timed
+     - +4.70 ns, +2.38 ns
+   * - flat setup (SS), hold (FF)
+     - +24.5 ps, +9.6 ps
+     - +20.7 ps, +9.9 ps
+   * - flat insertion (SS, FF)
+     - 506.3 ps, 319.3 ps
+     - 504.9 ps, 324.4 ps
+   * - flat skew (SS, FF)
+     - 64.5 ps, 44.1 ps
+     - 82.7 ps, 66.0 ps
+   * - port registers, top and slice (SS)
+     - 24.1 ps, 16.5 ps
+     - 23.7 ps, 16.5 ps
+   * - worst top slew (SS)
+     - 303.4 ps
+     - 279.3 ps
+   * - slice power at virus load
+     - 56.445 mW
+     - 57.300 mW
+   * - top power (sign-off)
+     - 291.4 mW
+     - 293.0 mW
+   * - slice drop, VDD and VSS
+     - 0.353%, 0.389%
+     - 0.320%, 0.352%
+   * - top drop, VDD and VSS
+     - 1.071%, 1.474%
+     - 1.081%, 1.223%
+   * - fill mix drop, slice and top (VDD, VSS)
+     - not run
+     - 0.266%, 0.263%; 1.068%, 0.882%
+   * - flat drop at 1.25 times, VDD and VSS
+     - 1.31%, 1.57% (virus)
+     - 1.30%, 1.42% (power virus)
+   * - SLVT share of the block
+     - 2.74%
+     - 2.94%
+   * - top synthesis cells
+     - 37,075
+     - 36,912
+   * - slice utilization, final
+     - 52.2%
+     - 52.2%
+
+Flat skew rose by some 20 ps at both corners with the new placement and
+tree, while the port registers stayed within 24.6 ps of their means. It
+stays within 100 ps, and its cause was not investigated. The maps of the power virus
+(``ir_vdd_envelope.png``, ``ir_vss_envelope.png``) and of the fill mix
+(``ir_vdd_fill_virus.png``, ``ir_vss_fill_virus.png``) come from this run,
+on one scale of 0 to 21 mV (3% of 0.7 V) with each rail's bumps as white
+squares and the fill and AXI region outlined.

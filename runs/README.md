@@ -51,3 +51,9 @@ slices counted as macros at the top, or the die where the row says so.
 | `handoff-3` | `9419816` | both | hand-off views of the `signoff-5` layouts built and read back, both levels pass; the five fault copies fail | | | | | | | [handoff.rst](handoff.rst) |
 | `release-2` | `5d51967` layouts, record of `3f8df5b` | both | `signoff run --release` on each level: SIGNOFF PASS at both, record within tolerance | +54.5 (slice), +40.2 (top) | 0 | +12.0 (slice), +9.6 (top) | | 0 | | [closure.rst](closure.rst) |
 | `signoff-6` | `a75159a` (Release 1.0) | both | `make signoff` and `make handoff` from a clean clone of the release: SIGNOFF PASS at both levels with the record compared, every figure repeated | +54.5 (slice), +40.2 (top) | 0 | +12.0 (slice), +9.6 (top) | within the adjustment | 0 | 27,537 and 157,931 (die) | [closure.rst](closure.rst) |
+| `route-12` | `cf03df0` | both | spare cells at both levels, nine top chains, the top's slew driver resized in its ECO: every floorplan target met | +64.1 (slice), +27.8 (top), flow | 0 | +13.9 (slice), +14.1 (top), FF | within the adjustment | 0 (router) | | [release-1.1.rst](release-1.1.rst) |
+| `probe-1` | `cf03df0` layouts | both | `signoff run --only` on `route-12`: structure, equivalence, gate-level runs, slack (shift with `scan_en` free), electrical and the rest pass with the spares; slice power 57.30 mW | +72.2 (slice) | 0 | +13.4 (slice) | | | | [release-1.1.rst](release-1.1.rst) |
+| `capture-1` | `0026ba5` on `route-12` | both | scan load, one capture and unload: no mismatch at either level; the three fault copies fail | | | | | | | [release-1.1.rst](release-1.1.rst) |
+| `fill-ir-1` | `dbc2553` on `route-12` | both | fill mix (R duty 0.333): flat drop under the virus's worst, over it at about 8,800 cells by up to 1.8 mV, so the power virus became the per-cell envelope (1.30% VDD, 1.42% VSS) | | | | | | | [release-1.1.rst](release-1.1.rst) |
+| `ci-7` | `133c750` | both | `.ci/run` from a clean clone with an empty HOME: 5 passed, 0 failed in 17 min 37 s, beside `signoff-7` | | | | | | | [release-1.1.rst](release-1.1.rst) |
+| `signoff-7` | `133c750` | both | `make signoff SIGNOFF_FLAGS=--record` from a clean clone: SIGNOFF PASS at both levels, every project check passes (scan capture, slice power and the fill mix among them) | +72.2 (slice), +34.4 (top) | 0 | +13.4 (slice), +13.7 (top) | within the adjustment | 0 | 27,537 and 157,931 (die) | [release-1.1.rst](release-1.1.rst) |
