@@ -306,3 +306,24 @@ stays within 100 ps, and its cause was not investigated. The maps of the power v
 (``ir_vdd_fill_virus.png``, ``ir_vss_fill_virus.png``) come from this run,
 on one scale of 0 to 21 mV (3% of 0.7 V) with each rail's bumps as white
 squares and the fill and AXI region outlined.
+
+release-3 and handoff-4
+-----------------------
+
+``signoff run --release`` ran on each level in the same clone after
+``signoff-7``, the slice first, with the locked limits beside it and the
+record of ``signoff-7``::
+
+    SIGNOFF PASS traversal_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS node_addresser: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both compared the lock (2 of 2) and the record (32 of 32 figures within
+tolerance). The slice's run took 19 min and the top's 48 min. ``make handoff
+handoff-faults`` then wrote both levels' views from the same layouts and read
+them back::
+
+    HANDOFF READ-BACK PASS traversal_slice in 2 s
+    HANDOFF READ-BACK PASS node_addresser in 4 s
+
+and each of the five broken views failed as it should. The pictures of the
+routed levels in runs/ come from these layouts.
