@@ -64,7 +64,7 @@ names another run; the records are in [runs/](runs/README.md).
 | mutants | 85% caught, 70% in control | top 28 of 30, 20 of 20; slice 29 of 30, 18 of 20 | `signoff-7` |
 | cells | slice about 23,000, top 17,000 (corrected to 35,000) | slice 23,563, top 36,912 (synthesis, spares not counted) | `signoff-7` |
 | power on the virus window | reported | 293.0 mW (sign-off, SRAMs counted twice); 211.0 mW flat, of it 77.8 mW SRAM estimates | `signoff-7` |
-| CI | about 20 minutes | about 18 minutes on 15 cores | `ci-7` |
+| CI | about 20 minutes | 13 min 19 s on 15 cores (17 min 37 s beside a sign-off run) | `ci-8`, `ci-7` |
 
 What is closed: every sign-off check at both levels, the die-area and virus
 goals, the setup and hold margins aimed at (20 ps and 5 ps at each level),
@@ -129,7 +129,7 @@ clock-gate test, the leaf tag and start gate proofs with their fault copies,
 the slice's flow through placement with its checks and an equivalence proof
 of the placed netlist, the early sign-off checks of both levels, and the
 fault inputs on which each of the project's own checks must fail. It takes
-about 18 minutes on 15 cores (run `ci-7`).
+13 minutes on 15 cores (run `ci-8`), and 18 beside a sign-off run (`ci-7`).
 
 `make signoff` builds both levels from a clean checkout to GDS, runs the
 sign-off command on each, checks the slice's power at the top after the

@@ -59,3 +59,4 @@ slices counted as macros at the top, or the die where the row says so.
 | `signoff-7` | `133c750` | both | `make signoff SIGNOFF_FLAGS=--record` from a clean clone: SIGNOFF PASS at both levels, every project check passes (scan capture, slice power and the fill mix among them) | +72.2 (slice), +34.4 (top) | 0 | +13.4 (slice), +13.7 (top) | within the adjustment | 0 | 27,537 and 157,931 (die) | [release-1.1.rst](release-1.1.rst) |
 | `release-3` | `133c750` layouts, record of `signoff-7` | both | `signoff run --release` on each level: SIGNOFF PASS at both, lock and record compared | +72.2 (slice), +34.4 (top) | 0 | +13.4 (slice), +13.7 (top) | | 0 | | [release-1.1.rst](release-1.1.rst) |
 | `handoff-4` | `133c750` layouts | both | hand-off views of the `signoff-7` layouts built and read back, both levels pass; the five fault copies fail | | | | | | | [release-1.1.rst](release-1.1.rst) |
+| `ci-8` | `1648425` (Release 1.1) | both | `.ci/run` from a clean clone with an empty HOME: 5 passed, 0 failed in 13 min 19 s | | | | | | | |
