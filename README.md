@@ -116,6 +116,9 @@ Weak, but not failing a check:
   and capture test it) and the repair after stitching.
 - Several cases of the interface's tables of meeting requests are exercised
   by no bench run; the tables say which.
+- Flat clock skew rose from 64.5 to 82.7 ps at SS (44.1 to 66.0 ps at FF)
+  with the new placement and tree. It is within 100 ps, and its cause was not
+  investigated.
 
 ## Building and testing
 
