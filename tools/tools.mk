@@ -27,7 +27,7 @@ TOOL_ENV = THREADS=$(THREADS) \
 # tools
 SYNTH = $(TOOL_ENV) gatesyn $(TOOLS_DIR)/synth.tcl
 PNR = laypnr -no_splash -threads $(THREADS) -exit
-SIM = poppy sim --threads $(THREADS) --seed 1
+SIM = poppy sim --threads $(THREADS) --build-threads $(THREADS) --seed 1
 SIM_TOP = --top
 VERILATE = poppy verilate
 EQCHECK = $(TOOL_ENV) $(TOOLS_DIR)/eqcheck.sh
@@ -38,11 +38,14 @@ EQCHECK = $(TOOL_ENV) $(TOOLS_DIR)/eqcheck.sh
 # constraints and views themselves)
 .SECONDEXPANSION:
 
+# a level whose folder is not named after its module sets MODULE_<level>
+module_of = $(if $(MODULE_$(1)),$(MODULE_$(1)),$(1))
+
 synth_inputs = $(if $(SYNTH_INPUTS_$(1)),$(SYNTH_INPUTS_$(1)),$(RTL_$(1)) $(SDC_$(1)) $(MACRO_LIBS_$(1)) $(TOOLS_DIR)/synth.tcl)
 
 $(BUILD_DIR)/%/synth/netlist.v: $$(call synth_inputs,$$*)
 	@mkdir -p $(@D)
-	TOP=$* BUILD_DIR=$(@D) NETLIST=$@ SDC_FILE=$(SDC_$*) RTL_FILES="$(RTL_$*)" \
+	TOP=$(call module_of,$*) BUILD_DIR=$(@D) NETLIST=$@ SDC_FILE=$(SDC_$*) RTL_FILES="$(RTL_$*)" \
 	RTL_INCLUDE="$(INCLUDE_$*)" RTL_DEFINES="$(DEFINES_$*)" BLACKBOXES="$(BLACKBOXES_$*)" \
 	MACRO_LIBERTY_FILES="$(SRAM_LIBERTY_FILES) $(MACRO_LIBS_$*)" SYNTH_FIGURES="$(SYNTH_FIGURES)" \
 	$(SYNTH) > $(@D)/synth.log 2>&1
@@ -50,5 +53,10 @@ $(BUILD_DIR)/%/synth/netlist.v: $$(call synth_inputs,$$*)
 $(BUILD_DIR)/%/synth/eqcheck.pass: $(BUILD_DIR)/%/synth/netlist.v $(TOOLS_DIR)/eqcheck.sh
 	RTL_INCLUDE="$(INCLUDE_$*)" RTL_DEFINES="$(DEFINES_$*)" BLACKBOXES="$(BLACKBOXES_$*)" \
 	MACRO_LIBERTY_FILES="$(SRAM_LIBERTY_FILES) $(MACRO_LIBS_$*)" STAGES=$(<D)/stages \
-	$(EQCHECK) $* $< $(@D)/eqcheck $(RTL_$*) > $(@D)/eqcheck.log 2>&1
+	$(EQCHECK) $(call module_of,$*) $< $(@D)/eqcheck $(RTL_$*) > $(@D)/eqcheck.log 2>&1
 	touch $@
+
+# tools that an ECO script calls: the patch's mapping onto the spare cells'
+# masters, the list of points where two netlists differ, and a SAT solver
+ECO_TOOLS_ENV = $(TOOL_ENV) PATCH_SYNTH=$(TOOLS_DIR)/patch_synth.sh \
+  EQUIVALENCE_POINTS=$(TOOLS_DIR)/eqcheck_points.sh SAT=$(TOOLS_DIR)/sat.sh
