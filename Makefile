@@ -107,20 +107,63 @@ FORCE:
 
 .PHONY: synth FORCE
 
+# top under check
+# The own checks of the final layouts read the top from the folder that
+# TOP_LEVEL names: the released top by default, or a metal-only ECO of it
+# such as node_addresser_eco1, whose module is still node_addresser. The
+# outputs of an ECO go to folders with its suffix (flat_timing_eco1) beside
+# those of the released top. Its bench runs take the patched RTL and
+# testbench that eco1-src makes, and still run from the project's root,
+# where the patched testbench looks for its cases.
+TOP_LEVEL ?= $(TOP)
+ifeq ($(filter $(TOP) $(TOP)_%,$(TOP_LEVEL)),)
+$(error TOP_LEVEL=$(TOP_LEVEL) is not a folder of the top $(TOP))
+endif
+TOP_SUFFIX := $(TOP_LEVEL:$(TOP)%=%)
+CHECK_LEVELS := $(SLICE) $(TOP_LEVEL)
+CHECK_SOURCES := $(if $(TOP_SUFFIX),$(BUILD_DIR)/$(TOP_SUFFIX:_%=%)/src/)
+CHECK_SOURCES_READY := $(if $(TOP_SUFFIX),$(CHECK_SOURCES)applied)
+
 # four-state runs
 # Every bench run in the four-state simulator, the reset run among them, in
 # which no control output may be unknown once the reset has acted.
-FOUR_STATE_DIR = $(BUILD_DIR)/four_state
-four-state: $(TB_FILES) $(TB_MODELS) $(wildcard rtl/*.v rtl/*.vh)
+FOUR_STATE_DIR = $(BUILD_DIR)/four_state$(TOP_SUFFIX)
+four-state: $(TB_FILES) $(TB_MODELS) $(wildcard rtl/*.v rtl/*.vh) $(CHECK_SOURCES_READY)
 	@mkdir -p $(FOUR_STATE_DIR)
 	@for run in $(TB_RUNS); do \
-	  $(SIM) $(SIM_TOP) $(TB_TOP) +incdir+rtl $(TB_FILES) $(wildcard rtl/*.v) $(TB_MODELS) \
+	  $(SIM) $(SIM_TOP) $(TB_TOP) +incdir+$(CHECK_SOURCES)rtl $(addprefix $(CHECK_SOURCES),$(TB_FILES)) \
+	    $(wildcard $(CHECK_SOURCES)rtl/*.v) $(addprefix $(CHECK_SOURCES),$(TB_MODELS)) \
 	    +test=$$run +period_ns=$(TB_PERIOD_NS) > $(FOUR_STATE_DIR)/$$run.log 2>&1; \
 	  tail -1 $(FOUR_STATE_DIR)/$$run.log | sed "s/^/$$run: /"; \
 	done
 	@for run in $(TB_RUNS); do tail -1 $(FOUR_STATE_DIR)/$$run.log | grep -qx "BENCH PASS" || exit 1; done
 
-.PHONY: four-state
+# The same runs on the final netlists of the slice and the top in place of
+# the RTL, with the kit's cell models and the SRAM models. The scan ports
+# stay as the testbench holds them, scan_en, test_mode and scan_in at 0.
+FOUR_STATE_NETLIST_DIR = $(BUILD_DIR)/four_state_netlist$(TOP_SUFFIX)
+FOUR_STATE_NETLIST = SIM="$(SIM)" SIM_TOP="$(SIM_TOP)" TB_TOP=$(TB_TOP) TB_FILES="$(TB_FILES)" \
+  TB_RUNS="$(TB_RUNS)" TB_CASE_NAMES="$(TB_CASE_NAMES)" TB_PERIOD_NS=$(TB_PERIOD_NS) \
+  BUILD_DIR=$(BUILD_DIR) TOP_LEVEL=$(TOP_LEVEL) PLATFORM_DIR=$(PLATFORM_DIR) \
+  python3 scripts/four_state_netlist.py --bench $(or $(CHECK_SOURCES),.)
+
+four-state-netlist: scripts/four_state_netlist.py scripts/scan_flush.py $(CHECK_SOURCES_READY)
+	@mkdir -p $(FOUR_STATE_NETLIST_DIR)
+	@$(FOUR_STATE_NETLIST) > $(FOUR_STATE_NETLIST_DIR)/four_state_netlist.log 2>&1; status=$$?; \
+	cat $(FOUR_STATE_NETLIST_DIR)/four_state_netlist.log; exit $$status
+
+# The registers run must fail on a copy of the top's netlist in which one
+# gate of the register read path has another function.
+four-state-netlist-faults: scripts/four_state_netlist.py scripts/scan_flush.py $(CHECK_SOURCES_READY)
+	@mkdir -p $(FOUR_STATE_NETLIST_DIR)
+	@if $(FOUR_STATE_NETLIST) --fault register_gate > $(FOUR_STATE_NETLIST_DIR)/register_gate.log 2>&1; then \
+	  echo "register_gate: passed on a broken netlist"; exit 1; fi
+	@grep -q '^registers: FAIL (.*BENCH FAIL' $(FOUR_STATE_NETLIST_DIR)/register_gate.log \
+	  || (tail -5 $(FOUR_STATE_NETLIST_DIR)/register_gate.log; exit 1)
+	@grep -m1 '^fault register_gate:' $(FOUR_STATE_NETLIST_DIR)/register_gate.log
+	@echo "register_gate: fails as it should ($$(grep -m1 '^registers: FAIL' $(FOUR_STATE_NETLIST_DIR)/register_gate.log))"
+
+.PHONY: four-state four-state-netlist four-state-netlist-faults
 
 # checks of the placed design and CI
 # ci-flow builds the slice through detailed placement, checks its constraints,
@@ -361,22 +404,23 @@ start-gate:
 # Scan shift, flat timing, SLVT share and flat static IR, each on whatever
 # final databases, netlists and sign-off outputs the build holds. None of
 # them rebuilds a layout, so each fails when an input is missing.
-SCAN_FLUSH = SIM="$(SIM)" SIM_TOP="$(SIM_TOP)" BUILD_DIR=$(BUILD_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
-  python3 scripts/scan_flush.py
+SCAN_FLUSH_DIR = $(BUILD_DIR)/scan_flush$(TOP_SUFFIX)
+SCAN_FLUSH = SIM="$(SIM)" SIM_TOP="$(SIM_TOP)" BUILD_DIR=$(BUILD_DIR) TOP_LEVEL=$(TOP_LEVEL) \
+  PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/scan_flush.py
 
 scan-flush: scripts/scan_flush.py tests/scan_flush_tb.sv
-	@mkdir -p $(BUILD_DIR)/scan_flush
-	@$(SCAN_FLUSH) > $(BUILD_DIR)/scan_flush/scan_flush.log 2>&1; status=$$?; \
-	cat $(BUILD_DIR)/scan_flush/scan_flush.log; exit $$status
+	@mkdir -p $(SCAN_FLUSH_DIR)
+	@$(SCAN_FLUSH) > $(SCAN_FLUSH_DIR)/scan_flush.log 2>&1; status=$$?; \
+	cat $(SCAN_FLUSH_DIR)/scan_flush.log; exit $$status
 
 # Each broken copy of the slice netlist must fail on chain 3, where it was
 # broken.
 define scan_flush_fault
-	@mkdir -p $(BUILD_DIR)/scan_flush
-	@if $(SCAN_FLUSH) --fault $(1) > $(BUILD_DIR)/scan_flush/$(1).log 2>&1; then \
+	@mkdir -p $(SCAN_FLUSH_DIR)
+	@if $(SCAN_FLUSH) --fault $(1) > $(SCAN_FLUSH_DIR)/$(1).log 2>&1; then \
 	  echo "$(1): passed on a broken netlist"; exit 1; fi
-	@grep -q '$(2)' $(BUILD_DIR)/scan_flush/$(1).log || (tail -5 $(BUILD_DIR)/scan_flush/$(1).log; exit 1)
-	@echo "$(1): fails as it should ($$(grep -m1 '$(2)' $(BUILD_DIR)/scan_flush/$(1).log))"
+	@grep -q '$(2)' $(SCAN_FLUSH_DIR)/$(1).log || (tail -5 $(SCAN_FLUSH_DIR)/$(1).log; exit 1)
+	@echo "$(1): fails as it should ($$(grep -m1 '$(2)' $(SCAN_FLUSH_DIR)/$(1).log))"
 endef
 
 scan-flush-faults: scripts/scan_flush.py tests/scan_flush_tb.sv
@@ -385,27 +429,28 @@ scan-flush-faults: scripts/scan_flush.py tests/scan_flush_tb.sv
 
 # scan load, one capture pulse and unload, each flop against the netlist's
 # function as the Liberty gives it
-SCAN_CAPTURE = SIM="$(SIM)" SIM_TOP="$(SIM_TOP)" BUILD_DIR=$(BUILD_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
-  python3 scripts/scan_capture.py
+SCAN_CAPTURE_DIR = $(BUILD_DIR)/scan_capture$(TOP_SUFFIX)
+SCAN_CAPTURE = SIM="$(SIM)" SIM_TOP="$(SIM_TOP)" BUILD_DIR=$(BUILD_DIR) TOP_LEVEL=$(TOP_LEVEL) \
+  PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/scan_capture.py
 
 scan-capture: scripts/scan_capture.py scripts/scan_flush.py tests/scan_capture_tb.sv
-	@mkdir -p $(BUILD_DIR)/scan_capture
-	@$(SCAN_CAPTURE) > $(BUILD_DIR)/scan_capture/scan_capture.log 2>&1; status=$$?; \
-	cat $(BUILD_DIR)/scan_capture/scan_capture.log; exit $$status
+	@mkdir -p $(SCAN_CAPTURE_DIR)
+	@$(SCAN_CAPTURE) > $(SCAN_CAPTURE_DIR)/scan_capture.log 2>&1; status=$$?; \
+	cat $(SCAN_CAPTURE_DIR)/scan_capture.log; exit $$status
 
 # The prediction comes from the unbroken netlist, so a broken copy must fail
 # with a mismatch on the flop that its fault line names.
 define scan_capture_fault
-	@mkdir -p $(BUILD_DIR)/scan_capture
-	@rm -f $(BUILD_DIR)/scan_capture/$(1)/mismatches.txt
-	@if $(SCAN_CAPTURE) --fault $(1) > $(BUILD_DIR)/scan_capture/$(1).log 2>&1; then \
+	@mkdir -p $(SCAN_CAPTURE_DIR)
+	@rm -f $(SCAN_CAPTURE_DIR)/$(1)/mismatches.txt
+	@if $(SCAN_CAPTURE) --fault $(1) > $(SCAN_CAPTURE_DIR)/$(1).log 2>&1; then \
 	  echo "$(1): passed on a broken netlist"; exit 1; fi
-	@log=$(BUILD_DIR)/scan_capture/$(1).log; \
+	@log=$(SCAN_CAPTURE_DIR)/$(1).log; \
 	flop=$$(sed -n 's/^fault $(1): .*flop \([^ ,]*\).*/\1/p' $$log); \
-	if [ -z "$$flop" ] || ! cut -d' ' -f1 $(BUILD_DIR)/scan_capture/$(1)/mismatches.txt | grep -qxF "$$flop:"; then \
+	if [ -z "$$flop" ] || ! cut -d' ' -f1 $(SCAN_CAPTURE_DIR)/$(1)/mismatches.txt | grep -qxF "$$flop:"; then \
 	  tail -5 $$log; echo "$(1): no mismatch names the broken flop"; exit 1; fi; \
 	grep -m1 "^fault $(1):" $$log; \
-	echo "$(1): fails as it should ($$(grep -m1 "mismatches [0-9]" $$log), $$(grep -m1 -F "$$flop: " $(BUILD_DIR)/scan_capture/$(1)/mismatches.txt))"
+	echo "$(1): fails as it should ($$(grep -m1 "mismatches [0-9]" $$log), $$(grep -m1 -F "$$flop: " $(SCAN_CAPTURE_DIR)/$(1)/mismatches.txt))"
 endef
 
 scan-capture-faults: scripts/scan_capture.py scripts/scan_flush.py tests/scan_capture_tb.sv
@@ -416,13 +461,13 @@ scan-capture-faults: scripts/scan_capture.py scripts/scan_flush.py tests/scan_ca
 # flat timing, one mode and corner a session
 FLAT_MODES := func capture shift
 FLAT_CORNERS := SS FF
-FLAT_TIMING_DIR = $(BUILD_DIR)/flat_timing
+FLAT_TIMING_DIR = $(BUILD_DIR)/flat_timing$(TOP_SUFFIX)
 
 flat-timing: scripts/flat_timing.tcl
 	@mkdir -p $(FLAT_TIMING_DIR)
 	@rm -f $(FLAT_TIMING_DIR)/*.txt
-	@for level in $(LEVELS); do \
-	  LEVEL=$$level $(PNR) scripts/flat_timing.tcl > $(FLAT_TIMING_DIR)/$$level.log 2>&1 \
+	@for level in $(CHECK_LEVELS); do \
+	  LEVEL=$$level TOP_LEVEL=$(TOP_LEVEL) $(PNR) scripts/flat_timing.tcl > $(FLAT_TIMING_DIR)/$$level.log 2>&1 \
 	    || { tail -20 $(FLAT_TIMING_DIR)/$$level.log; exit 1; }; \
 	  grep ' parasitics: ' $(FLAT_TIMING_DIR)/$$level.log; \
 	done
@@ -430,7 +475,8 @@ flat-timing: scripts/flat_timing.tcl
 	for corner in $(FLAT_CORNERS); do \
 	  for mode in $(FLAT_MODES); do \
 	    start=$$(date +%s); \
-	    CORNER=$$corner MODE=$$mode $(PNR) scripts/flat_timing.tcl > $(FLAT_TIMING_DIR)/$${mode}_$$corner.log 2>&1 || status=1; \
+	    CORNER=$$corner MODE=$$mode TOP_LEVEL=$(TOP_LEVEL) $(PNR) scripts/flat_timing.tcl \
+	      > $(FLAT_TIMING_DIR)/$${mode}_$$corner.log 2>&1 || status=1; \
 	    test -s $(FLAT_TIMING_DIR)/$${mode}_$$corner.txt \
 	      || { echo "$$mode $$corner did not finish"; tail -5 $(FLAT_TIMING_DIR)/$${mode}_$$corner.log; status=1; }; \
 	    echo "$$mode $$corner: $$(( $$(date +%s) - start )) s"; \
@@ -444,27 +490,31 @@ flat-timing: scripts/flat_timing.tcl
 	exit $$status
 
 # SLVT share, the slice first because the top counts its copies
+VT_SHARE_DIR = $(BUILD_DIR)/vt_share$(TOP_SUFFIX)
 vt-share: scripts/vt_share.tcl
-	@mkdir -p $(BUILD_DIR)/vt_share
-	@rm -f $(BUILD_DIR)/vt_share/*.txt
-	@for level in $(LEVELS); do \
-	  DESIGN=$$level $(PNR) scripts/vt_share.tcl > $(BUILD_DIR)/vt_share/$$level.log 2>&1; status=$$?; \
-	  grep -E 'cells|PASS|FAIL|rror' $(BUILD_DIR)/vt_share/$$level.log; \
+	@mkdir -p $(VT_SHARE_DIR)
+	@rm -f $(VT_SHARE_DIR)/*.txt
+	@for level in $(CHECK_LEVELS); do \
+	  DESIGN=$$level TOP_LEVEL=$(TOP_LEVEL) $(PNR) scripts/vt_share.tcl > $(VT_SHARE_DIR)/$$level.log 2>&1; status=$$?; \
+	  grep -E 'cells|PASS|FAIL|rror' $(VT_SHARE_DIR)/$$level.log; \
 	  test $$status -eq 0 || exit 1; \
 	done
 
 # flat static IR through the slices, with sign-off's per-instance power and
 # fixed SRAM estimates, under the sign-off workload and under the fill mix
 FLAT_IR_MIX := fill_virus
-FLAT_IR = PNR="$(PNR)" PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/flat_ir.py
-flat-ir: scripts/flat_ir.py scripts/flat_ir.tcl signoff/$(TOP).toml
+FLAT_IR = PNR="$(PNR)" PLATFORM_DIR=$(PLATFORM_DIR) TOP_LEVEL=$(TOP_LEVEL) python3 scripts/flat_ir.py
+flat-ir: scripts/flat_ir.py scripts/flat_ir.tcl signoff/$(TOP_LEVEL).toml signoff/$(TOP).common.toml
 	@BUILD_DIR=$(BUILD_DIR) $(FLAT_IR) --mix $(FLAT_IR_MIX)
 
 # The power virus is the worse of the virus and the fill mix at each cell,
 # so the sign-off command also judges each level's power and drop under the
-# fill mix, the slice first, each beside the level's own sign-off run.
+# fill mix, the slice first, each beside the level's own sign-off run. An
+# ECO leaves the slice as released, so only the ECO's top is run, and the
+# slice's fill-mix run serves both tops.
+FILL_MIX_LEVELS = $(if $(TOP_SUFFIX),$(TOP_LEVEL),$(LEVELS))
 flat-ir-power:
-	@for level in $(LEVELS); do \
+	@for level in $(FILL_MIX_LEVELS); do \
 	  start=$$(date +%s); \
 	  signoff run signoff/$$level.toml --only power,ir -D workload=$(FLAT_IR_MIX) -j $(THREADS) \
 	    --out $(BUILD_DIR)/signoff/$${level}_$(FLAT_IR_MIX) || exit 1; \
@@ -474,18 +524,18 @@ flat-ir-power:
 # The comparison must fail when the top's fill-mix table is scaled by 1.1,
 # so that it no longer adds up to its run's figures, and when it is missing.
 # Each copy of the build links to the real layouts and tables.
-FLAT_IR_FAULT_DIR = $(BUILD_DIR)/faults/flat_ir
-FLAT_IR_FILL_TABLE = signoff/$(TOP)_$(FLAT_IR_MIX)/power/instances.tsv
+FLAT_IR_FAULT_DIR = $(BUILD_DIR)/faults/flat_ir$(TOP_SUFFIX)
+FLAT_IR_FILL_TABLE = signoff/$(TOP_LEVEL)_$(FLAT_IR_MIX)/power/instances.tsv
 define flat_ir_fault
 	@rm -rf $(FLAT_IR_FAULT_DIR)/$(1)
-	@mkdir -p $(FLAT_IR_FAULT_DIR)/$(1)/signoff/$(TOP)_$(FLAT_IR_MIX)/power
-	@for level in $(LEVELS); do \
+	@mkdir -p $(FLAT_IR_FAULT_DIR)/$(1)/signoff/$(TOP_LEVEL)_$(FLAT_IR_MIX)/power
+	@for level in $(CHECK_LEVELS); do \
 	  mkdir -p $(FLAT_IR_FAULT_DIR)/$(1)/$$level; \
 	  ln -s $(abspath $(BUILD_DIR))/$$level/layout $(FLAT_IR_FAULT_DIR)/$(1)/$$level/layout; \
 	  ln -s $(abspath $(BUILD_DIR))/signoff/$$level $(FLAT_IR_FAULT_DIR)/$(1)/signoff/$$level; \
 	done
 	@ln -s $(abspath $(BUILD_DIR))/signoff/$(SLICE)_$(FLAT_IR_MIX) $(FLAT_IR_FAULT_DIR)/$(1)/signoff/
-	@ln -s $(abspath $(BUILD_DIR))/signoff/$(TOP)_$(FLAT_IR_MIX)/report.json $(FLAT_IR_FAULT_DIR)/$(1)/signoff/$(TOP)_$(FLAT_IR_MIX)/
+	@ln -s $(abspath $(BUILD_DIR))/signoff/$(TOP_LEVEL)_$(FLAT_IR_MIX)/report.json $(FLAT_IR_FAULT_DIR)/$(1)/signoff/$(TOP_LEVEL)_$(FLAT_IR_MIX)/
 	$(2)
 	@if BUILD_DIR=$(FLAT_IR_FAULT_DIR)/$(1) $(FLAT_IR) --mix $(FLAT_IR_MIX) > $(FLAT_IR_FAULT_DIR)/$(1).log 2>&1; then \
 	  echo "$(1): passed on a bad table"; exit 1; fi

@@ -28,7 +28,13 @@ dict set level_targets node_addresser {
   chains 9 chain_limit 1243 signal_layer M7 supply_layer M9
   slices {u_slice0 R0 u_slice1 MY u_slice2 MX u_slice3 R180} channel 12 spare_groups 12
 }
-set targets [dict get $level_targets $design]
+# An ECO level, whose settings name the design it changes as base_design,
+# is held to that design's targets.
+set module $design
+if {[info exists base_design]} {
+  set module $base_design
+}
+set targets [dict get $level_targets $module]
 if {[dict exists $targets chain_limit]} {
   set chain_limit [dict get $targets chain_limit]
 }
@@ -124,7 +130,7 @@ proc on_edge {box edge} {
   }
 }
 
-if {$design eq "traversal_slice"} {
+if {$module eq "traversal_slice"} {
   set rules {
     {bt_*} north
     {*} south
@@ -168,7 +174,7 @@ foreach bterm [$block getBTerms] {
 }
 
 # bank output and return ports
-if {$design eq "traversal_slice"} {
+if {$module eq "traversal_slice"} {
   set middle [expr {([$die xMin] + [$die xMax]) / 2}]
   foreach name [ports_matching {bank_valid bank_src* bank_slot* bank_data* ret_*}] {
     if {[info exists pins($name)] && [$pins($name) xMin] < $middle} {
@@ -179,7 +185,7 @@ if {$design eq "traversal_slice"} {
 
 # spine pins
 # The spine lies between the two rows of slices.
-if {$design eq "node_addresser"} {
+if {$module eq "node_addresser"} {
   set spine_low [$die yMin]
   set spine_high [$die yMax]
   set die_middle [expr {([$die yMin] + [$die yMax]) / 2}]
@@ -422,10 +428,12 @@ if {$step >= 4} {
 
 # spare cells
 # Every input of a spare is tied low, every output is open and the cell is
-# kept from repair, flops from the clock tree on.
+# kept from repair, flops from the clock tree on. An ECO level may use
+# spares: a used one drives a net and is no longer kept from repair.
 set spares {}
 set spare_area 0.0
 set spare_groups {}
+set spares_used 0
 foreach inst $cells {
   if {![string match spare_* [$inst getName]]} continue
   lappend spares $inst
@@ -434,6 +442,24 @@ foreach inst $cells {
   regexp {^spare_([a-z]+_\d+)_} [$inst getName] -> group
   dict incr spare_groups $group
   if {[string match TIELO* [$master getName]]} continue
+  set driven 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set driven 1
+    }
+  }
+  if {$driven && [info exists base_design]} {
+    incr spares_used
+    if {[$inst isDoNotTouch]} {
+      miss "spares: [$inst getName] is used and still kept from repair"
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        miss "spares: [$inst getName]/[[$iterm getMTerm] getName] is open"
+      }
+    }
+    continue
+  }
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
     if {[$mterm getSigType] in {POWER GROUND}} continue
@@ -579,10 +605,10 @@ foreach inst $cells {
     incr logic_cells
   }
 }
-puts [format "spare cells     %d in %d groups, %.2f um2 (%.3f%% of the core, %.2f%% of %d placed cells)" \
+puts [format "spare cells     %d in %d groups, %.2f um2 (%.3f%% of the core, %.2f%% of %d placed cells), %d used" \
   [llength $spares] [dict size $spare_groups] $spare_area \
   [expr {100 * $spare_area / ([microns [$core dx]] * [microns [$core dy]])}] \
-  [expr {100.0 * [llength $spares] / max(1, $logic_cells)}] $logic_cells]
+  [expr {100.0 * [llength $spares] / max(1, $logic_cells)}] $logic_cells $spares_used]
 foreach text $misses {
   puts "MISS $text"
 }

@@ -129,8 +129,8 @@ def copy_wiring(lines, origin, size, flips, via_prefix, own_vias):
     return copied
 
 
-def build_flat_def(build, masters, path):
-    top_units, top_die, top_vias, top_components, top_nets = read_def(build / TOP / "layout" / "final.def")
+def build_flat_def(build, top_level, masters, path):
+    top_units, top_die, top_vias, top_components, top_nets = read_def(build / top_level / "layout" / "final.def")
     slice_units, slice_die, slice_vias, slice_components, slice_nets = read_def(build / SLICE / "layout" / "final.def")
     if top_units != slice_units:
         raise Failure("the slice and the top differ in DEF units")
@@ -271,12 +271,47 @@ def write_power(path, top_components, slice_components, copies, masters, top_pow
     return cell_watts, sram_watts
 
 
+# sign-off configurations
+# A configuration and the files that it includes add up, and none may give
+# a key that another gives, so each setting is taken from the one file of
+# the chain that holds it.
+def configuration_chain(name):
+    files = []
+    pending = [name]
+    while pending:
+        current = pending.pop(0)
+        if current in (path for path, data in files):
+            raise Failure(f"{current} is included twice from {name}")
+        try:
+            data = tomllib.loads(read(ROOT / current))
+        except tomllib.TOMLDecodeError as error:
+            raise Failure(f"{current}: {error}")
+        files.append((current, data))
+        included = data.get("include", [])
+        pending += [included] if isinstance(included, str) else included
+    return files
+
+
+def setting(files, keys):
+    found = []
+    for path, data in files:
+        value = data
+        for key in keys:
+            if not isinstance(value, dict) or key not in value:
+                break
+            value = value[key]
+        else:
+            found.append((path, value))
+    if not found:
+        raise Failure(f"{files[0][0]} and the files that it includes give no {'.'.join(keys)}")
+    if len(found) > 1:
+        raise Failure(f"{'.'.join(keys)} is given by both {found[0][0]} and {found[1][0]}")
+    return found[0]
+
+
 # feed points
-def write_sources(config, net, path):
-    try:
-        sources = tomllib.loads(read(config))["power"]["sources"][net]
-    except KeyError:
-        raise Failure(f"{config} gives no [power] sources for {net}")
+def write_sources(files, net, path):
+    config, sources = setting(files, ("power", "sources", net))
     # Each feed point is a square of the M9 strap width at the crossing.
     lines = []
     for layer, x, y in sources:
@@ -284,7 +319,7 @@ def write_sources(config, net, path):
             raise Failure(f"{config}: a source of {net} on {layer}, not on the M9 bump straps")
         lines.append(f"{x}, {y}, {STRAP_UM}, {0.0 if net == 'VSS' else SUPPLY_VOLTS}")
     Path(path).write_text("\n".join(lines) + "\n")
-    return [(x, y) for layer, x, y in sources]
+    return [(x, y) for layer, x, y in sources], config
 
 
 # IR maps
@@ -465,13 +500,21 @@ def per_cell(drops):
 def main():
     parser = argparse.ArgumentParser(description="flat static IR of the block through the slices")
     parser.add_argument("--build", default=os.environ.get("BUILD_DIR", str(ROOT / "build")))
+    parser.add_argument("--top-level", default=os.environ.get("TOP_LEVEL", TOP),
+                        help=f"folder of the top's layout, {TOP} or an ECO of it")
     parser.add_argument("--mix", action="append", dest="mixes",
                         help="testbench run whose power is analysed and compared with the sign-off workload's "
                              "(default: fill_virus)")
     args = parser.parse_args()
     build = Path(args.build).resolve()
     platform = Path(os.environ.get("PLATFORM_DIR", Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"))
-    work = build / "flat_ir"
+    # An ECO of the top, in a folder such as node_addresser_eco1, keeps the
+    # module name and writes to flat_ir_eco1.
+    top_level = args.top_level
+    if top_level != TOP and not top_level.startswith(f"{TOP}_"):
+        print(f"FLAT IR FAIL: {top_level} is not a folder of the top {TOP}")
+        return 1
+    work = build / f"flat_ir{top_level[len(TOP):]}"
     work.mkdir(parents=True, exist_ok=True)
     for stale in work.iterdir():
         if stale.is_dir() and not stale.is_symlink():
@@ -486,13 +529,12 @@ def main():
         lefs = [platform / "lef" / f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")]
         lefs += [platform / "lef" / f"{sram}.lef" for sram in SRAM_MILLIWATTS]
         masters = read_masters(lefs)
-        config = ROOT / "signoff" / f"{TOP}.toml"
+        chains = {level: configuration_chain(f"signoff/{level}.toml") for level in (SLICE, top_level)}
         defaults = set()
-        for level in (SLICE, TOP):
-            try:
-                defaults.add(tomllib.loads(read(ROOT / "signoff" / f"{level}.toml"))["vars"]["workload"])
-            except KeyError:
-                raise Failure(f"the sign-off configuration of {level} names no workload in [vars]")
+        for level, files in chains.items():
+            config, workload = setting(files, ("vars", "workload"))
+            print(f"{level}: sign-off workload {workload} from {config}")
+            defaults.add(workload)
         if len(defaults) != 1:
             raise Failure(f"the two levels are signed off under different workloads: {sorted(defaults)}")
         default = defaults.pop()
@@ -501,11 +543,11 @@ def main():
             raise Failure("a workload is named twice")
 
         slice_def = build / SLICE / "layout" / "final.def"
-        top_def = build / TOP / "layout" / "final.def"
+        top_def = build / top_level / "layout" / "final.def"
         if slice_def.exists() and top_def.exists() and slice_def.stat().st_mtime > top_def.stat().st_mtime:
             print(f"note: {slice_def} is newer than {top_def}, so the top may have been laid out on an earlier slice")
         start = time.time()
-        units, die, copies, top_components, slice_components = build_flat_def(build, masters, work / "flat.def")
+        units, die, copies, top_components, slice_components = build_flat_def(build, top_level, masters, work / "flat.def")
         print(f"flat layout: {len(copies)} slice copies merged into the top in {time.time() - start:.0f} s")
         region, region_cells = region_box(top_components, masters, units)
         print(f"fill and AXI region: ({region[0]:.1f}, {region[1]:.1f}) to ({region[2]:.1f}, {region[3]:.1f}) um, "
@@ -513,8 +555,8 @@ def main():
 
         bumps = {}
         for net in ("VDD", "VSS"):
-            bumps[net] = write_sources(config, net, work / f"{net}.vsrc")
-            print(f"{net}: {len(bumps[net])} feed points")
+            bumps[net], config = write_sources(chains[top_level], net, work / f"{net}.vsrc")
+            print(f"{net}: {len(bumps[net])} feed points from {config}")
 
         # every table is read before the first analysis, so that a bad one fails at once
         tables = {}
@@ -523,8 +565,8 @@ def main():
             folder.mkdir()
             slice_power, slice_window = read_power(power_folder(build, SLICE, workload, default), workload,
                                                    slice_components, masters, SLICE, slice_def)
-            top_power, top_window = read_power(power_folder(build, TOP, workload, default), workload,
-                                               top_components, masters, TOP, top_def)
+            top_power, top_window = read_power(power_folder(build, top_level, workload, default), workload,
+                                               top_components, masters, top_level, top_def)
             print(f"{workload}: slice activity {slice_window}, top activity {top_window}")
             tables[workload] = (top_power, slice_power)
 

@@ -11,7 +11,17 @@ if {[info exists env(FLOW_HOME)]} {
 }
 set slice traversal_slice
 set top node_addresser
-set results $build/flat_timing
+
+# A metal-only ECO of the top keeps the module in a folder of its own, such
+# as node_addresser_eco1, and its results go to flat_timing_eco1.
+set top_level $top
+if {[info exists env(TOP_LEVEL)]} {
+  set top_level $env(TOP_LEVEL)
+}
+if {$top_level ne $top && ![string match ${top}_* $top_level]} {
+  error "$top_level is not a folder of the top $top"
+}
+set results $build/flat_timing[string range $top_level [string length $top] end]
 file mkdir $results
 
 proc require {path} {
@@ -98,11 +108,11 @@ foreach sram $srams {
 }
 
 read_verilog [require $results/$slice.v]
-read_verilog [require $results/$top.v]
+read_verilog [require $results/$top_level.v]
 link_design -hier $top
 
 set sources {}
-foreach level [list $slice $top] {
+foreach level [list $slice $top_level] {
   lassign [first_line $results/$level.$corner.source] spef origin
   dict set sources $level $origin
   if {$level eq $slice} {
@@ -279,7 +289,7 @@ if {$unannotated > 0} {
   lappend failures parasitics
 }
 set verdict [expr {[llength $failures] ? "FAIL ([join $failures {, }])" : "pass"}]
-set parasitics [expr {[dict get $sources $slice] eq [dict get $sources $top] ? [dict get $sources $top] : "slice [dict get $sources $slice], top [dict get $sources $top]"}]
+set parasitics [expr {[dict get $sources $slice] eq [dict get $sources $top_level] ? [dict get $sources $top_level] : "slice [dict get $sources $slice], top [dict get $sources $top_level]"}]
 set row [format "| %-7s | %-6s | %8.1f | %9.1f | %7.1f | %8.1f | %9.1f | %9.1f | %6.1f | %9.1f | %11.1f | %6d | %-9s | %s" \
   $mode $corner $setup $setup_tns $hold $hold_tns $latest $earliest $skew $top_ports $slice_ports $sinks \
   $parasitics $verdict]

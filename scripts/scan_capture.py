@@ -10,8 +10,8 @@ import sys
 import time
 from pathlib import Path
 
-from scan_flush import (MAX_WIDTH, PERIOD_NS, ROOT, SLICE, TOP, Failure, Level, break_netlist, read_directions,
-                        read_netlist, trace_level, write_cell_models)
+from scan_flush import (MAX_WIDTH, PERIOD_NS, ROOT, SLICE, TOP, Failure, Level, break_netlist, check_top_level,
+                        read_directions, read_netlist, results, trace_level, write_cell_models)
 
 SEED = 20261221
 LIBRARY_GROUPS = ["AO", "INVBUF", "OA", "SEQ", "SIMPLE"]
@@ -75,7 +75,7 @@ def unknown(reason):
 FUNCTION_TOKEN = re.compile(r"\s*([A-Za-z_][\w\[\]]*|[01]|[!'()*&+|^])")
 
 
-def compile_function(text, names):
+def compile_function(text, names, operators=None):
     tokens = []
     position = 0
     text = text.strip()
@@ -142,7 +142,7 @@ def compile_function(text, names):
     body = either()
     if peek() is not None:
         raise Failure(f"cannot read the end of the function {text!r}")
-    return eval(f"lambda v: {body}", {"NOT": NOT, "AND": AND, "OR": OR, "XOR": XOR})
+    return eval(f"lambda v: {body}", operators or {"NOT": NOT, "AND": AND, "OR": OR, "XOR": XOR})
 
 
 class Cell:
@@ -174,7 +174,9 @@ LIBERTY_ITEM = re.compile(
     r'|\b(?P<other>latch|ff_bank|latch_bank|bus|bundle|test_cell)\s*\(')
 
 
-def read_liberty(paths, used):
+# operators replace the three-valued ones, for a caller that evaluates in
+# another algebra
+def read_liberty(paths, used, operators=None):
     cells = {}
     for path in paths:
         opener = gzip.open if path.suffix == ".gz" else open
@@ -229,10 +231,11 @@ def read_liberty(paths, used):
     for cell in cells.values():
         names = cell.names()
         for pin, text in list(cell.outputs.items()):
-            cell.outputs[pin] = compile_function(text, names) if text else None
+            cell.outputs[pin] = compile_function(text, names, operators) if text else None
         if cell.flop:
             state, complement, clocked_on, next_state = cell.flop
-            cell.flop = (state, complement, compile_function(clocked_on, names), compile_function(next_state, names))
+            cell.flop = (state, complement, compile_function(clocked_on, names, operators),
+                         compile_function(next_state, names, operators))
     return cells
 
 
@@ -586,9 +589,10 @@ def choose_fault(fault, flat, maps, before, predicted, clocked, text):
 # capture
 def run_level(level_name, args, cells, memories, directions, slice_chains):
     build = Path(args.build).resolve()
-    work = build / "scan_capture" / (args.fault or level_name)
+    folders = {SLICE: SLICE, TOP: args.top_level}
+    work = results(build, "scan_capture", args.top_level) / (args.fault or folders[level_name])
     work.mkdir(parents=True, exist_ok=True)
-    netlists = {SLICE: build / SLICE / "layout" / "final.v", TOP: build / TOP / "layout" / "final.v"}
+    netlists = {level: build / folder / "layout" / "final.v" for level, folder in folders.items()}
     modules = read_netlist(netlists[SLICE])
     sources = [netlists[SLICE]]
     if level_name == TOP:
@@ -749,6 +753,8 @@ def run_level(level_name, args, cells, memories, directions, slice_chains):
 def main():
     parser = argparse.ArgumentParser(description="scan load, capture and unload of the final netlists")
     parser.add_argument("--build", default=os.environ.get("BUILD_DIR", str(ROOT / "build")))
+    parser.add_argument("--top-level", default=os.environ.get("TOP_LEVEL", TOP),
+                        help=f"folder of the top's layout, {TOP} or an ECO of it")
     parser.add_argument("--level", choices=[SLICE, TOP], action="append")
     parser.add_argument("--seed", type=int, default=SEED)
     parser.add_argument("--fault", choices=FAULTS, help="simulate a broken copy of the slice netlist")
@@ -761,6 +767,7 @@ def main():
           f"{PERIOD_NS} ns after it, {SCAN_ENABLE_RETURN_NS} ns before the first unload edge; "
           f"capture pulse {CAPTURE_HIGH_NS:.4f} ns high")
     try:
+        check_top_level(args.top_level)
         platform = Path(args.platform)
         library = platform / "lib" / "NLDM"
         liberty = [path for group in LIBRARY_GROUPS for threshold in THRESHOLDS
@@ -769,8 +776,8 @@ def main():
             raise Failure(f"Liberty files missing under {library}")
         memories = read_directions(sorted((ROOT / "tb" / "models").glob("fakeram*.v")))
         used = set()
-        for level_name in (SLICE, TOP):
-            path = Path(args.build) / level_name / "layout" / "final.v"
+        for folder in (SLICE, args.top_level):
+            path = Path(args.build) / folder / "layout" / "final.v"
             if not path.exists():
                 raise Failure(f"no {path}")
             used |= set(re.findall(r"^\s*(\w+_ASAP7_75t_\w+)\s", path.read_text(), re.M))
@@ -792,12 +799,13 @@ def main():
             chains, failed, tables[level_name] = run_level(level_name, args, cells, memories, directions, slice_chains)
             if level_name == SLICE:
                 slice_chains = chains
-            print(f"SCAN CAPTURE {'FAIL' if failed else 'PASS'} {level_name}")
+            print(f"SCAN CAPTURE {'FAIL' if failed else 'PASS'} {args.top_level if level_name == TOP else level_name}")
             status |= failed
         columns = ["chains", "flops", "predicted", "clocked", "changed", "gated", "left out", "spare", "mismatches"]
         print(f"{'level':<16}" + "".join(f" {column:>10}" for column in columns))
         for level_name, table in tables.items():
-            print(f"{level_name:<16}" + "".join(f" {table[column]:>10}" for column in columns))
+            name = args.top_level if level_name == TOP else level_name
+            print(f"{name:<16}" + "".join(f" {table[column]:>10}" for column in columns))
         print(f"run time {time.time() - start:.0f} s")
         return status
     except Failure as error:

@@ -21,6 +21,20 @@ class Failure(Exception):
     pass
 
 
+# top under check
+# A metal-only ECO of the top keeps the module node_addresser in a folder
+# of its own, such as node_addresser_eco1. Its outputs go to folders with
+# the same suffix (scan_flush_eco1), beside those of the released top.
+def check_top_level(name):
+    if name != TOP and not name.startswith(f"{TOP}_"):
+        raise Failure(f"{name} is not a folder of the top {TOP}")
+    return name
+
+
+def results(build, check, level):
+    return Path(build).resolve() / f"{check}{level[len(TOP):]}"
+
+
 # netlist reading
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|\S")
 
@@ -147,6 +161,20 @@ def read_directions(paths):
                     if word not in ("input", "output", "inout"):
                         outputs.add(word)
             directions[name] = outputs
+    return directions
+
+
+# The L and SL cells take the output pins of their RVT namesakes.
+def cell_directions(platform):
+    model_dir = platform / "verilog" / "stdcell"
+    directions = read_directions(sorted(model_dir.glob("asap7sc7p5t_*_RVT_TT_*.v")) + [model_dir / "empty.v"])
+    directions.update(read_directions(sorted((ROOT / "tb" / "models").glob("fakeram*.v"))))
+    if not directions:
+        raise Failure(f"no cell models under {model_dir}")
+    for master in list(directions):
+        if master.endswith("_ASAP7_75t_R"):
+            for suffix in ("L", "SL"):
+                directions[master[:-1] + suffix] = directions[master]
     return directions
 
 
@@ -387,9 +415,10 @@ def measured_delay(stream_in, stream_out):
 
 def run_level(level_name, args, platform, directions, slice_chains=None):
     build = Path(args.build).resolve()
-    work = build / "scan_flush" / (args.fault or level_name)
+    folders = {SLICE: SLICE, TOP: args.top_level}
+    work = results(build, "scan_flush", args.top_level) / (args.fault or folders[level_name])
     work.mkdir(parents=True, exist_ok=True)
-    netlists = {SLICE: build / SLICE / "layout" / "final.v", TOP: build / TOP / "layout" / "final.v"}
+    netlists = {level: build / folder / "layout" / "final.v" for level, folder in folders.items()}
 
     sources = []
     if level_name == TOP:
@@ -474,6 +503,8 @@ def run_level(level_name, args, platform, directions, slice_chains=None):
 def main():
     parser = argparse.ArgumentParser(description="scan shift simulation of the final netlists")
     parser.add_argument("--build", default=os.environ.get("BUILD_DIR", str(ROOT / "build")))
+    parser.add_argument("--top-level", default=os.environ.get("TOP_LEVEL", TOP),
+                        help=f"folder of the top's layout, {TOP} or an ECO of it")
     parser.add_argument("--level", choices=[SLICE, TOP], action="append")
     parser.add_argument("--fault", choices=["cut_link", "scan_enable_low"], help="simulate a broken copy of the slice netlist")
     args = parser.parse_args()
@@ -483,15 +514,8 @@ def main():
     if args.fault:
         levels = [SLICE]
     try:
-        model_dir = platform / "verilog" / "stdcell"
-        directions = read_directions(sorted(model_dir.glob("asap7sc7p5t_*_RVT_TT_*.v")) + [model_dir / "empty.v"])
-        directions.update(read_directions(sorted((ROOT / "tb" / "models").glob("fakeram*.v"))))
-        if not directions:
-            raise Failure(f"no cell models under {model_dir}")
-        for master in list(directions):
-            if master.endswith("_ASAP7_75t_R"):
-                for suffix in ("L", "SL"):
-                    directions[master[:-1] + suffix] = directions[master]
+        check_top_level(args.top_level)
+        directions = cell_directions(platform)
 
         status = 0
         slice_chains = None
@@ -506,7 +530,7 @@ def main():
                 slice_chains = chains
                 if failed and TOP in levels:
                     raise Failure("the slice fails, so the top is not simulated")
-            print(f"SCAN FLUSH {'FAIL' if failed else 'PASS'} {level_name}")
+            print(f"SCAN FLUSH {'FAIL' if failed else 'PASS'} {args.top_level if level_name == TOP else level_name}")
             status |= failed
         return status
     except Failure as error:

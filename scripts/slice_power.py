@@ -13,7 +13,8 @@ TOP = "node_addresser"
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--report", default=f"build/signoff/{SLICE}/report.json")
-    parser.add_argument("--config", default=f"signoff/{TOP}.toml")
+    parser.add_argument("--config", default=f"signoff/{TOP}.common.toml",
+                        help="the top's shared settings, which hold the slice's figure")
     args = parser.parse_args()
 
     try:

@@ -48,7 +48,16 @@ proc share {counts} {
   list $total [expr {100.0 * [dict get $counts SL] / $total}]
 }
 
-set results $build/vt_share
+# the top under check, whose suffix (_eco1) the results folder takes
+set top node_addresser
+set top_level $top
+if {[info exists env(TOP_LEVEL)]} {
+  set top_level $env(TOP_LEVEL)
+}
+if {$top_level ne $top && ![string match ${top}_* $top_level]} {
+  error "$top_level is not a folder of the top $top"
+}
+set results $build/vt_share[string range $top_level [string length $top] end]
 file mkdir $results
 set report [open $results/$design.txt w]
 lassign [share $counts] total percent
