@@ -902,6 +902,36 @@ eco1-connection-faults: flow/metal_eco.tcl
 
 .PHONY: eco1-route eco1-gds eco1-layers-faults eco1-connection-faults
 
+# flat skew, sink by sink
+# FLAT_SKEW_REFERENCE names the folder of an earlier run, whose sinks are
+# then compared by name with this run's.
+FLAT_SKEW_DIR ?= $(BUILD_DIR)/flat_skew
+FLAT_SKEW_MODE ?= func
+FLAT_SKEW_REFERENCE ?=
+
+flat-skew: scripts/flat_skew.tcl
+	@mkdir -p $(FLAT_SKEW_DIR)
+	@rm -f $(FLAT_SKEW_DIR)/*.txt $(FLAT_SKEW_DIR)/*.tsv
+	@for level in $(LEVELS); do \
+	  LEVEL=$$level FLAT_SKEW_DIR=$(FLAT_SKEW_DIR) $(PNR) scripts/flat_skew.tcl > $(FLAT_SKEW_DIR)/$$level.log 2>&1 \
+	    || { tail -5 $(FLAT_SKEW_DIR)/$$level.log; exit 1; }; \
+	  grep -E ' parasitics: | clock tree: ' $(FLAT_SKEW_DIR)/$$level.log; \
+	done
+	@for corner in $(FLAT_CORNERS); do \
+	  tag=$(FLAT_SKEW_MODE)_$$corner; \
+	  CORNER=$$corner MODE=$(FLAT_SKEW_MODE) REFERENCE=$(FLAT_SKEW_REFERENCE) FLAT_SKEW_DIR=$(FLAT_SKEW_DIR) \
+	    $(PNR) scripts/flat_skew.tcl > $(FLAT_SKEW_DIR)/$$tag.log 2>&1 \
+	    || { tail -5 $(FLAT_SKEW_DIR)/$$tag.log; exit 1; }; \
+	  test -s $(FLAT_SKEW_DIR)/$$tag.txt || { echo "$$tag wrote no report"; exit 1; }; \
+	done
+	@for corner in $(FLAT_CORNERS); do \
+	  cat $(FLAT_SKEW_DIR)/$(FLAT_SKEW_MODE)_$$corner.txt; echo; \
+	  if [ -n "$(FLAT_SKEW_REFERENCE)" ]; then cat $(FLAT_SKEW_DIR)/$(FLAT_SKEW_MODE)_$$corner.compare.txt; echo; fi; \
+	done > $(FLAT_SKEW_DIR)/summary.txt
+	@for corner in $(FLAT_CORNERS); do head -1 $(FLAT_SKEW_DIR)/$(FLAT_SKEW_MODE)_$$corner.txt; done
+
+.PHONY: flat-skew
+
 # Every mask of the ECO's GDS is compared with Release 1.1's: only the
 # signal layers and vias that the metal-only rule allows may differ.
 ECO1_MASKS = klayout -zz -rd names=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd allowed="M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6" \
