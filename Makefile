@@ -567,7 +567,8 @@ flat-ir-faults: scripts/flat_ir.py
 # reads its views and its run. The Release 1.1 top is rebuilt and checked
 # against its hashes, and the metal-only ECO of Release 1.2 is made on it,
 # proved and signed off whole; the project's own checks follow on the ECO
-# top. SIGNOFF_FLAGS passes options to every run, such as --release, or
+# top, with the mask comparison beside them. SIGNOFF_FLAGS passes options
+# to every run, such as --release, or
 # --record to renew runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := four-state four-state-netlist four-state-netlist-faults scan-flush scan-flush-faults scan-capture \
@@ -580,7 +581,10 @@ signoff:
 	$(MAKE) gds-$(TOP) release-1.1-check
 	$(MAKE) eco1-gds eco1-proof eco1-proof-faults eco1-layers-faults eco1-connection-faults
 	signoff run signoff/$(ECO1_LEVEL).toml $(SIGNOFF_FLAGS)
-	$(MAKE) TOP_LEVEL=$(ECO1_LEVEL) $(OWN_CHECKS)
+	@{ $(MAKE) eco1-masks eco1-masks-faults > $(BUILD_DIR)/eco1-masks.log 2>&1; echo $$? > $(BUILD_DIR)/eco1-masks.status; } & \
+	$(MAKE) TOP_LEVEL=$(ECO1_LEVEL) $(OWN_CHECKS); status=$$?; \
+	wait; cat $(BUILD_DIR)/eco1-masks.log; \
+	test $$status -eq 0 && test "$$(cat $(BUILD_DIR)/eco1-masks.status)" = 0
 
 # the Release 1.1 top, which the ECO leaves in the build, signed off whole
 # with the same checks

@@ -466,6 +466,8 @@ def comparison_copy(path, target):
     except OSError as error:
         raise Failure(f"cannot read {path}: {error}")
     text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    # fillers and taps, which have no pins and no function
+    text = re.sub(r"(?m)^\s*\w+\s+\\?\S+\s*\(\s*\)\s*;\n", "", text)
     text = re.sub(r"(\\\S+?)\$_[A-Z0-9]+_[A-Z0-9]*_?(\s)", lambda match: match.group(1) + match.group(2), text)
     header = re.search(rf"\bmodule\s+{TOP}\s*\(([^;]*)\)\s*;", text)
     if not header:

@@ -15,9 +15,9 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "cl
 layers = ["V0", "M1", "V7", "M8", "V8", "M9"]
 # The nets of the change, and only they, get new V1 vias, whose M1
 # enclosures stand on the cells' M1 pins: the spares' tie nets, the new
-# nets and the eight nets of Release 1.1 that the patch reads or whose
-# register it feeds. The merged M1 mask is the same in both GDS files
+# nets and seven of the eight Release 1.1 nets that the patch reads (the
+# eighth kept its vias). The merged M1 mask is the same in both GDS files
 # (make eco1-masks).
 except = ["eco1_*", "spare_registers_*_low_*", "_02333_", "_39676_", "_31787_", "_31789_", "_31791_",
-  "_31798_", "_31819_", "_31903_"]
+  "_31798_", "_31903_"]
 reason = "a metal-only ECO: spare cells take the change, and no cell, filler, rail or strap moves; the nets excepted are the change's own, whose new V1 vias land on M1 pins without changing the M1 mask"
