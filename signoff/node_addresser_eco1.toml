@@ -21,3 +21,24 @@ layers = ["V0", "M1", "V7", "M8", "V8", "M9"]
 except = ["eco1_*", "spare_registers_*_low_*", "_02333_", "_39676_", "_31787_", "_31789_", "_31791_",
   "_31798_", "_31903_"]
 reason = "a metal-only ECO: spare cells take the change, and no cell, filler, rail or strap moves; the nets excepted are the change's own, whose new V1 vias land on M1 pins without changing the M1 mask"
+
+# the metal-only rule as figures of the frozen check; the project's checks
+# add the spares used (targets-final) and the masks changed (eco1-masks)
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
