@@ -637,45 +637,83 @@ slice-power-faults: scripts/slice_power.py signoff/$(TOP).common.toml
 # abstract, and Liberty and SPEF at each corner, written as the slice's
 # views are, with one SDC a mode in which the reference registers' clock
 # arrivals stand as numbers. Each level is then read back.
-HANDOFF_DIR = $(BUILD_DIR)/handoff
+# The top is taken from the folder that TOP_LEVEL names. The hand-off of an
+# ECO goes to a folder with its suffix (handoff_eco1), with the slice's views
+# beside it, and its files keep the module's names.
+HANDOFF_DIR = $(BUILD_DIR)/handoff$(TOP_SUFFIX)
 HANDOFF_MODES := func capture shift
 handoff_views = $(1).lef $(1).v $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc)
 handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/,$(1).gds $(call handoff_views,$(1)))
 
-$(BUILD_DIR)/$(TOP)/views/$(TOP)_slow.lib $(BUILD_DIR)/$(TOP)/views/$(TOP).lef: \
-    $(BUILD_DIR)/$(TOP)/layout/final.odb $(BUILD_DIR)/$(SLICE)/views/$(SLICE)_slow.lib flow/views.tcl
+HANDOFF_ODB = $(BUILD_DIR)/$(TOP)/layout/final.odb
+HANDOFF_GDS_$(SLICE) = $(BUILD_DIR)/$(SLICE)/layout/final.gds
+HANDOFF_GDS_$(TOP) = $(BUILD_DIR)/$(TOP)/layout/final.gds
+
+# ECO top
+# The ECO's layout is taken as it stands and never made here, because its
+# rule would route the top again whenever a source of the ECO is newer. A
+# hash of its final database and GDS tells when the views must be written
+# again, and stops the hand-off when either is missing.
+# The view scripts name their files, libraries and constraints after the
+# level's folder, so an ECO's views are written through a build folder of
+# links. In it the ECO's layout and views stand under the module's name
+# beside the slice's views, and the scripts run unchanged on the top's
+# constraints.
+ifneq ($(TOP_SUFFIX),)
+HANDOFF_LINKS = $(HANDOFF_DIR)/links
+HANDOFF_ODB = $(HANDOFF_DIR)/layout.sha256
+HANDOFF_GDS_$(TOP) = $(HANDOFF_DIR)/layout.sha256
+
+$(HANDOFF_DIR)/layout.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(BUILD_DIR)/$(TOP_LEVEL)/layout/final.odb $(BUILD_DIR)/$(TOP_LEVEL)/layout/final.gds > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(HANDOFF_LINKS):
+	@rm -rf $@.new
+	@mkdir -p $(BUILD_DIR)/$(TOP_LEVEL)/views $@.new/$(TOP) $@.new/$(SLICE)
+	ln -s $(abspath $(BUILD_DIR))/$(TOP_LEVEL)/layout $@.new/$(TOP)/layout
+	ln -s $(abspath $(BUILD_DIR))/$(TOP_LEVEL)/views $@.new/$(TOP)/views
+	ln -s $(abspath $(BUILD_DIR))/$(SLICE)/views $@.new/$(SLICE)/views
+	@mv $@.new $@
+endif
+
+$(BUILD_DIR)/$(TOP_LEVEL)/views/$(TOP)_slow.lib $(BUILD_DIR)/$(TOP_LEVEL)/views/$(TOP).lef: \
+    $(HANDOFF_ODB) $(BUILD_DIR)/$(SLICE)/views/$(SLICE)_slow.lib flow/views.tcl | $(HANDOFF_LINKS)
 	@mkdir -p $(@D)
 	for corner in $(VIEW_CORNERS); do \
-	  DESIGN=$(TOP) STAGE=final CORNER=$$corner $(PNR) flow/views.tcl \
-	    > $(BUILD_DIR)/$(TOP)/views/$$corner.log 2>&1 || exit 1; \
+	  $(if $(HANDOFF_LINKS),BUILD_DIR=$(HANDOFF_LINKS) )DESIGN=$(TOP) STAGE=final CORNER=$$corner $(PNR) flow/views.tcl \
+	    > $(BUILD_DIR)/$(TOP_LEVEL)/views/$$corner.log 2>&1 || exit 1; \
 	done
 
 # The netlist, SPEF and other corners are written with the slow view. Each
 # mode's SDC reads the SPEF, at the fast corner first, because the slow
 # session joins the two.
+# handoff_level MODULE FOLDER LINKS
 define handoff_level
-$(foreach mode,$(HANDOFF_MODES),$(BUILD_DIR)/$(1)/views/$(1)_$(mode).sdc): $(BUILD_DIR)/$(1)/views/$(1)_%.sdc: \
-    $(BUILD_DIR)/$(1)/views/$(1)_slow.lib flow/handoff.tcl constraints/$(1)_%.sdc constraints/$(1).sdc $(CONSTRAINTS)
+$(foreach mode,$(HANDOFF_MODES),$(BUILD_DIR)/$(2)/views/$(1)_$(mode).sdc): $(BUILD_DIR)/$(2)/views/$(1)_%.sdc: \
+    $(BUILD_DIR)/$(2)/views/$(1)_slow.lib flow/handoff.tcl constraints/$(1)_%.sdc constraints/$(1).sdc $(CONSTRAINTS)
 	for corner in fast slow; do \
-	  DESIGN=$(1) MODE=$$* CORNER=$$$$corner $$(PNR) flow/handoff.tcl > $$(@D)/$$*_$$$$corner.sdc.log 2>&1 \
+	  $(if $(3),BUILD_DIR=$(3) )DESIGN=$(1) MODE=$$* CORNER=$$$$corner $$(PNR) flow/handoff.tcl > $$(@D)/$$*_$$$$corner.sdc.log 2>&1 \
 	    || { tail -20 $$(@D)/$$*_$$$$corner.sdc.log; exit 1; }; \
 	done
 
-$(HANDOFF_DIR)/$(1)/$(1).gds: $(BUILD_DIR)/$(1)/layout/final.gds
+$(HANDOFF_DIR)/$(1)/$(1).gds: $(HANDOFF_GDS_$(1))
 	@mkdir -p $$(@D)
-	cp $$< $$@
+	cp $(BUILD_DIR)/$(2)/layout/final.gds $$@
 
-$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(1)_$(mode).sdc): $(HANDOFF_DIR)/$(1)/%: $(BUILD_DIR)/$(1)/views/%
+$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(1)_$(mode).sdc): $(HANDOFF_DIR)/$(1)/%: $(BUILD_DIR)/$(2)/views/%
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
 $(addprefix $(HANDOFF_DIR)/$(1)/,$(filter-out %.sdc,$(call handoff_views,$(1)))): $(HANDOFF_DIR)/$(1)/%: \
-    $(BUILD_DIR)/$(1)/views/$(1)_slow.lib
+    $(BUILD_DIR)/$(2)/views/$(1)_slow.lib
 	@mkdir -p $$(@D)
-	cp $(BUILD_DIR)/$(1)/views/$$* $$@
+	cp $(BUILD_DIR)/$(2)/views/$$* $$@
 endef
-$(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
+$(eval $(call handoff_level,$(SLICE),$(SLICE),))
+$(eval $(call handoff_level,$(TOP),$(TOP_LEVEL),$(HANDOFF_LINKS)))
 
 # A hand-off from placed views would be wrong, so VIEW_STAGE must stay final.
 handoff: $$(if $$(filter-out final,$$(VIEW_STAGE)),$$(error the hand-off needs VIEW_STAGE=final)) \
@@ -691,7 +729,8 @@ handoff: $$(if $$(filter-out final,$$(VIEW_STAGE)),$$(error the hand-off needs V
 
 # Each broken copy of a view must fail the read-back with the line given.
 # The last one takes every timing group off an output that is not tied off.
-HANDOFF_FAULTS_DIR = $(BUILD_DIR)/handoff_faults
+# The copies of an ECO's hand-off are made inside its own folder.
+HANDOFF_FAULTS_DIR = $(if $(TOP_SUFFIX),$(HANDOFF_DIR)/faults,$(BUILD_DIR)/handoff_faults)
 comma := ,
 HANDOFF_UNTIMED = awk '/ pin\(/ { pin = index($$0, "\"axi_arvalid\"") } \
   pin && /timing\(\)/ { skip = 1; depth = 0 } \
