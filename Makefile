@@ -19,10 +19,12 @@ TOP_RTL := rtl/node_addresser.v $(sort $(wildcard rtl/top_*.v)) \
 # fresh checkout with new file dates redoes no stage whose inputs are the
 # same.
 STAMPS := $(BUILD_DIR)/stamps
+# Makes that run side by side may check one stamp at once, so each writes
+# its own temporary file.
 define stamp
 	@mkdir -p $(@D)
-	@cat $(filter-out FORCE,$^) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; cat $(filter-out FORCE,$^) | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # synthesis
