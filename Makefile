@@ -522,10 +522,10 @@ flat-ir: scripts/flat_ir.py scripts/flat_ir.tcl signoff/$(TOP_LEVEL).toml signof
 
 # The power virus is the worse of the virus and the fill mix at each cell,
 # so the sign-off command also judges each level's power and drop under the
-# fill mix, the slice first, each beside the level's own sign-off run. An
-# ECO leaves the slice as released, so only the ECO's top is run, and the
-# slice's fill-mix run serves both tops.
-FILL_MIX_LEVELS = $(if $(TOP_SUFFIX),$(TOP_LEVEL),$(LEVELS))
+# fill mix, the slice first, each beside the level's own sign-off run. The
+# slice's run is made in every build, an ECO's too, because the flat drop
+# reads its table.
+FILL_MIX_LEVELS = $(CHECK_LEVELS)
 flat-ir-power:
 	@for level in $(FILL_MIX_LEVELS); do \
 	  start=$$(date +%s); \
@@ -1002,3 +1002,11 @@ eco1-masks-faults: $(BUILD_DIR)/$(SLICE)/layout/final.gds scripts/mask_diff.py t
 	@rm $(BUILD_DIR)/faults/masks/m1_box.gds
 
 .PHONY: eco1-masks eco1-masks-faults
+
+# the change's region of the ECO top, its nets highlighted and the other
+# routing hidden
+eco1-picture: $(ECO1_DIR)/layout/final.def flow/eco_picture.tcl
+	DESIGN=$(ECO1_LEVEL) RESOLUTION=0.16 AREA="40 200 135 240" IMAGE=$(ECO1_DIR)/change.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/eco_picture.tcl > $(ECO1_DIR)/picture.log 2>&1
+
+.PHONY: eco1-picture
