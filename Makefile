@@ -583,6 +583,11 @@ signoff:
 	$(MAKE) gds-$(TOP) release-1.1-check
 	$(MAKE) eco1-gds eco1-proof eco1-proof-faults eco1-layers-faults eco1-connection-faults
 	signoff run signoff/$(ECO1_LEVEL).toml $(SIGNOFF_FLAGS)
+	$(MAKE) signoff-checks
+
+# the project's own checks of the ECO top, with the mask comparison beside
+# them, on the layouts and sign-off runs that the build holds
+signoff-checks:
 	@{ $(MAKE) eco1-masks eco1-masks-faults > $(BUILD_DIR)/eco1-masks.log 2>&1; echo $$? > $(BUILD_DIR)/eco1-masks.status; } & \
 	$(MAKE) TOP_LEVEL=$(ECO1_LEVEL) $(OWN_CHECKS); status=$$?; \
 	wait; cat $(BUILD_DIR)/eco1-masks.log; \
@@ -611,7 +616,7 @@ targets-final: flow/targets.tcl
 	done; \
 	exit $$status
 
-.PHONY: signoff signoff-base targets-final
+.PHONY: signoff signoff-checks signoff-base targets-final
 
 # slice power at the top
 # The top counts each slice at a figure of its configuration, which must not
