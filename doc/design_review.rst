@@ -5,8 +5,9 @@ The plan was read against the requirements by reviewers who had no part in
 it. Each row gives the failing case they showed, its severity, the fix taken
 into the specification, and the test or run that covers it. Bench runs are
 named by their ``+test`` value. Rows 15 to 19 come from a second reading of the
-plan, and rows 20 to 27 from reading Release 1.0 as a block hand-off, for
-integration and test.
+plan, rows 20 to 27 from reading Release 1.0 as a block hand-off, for
+integration and test, and rows 28 to 37 from working through the hazards of
+Release 1.2, the metal-only change that disables ray starts at reset.
 
 .. list-table::
    :header-rows: 1
@@ -224,3 +225,88 @@ integration and test.
      - minor
      - CI runs them on both levels side by side.
      - ``make ci``
+   * - 28
+     - ``CONTROL`` bit 0 reset to 1, so ray-start credits came from cycle 136,
+       before software could load the treelet table, whose contents are kept
+       over a reset and unknown after power-up. A ray started then walks
+       from stale descriptors and can read arbitrary addresses over AXI.
+     - serious
+     - Release 1.2 resets enable to 0. Credits start three cycles after the
+       ``CONTROL`` write that sets it, and not before cycle 136. The
+       integration notes give the software sequence: table, then enable.
+     - every bench run of the patched testbench checks each cycle for a
+       credit before the write (runs of ``signoff-8``)
+   * - 29
+     - A register access in the first cycle after reset: a ``CONTROL`` write
+       raised in cycle 1 could be lost, or a ``REVISION`` read could return
+       a value before the top logic runs.
+     - moderate
+     - An access raised in cycle 1 or 2 is taken when the top logic leaves
+       reset and acknowledged in cycle 5. ``REVISION`` is a constant of the
+       read multiplexer.
+     - bench run ``reset`` (a write in cycle 1, credits in cycles 136 to
+       139), every run (a ``REVISION`` read raised in cycle 1)
+   * - 30
+     - A ``CONTROL`` write during the reset sweep could start credits before
+       the sweep ends, or be dropped.
+     - moderate
+     - The write sets enable at once, and credits wait for the end of the
+       sweep.
+     - bench run ``reset`` (a write in cycle 64, credits in cycles 136 to
+       139)
+   * - 31
+     - A ``CONTROL`` write during an invalidate: every write sets bit 0 to
+       its data, so a write of 0x2 to start an invalidate would stop ray
+       starts.
+     - minor
+     - Unchanged and stated in the Registers table: software writes 0x3.
+       Credits continue during an invalidate while enable is 1.
+     - bench run ``registers`` (invalidate during fills, with bit 0 set)
+   * - 32
+     - A ray start offered before the enable write. The link has no refusal,
+       so a start sent without a credit would be taken.
+     - minor
+     - The dispatcher holds no credit until the write, so it cannot send
+       one. The block does not check a partner that breaks the protocol.
+     - the patched testbench's credit check on every cycle; its dispatcher
+       sends only under credit
+   * - 33
+     - A reset in the middle of traffic with enable set: starts could resume
+       before software reloads the table.
+     - serious
+     - Enable is 0 after every reset, and ``CONTROL`` reads 0 after the
+       mid-traffic reset.
+     - bench run ``reset`` (``CONTROL`` reads 0 and no credit for 400 cycles
+       after the sweep, then four credits in W + 3 to W + 6)
+   * - 34
+     - The four-state run after reset: the new logic could leave the enable
+       or a read unknown.
+     - minor
+     - Enable has a reset value, and ``REVISION`` is built of constants.
+     - ``make four-state`` on the patched RTL and ``make four-state-netlist``
+       on the ECO netlists, with ``TOP_LEVEL=node_addresser_eco1``
+       (``signoff-8``)
+   * - 35
+     - Scan and capture on the changed top: the spares could break a chain
+       or capture a value that the function does not give.
+     - moderate
+     - The change uses no spare flop, and every flop keeps its chain.
+     - ``make scan-flush`` and ``make scan-capture`` on the ECO netlist
+       (``signoff-8``)
+   * - 36
+     - A later metal-only change that left ``REVISION`` as it was would make
+       two layouts indistinguishable to software and test.
+     - moderate
+     - Every metal-only change must change ``REVISION``, as the integration
+       notes say how, and its testbench patch checks the new value.
+     - the ``REVISION`` checks of the patched testbench
+   * - 37
+     - The ECO itself could move cells, wires of other nets, M1 or the
+       supply layers, and so cost more masks than the metal-only rule
+       allows.
+     - serious
+     - Spares only, inputs moved off their ties, only the changed nets
+       routed, every other net held during the route.
+     - sign-off's ``frozen`` check against the rebuilt Release 1.1 top,
+       ``make eco1-masks`` (GDS mask by mask), ``make eco1-proof``
+       (``signoff-8``)

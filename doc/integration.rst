@@ -7,8 +7,9 @@ traversal slice around a spine of top logic, takes its supply from the bump
 array over it, and registers every port in the first or last flop behind the
 pin. Its ports and their protocols are specified in the Interface document.
 
-Every figure below names the run that gave it, on the layouts of commit
-``c910fcd``.
+Every figure below names the run that gave it. Run ``signoff-8`` signed off
+Release 1.2 (commit ``d93edb6``): the Release 1.1 slice and the top with its
+metal-only ECO.
 
 Outline and pins
 ----------------
@@ -171,23 +172,23 @@ are.
        fill mix at each cell)
      - 3%
      - 1.30% VDD, 1.42% VSS
-     - ``signoff-7``
+     - ``signoff-8``
    * - top share, virus load
      - 1.8%
-     - 1.081% VDD, 1.223% VSS
-     - ``signoff-7``
+     - 1.081% VDD, 1.222% VSS
+     - ``signoff-8``
    * - top share, fill mix
      - 1.8%
      - 1.068% VDD, 0.882% VSS
-     - ``signoff-7``
+     - ``signoff-8``
    * - slice share, virus load
      - 0.6%
      - 0.320% VDD, 0.352% VSS
-     - ``signoff-7``
+     - ``signoff-8``
    * - slice share, fill mix
      - 0.6%
      - 0.266% VDD, 0.263% VSS
-     - ``signoff-7``
+     - ``signoff-8``
 
 Clock
 -----
@@ -210,20 +211,20 @@ block's mean insertion at the same corner.
      - Run
    * - insertion, ``clk`` pin to any flop or SRAM, flat
      - at most 595 ps
-     - 504.9 ps at SS, 324.4 ps at FF
-     - ``signoff-7``
+     - 506.8 ps at SS, 325.9 ps at FF
+     - ``signoff-8``
    * - skew, flat
      - within 100 ps
-     - 82.7 ps at SS, 66.0 ps at FF
-     - ``signoff-7``
+     - 82.5 ps at SS, 65.9 ps at FF
+     - ``signoff-8``
    * - top's port registers from the top's mean
      - within 55 ps
-     - 23.7 ps at SS, 24.6 ps at FF
-     - ``signoff-7``
+     - 23.7 ps at SS, 24.5 ps at FF
+     - ``signoff-8``
    * - a slice's port registers from the slice's mean
      - within 55 ps
      - 16.5 ps at SS, 11.6 ps at FF
-     - ``signoff-7``
+     - ``signoff-8``
 
 Reset and credits
 -----------------
@@ -246,13 +247,24 @@ reset it is). Cycle 1 is the first cycle with ``rst_n`` high.
    * - first credit granted by a partner
      - cycle 17 or later
    * - first credits granted by the block
-     - hit results in cycle 18, ray starts in cycle 136, after the
-       128-cycle reset sweep
+     - hit results in cycle 18; ray starts three cycles after the ``CONTROL``
+       write that sets enable is raised, and not before cycle 136, the end of
+       the 128-cycle reset sweep
    * - reset of the block without its partners
      - not supported
 
 The Interface document, section Reset, gives what the ports do in and after
 reset.
+
+Ray starts are disabled after every reset, because the treelet table keeps
+its contents over a reset and holds unknown values after power-up. After each
+reset, software first writes the descriptors that the coming rays use
+(``TREELET_LO`` then ``TREELET_HI`` for each), and then writes ``CONTROL`` with
+bit 0 set and bit 1 clear (0x1). The descriptors may be written during the
+reset sweep, and the enable too: the credits then start in cycle 136. The
+dispatcher needs nothing more than its credits. Releases 1.0 and 1.1 enabled
+ray starts at reset; software that must run on every release reads
+``REVISION`` (0 before Release 1.2) and writes the enable in every case.
 
 Port budgets
 ------------
@@ -307,10 +319,10 @@ netlist.
      - Flops in a chain
    * - slice N, 8
      - ``scan_in[8N+7:8N]``, ``scan_out[8N+7:8N]``
-     - seven of 1,243 and one of 1,242 (run ``signoff-7``)
+     - seven of 1,243 and one of 1,242 (run ``signoff-8``)
    * - top, 9
      - ``scan_in[40:32]``, ``scan_out[40:32]``
-     - eight of 1,201 and one of 1,198 (run ``signoff-7``)
+     - eight of 1,201 and one of 1,198 (run ``signoff-8``)
 
 .. list-table:: Test sequence
    :header-rows: 1
@@ -325,7 +337,7 @@ netlist.
      - 1
      - 1
      - 10 ns
-     - the longest chain, 1,243, a slice's (run ``signoff-7``)
+     - the longest chain, 1,243, a slice's (run ``signoff-8``)
    * - capture
      - 0
      - 1
@@ -507,12 +519,32 @@ spare is still free while each of its inputs is on a net named
 
 An ECO script takes the nearest free spare of the kind it needs, moves its
 input pins from the tie net to the new nets, connects its output, and removes
-the wires of every net that it changed. It then routes those nets again
-between ``global_route -start_incremental`` and ``global_route
--end_incremental`` followed by ``detailed_route``, with no placement step, so
-no cell moves. The new database is signed off whole before its GDS is taken.
-Spares carry ``dont_touch``, so that the flow's own repair never uses one, and
-an ECO must clear it on the spares that it takes.
+the wires of every net that it changed. Spares and their tie nets carry
+``dont_touch``, so that the flow's own repair never uses one, and an ECO
+clears it on the spares that it takes (and on a tie net while its pins
+move). No placement step runs, so no cell moves. The router moves
+neighbouring wires to make room whatever their wire type, so every net that
+the ECO leaves alone is held as a special net with its shapes fixed while
+the changed nets are routed on M2 to M7, and gets its own wire back
+afterwards. Antennas are cured by layer changes and bridges only, because a
+diode would be a new cell. The new database is signed off whole before its
+GDS is taken, with a ``[frozen]`` comparison against the released one.
+
+Release 1.2 is the first such change (``eco/eco1``). Its scripts find the
+registers whose next state changed, build the new logic on the released
+nets, take ten spares of the register port's groups and route 23 nets; the
+run record ``eco-1`` gives the figures. A later ECO follows the same steps
+in a folder of its own (``eco/README.rst``).
+
+Every metal-only change must also change ``REVISION`` (0x008), so that
+software and test can tell the layouts apart. Its value is a constant of the
+register port's read multiplexer, which ends in the staging register
+``stage_data``. A new value changes the data bits whose value changes: a
+bit that goes from 0 to 1 ORs the ``REVISION`` decode into that bit's data
+net, and one that goes from 1 to 0 masks it out. Release 1.2 made bits 1 and
+8 (0x0102) with four spares for the decode (``eco1_n39681``) and two for
+each OR, and a later change can reuse that decode, as the ECO script looks
+for such nets among the released ones.
 
 Power
 -----
@@ -529,23 +561,23 @@ and the totals are estimates too.
      - Power (mW)
      - Run
    * - standard cells of the four slices and the top
-     - 133.2
-     - ``signoff-7``
+     - 133.3
+     - ``signoff-8``
    * - 31 SRAMs (estimate)
      - 77.8
      - estimate
    * - block (estimate)
-     - 211.0, and 263.8 at 1.25 times
-     - ``signoff-7``
+     - 211.1, and 263.8 at 1.25 times
+     - ``signoff-8``
    * - block under the power virus, each cell at the larger of its virus and
        fill-mix power (estimate)
-     - 218.6, and 273.2 at 1.25 times
-     - ``signoff-7``
+     - 218.4, and 273.0 at 1.25 times
+     - ``signoff-8``
 
 At 0.7 V the block draws about 300 mA at the virus load. The virus run reads
 every bank in every cycle (bank duty 1.000) and turns every bit of every
-return path in every cycle (run ``signoff-7``, bench). The fill mix draws
-38.2 mW in the cells, because most slots wait on fills. The sign-off
-command's figure for the block, 293.0 mW (run ``signoff-7``), counts each
+return path in every cycle (run ``signoff-8``, bench). The fill mix draws
+38.0 mW in the cells, because most slots wait on fills. The sign-off
+command's figure for the block, 293.1 mW (run ``signoff-8``), counts each
 SRAM both by its view and by its estimate, so it is higher than the sum
 above.

@@ -321,8 +321,9 @@ Credits that a receiver grants after reset are its queue depth.
      - First grants after reset
    * - ``disp_start_ready``
      - 4, and one more for each start passed on to a slice
-     - cycles 136 to 139, once the reset sweep has ended, and only while
-       ``CONTROL`` bit 0 (enable) is 1
+     - cycles W + 3 to W + 6 for the ``CONTROL`` write that sets enable,
+       raised in cycle W, or cycles 136 to 139 if that write was raised
+       before cycle 133 (see Reset)
    * - ``btN_hit_ready``
      - ``RAYS``, and one more for each hit result processed
      - cycles 18 to 42, one a cycle
@@ -354,9 +355,22 @@ not supported, because outstanding AXI reads and credits held by the partners
 would be lost.
 
 Reset starts an invalidate sweep of the 128 sets of all four banks in cycles 5
-to 132. ``STATUS`` bit 16 reads 1 until the sweep has ended, and the ray-start
-credits follow it. A reset in the middle of traffic has this outcome, which the
-bench run ``reset`` exercises.
+to 132. ``STATUS`` bit 16 reads 1 until the sweep has ended.
+
+``CONTROL`` bit 0 (enable) is 0 after every reset, and ray-start credits are
+granted only once the sweep has ended and enable is 1. The treelet table is
+not cleared by reset, so software loads the descriptors first and then writes
+``CONTROL`` with bit 0 set. The first credit then comes in the cycle of that
+write's ``cfg_ack``, the third after the cycle W in which ``cfg_req`` was
+raised, and the four credits in cycles W + 3 to W + 6. A write raised in cycle
+1, or at any time up to cycle 132, sets enable as soon as the top logic takes
+it (one raised in cycle 1 or 2 is acknowledged in cycle 5), and the credits
+then come in cycles 136 to 139, as they would if enable had been set by
+reset. Until the write, the dispatcher holds no credit and cannot start a
+ray.
+
+A reset in the middle of traffic has this outcome, which the bench run
+``reset`` exercises.
 
 .. list-table:: Reset in the middle of traffic
    :header-rows: 1
@@ -376,7 +390,9 @@ bench run ``reset`` exercises.
      - Every count on both sides is zero. Grants start again as the credit
        table gives.
    * - ``CONTROL`` and counters
-     - ``CONTROL`` reads 1 (enabled, no invalidate) and every counter reads 0.
+     - ``CONTROL`` reads 0 (disabled, no invalidate), also where enable was 1
+       before the reset, and every counter reads 0. No ray-start credit is
+       granted until software writes bit 0 again.
    * - ``STATUS``
      - Bit 16 is set until the reset sweep has ended. The other fields read 0.
    * - treelet table and the ``TREELET_LO`` staging register
@@ -412,7 +428,8 @@ included.
    * - 0x000
      - CONTROL
      - RW
-     - bit 0 enable (reset 1): ray-start credits are granted only while 1.
+     - bit 0 enable (reset 0, and 1 in Releases 1.0 and 1.1): ray-start
+       credits are granted only while 1.
        Bit 1 invalidate: writing 1 starts a cache invalidate, and it reads 1
        until the invalidate ends. Every write of CONTROL writes bit 0, so a
        write that starts an invalidate sets bit 0 too to keep ray starts
@@ -422,6 +439,12 @@ included.
      - R
      - bits [6:0] fill entries in use, bits [15:8] rays in flight, bit 16
        sweep or invalidate in progress, bit 17 parked misses present
+   * - 0x008
+     - REVISION
+     - R
+     - bits [15:8] major and bits [7:0] minor release of the layout:
+       0x0000_0102 for Release 1.2. Writes are acknowledged and ignored.
+       Releases 1.0 and 1.1 read 0 here, as at an unlisted address
    * - 0x010
      - LINES
      - R, W clears

@@ -1249,6 +1249,18 @@ the chain lengths of ``signoff-5`` showed the top's six chains of 1,801 flops
 setting the shift time, 45% above the slices' 1,243. The function is
 unchanged. The spare cells came in with the layout alone.
 
+Release 1.2 is a metal-only change of the Release 1.1 top, and the slice is
+unchanged. ``CONTROL`` bit 0 resets to 0, so that no ray starts before
+software has loaded the treelet table, and a read-only ``REVISION`` register
+at 0x008 reads 0x0000_0102. The frozen design's RTL, testbench and flow stay
+as released, and the change is a set of patches (``eco/eco1``) that the ECO
+scripts apply to a copy. The patched RTL is synthesized, the registers whose
+next state changed are found against the released netlist, and the new
+logic is built on ten spare gates of the register port's groups, with 23
+nets routed again on M2 to M7. Every cell, M1, the supply layers above M7
+and the clock tree stay as released, and the masks V1 to V6 and M2 to M7
+change. The run record ``eco-1`` gives the figures.
+
 Verification
 ------------
 
