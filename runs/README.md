@@ -60,3 +60,12 @@ slices counted as macros at the top, or the die where the row says so.
 | `release-3` | `133c750` layouts, record of `signoff-7` | both | `signoff run --release` on each level: SIGNOFF PASS at both, lock and record compared | +72.2 (slice), +34.4 (top) | 0 | +13.4 (slice), +13.7 (top) | | 0 | | [release-1.1.rst](release-1.1.rst) |
 | `handoff-4` | `133c750` layouts | both | hand-off views of the `signoff-7` layouts built and read back, both levels pass; the five fault copies fail | | | | | | | [release-1.1.rst](release-1.1.rst) |
 | `ci-8` | `1648425` (Release 1.1) | both | `.ci/run` from a clean clone with an empty HOME: 5 passed, 0 failed in 13 min 19 s | | | | | | | |
+| `flat-skew-1` | after `c9f2401` | both | flat skew sink by sink on the `signoff-7` layouts and a rebuild of `5d51967`: the top's balance step gave the west group no delay stage, and the slices' data SRAMs became the latest sinks; spares at neither end | | | | | | | [flat-skew-1.rst](flat-skew-1.rst) |
+| `release-4` | slice layouts of Release 1.1 and 1.2 | slice | `signoff run --release` in the working build: SIGNOFF PASS, lock and record (32 of 32) compared | +72.2 | 0 | +13.4 | | 0 | | [release-1.2.rst](release-1.2.rst) |
+| `eco-1` | `f8d8628` | top | metal-only ECO on the rebuilt Release 1.1 top: 3 registers changed, 10 spares of the register port, 23 nets routed on M2 to M7 with every other net held; router, `check_drc`, wiring and antennas clean; proved equal to the patched netlist | +27.7 (flow) | 0 | +14.1 (FF, flow) | | 0 | | [eco-1.rst](eco-1.rst) |
+| `ci-9` | `ade3b62` | both | `.ci/run` from a clean clone with an empty HOME, the ECO configuration's checks included: 5 passed, 0 failed in 21 min 51 s, beside `signoff-8` | | | | | | | [release-1.2.rst](release-1.2.rst) |
+| `signoff-8` | `d93edb6` (slice built at `ade3b62`), own checks at `8771ca6` and `edb1afe` | slice, ECO top | `make signoff SIGNOFF_FLAGS=--record` from a clean clone: SIGNOFF PASS for `traversal_slice` and `node_addresser_eco1`, Release 1.1 rebuilt byte for byte, ECO proved, masks V1 to V6 and M2 to M7 only; every project check passes on the ECO top | +72.2 (slice), +34.4 (ECO top) | 0 | +13.4 (slice), +13.7 (ECO top) | | 0 | 27,537 and 157,931 (die) | [release-1.2.rst](release-1.2.rst) |
+| `handoff-5` | `8771ca6` on the `signoff-8` layouts | slice, ECO top | `make handoff handoff-faults TOP_LEVEL=node_addresser_eco1`: both levels read back, the five fault copies fail | | | | | | | [release-1.2.rst](release-1.2.rst) |
+| `release-5` | `d93edb6` layouts, record of `signoff-8` | ECO top | `signoff run --release` on `node_addresser_eco1`: SIGNOFF PASS, 31 passed, lock and record (32 of 32) compared | +34.4 | 0 | +13.7 | | 0 | | [release-1.2.rst](release-1.2.rst) |
+| `ci-10` | `edb1afe` | both | `.ci/run` from a clean clone with an empty HOME: 5 passed, 0 failed in 17 min 55 s, beside `release-5`, `checks-1` and the base top's release run | | | | | | | [release-1.2.rst](release-1.2.rst) |
+| `checks-1` | `b56f80b` in the `signoff-8` clone | slice, ECO top | `make signoff-checks`: mask comparison (V1 to V6 and M2 to M7 only) and every project check on the ECO top pass, every fault copy fails | +21.6 (flat) | 0 | +9.9 (flat, FF) | | | | [release-1.2.rst](release-1.2.rst) |
