@@ -153,3 +153,19 @@ phase of ``signoff-8`` (``ci-9``), 1 min 51 s over the 20-minute aim, and at
 the base top's release run (``ci-10``). The ECO configuration's lock, design
 and bench checks took 77 s of ``ci-9``. CI was not timed alone at this
 release.
+
+Release 1.1 top (``release-6``)
+-------------------------------
+
+The Release 1.1 top configuration stays beside the ECO's. With its settings
+moved into ``signoff/node_addresser.common.toml``, ``signoff run
+signoff/node_addresser.toml --release`` ran on the working build, whose top
+layout equals the hashes of ``release-1.1.sha256``, at ``b56f80b``. It gave
+SIGNOFF PASS with 30 checks passed, the lock and the record (32 of 32, the
+rows of ``signoff-7``) compared, in 59 minutes::
+
+    PASS  record       32 of 32 items passed, 0 s
+    SIGNOFF PASS node_addresser: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The project's own checks of that top (``make signoff-base``) were not run
+again at this release.
