@@ -143,16 +143,17 @@ The ECO top's views carry the module's names (``node_addresser.gds``,
 they should. The hand-off of an ECO waits on a hash of its database and GDS,
 so it never remakes the ECO.
 
-CI (``ci-9``, ``ci-10``)
-------------------------
+CI (``ci-9``, ``ci-10``, ``ci-11``)
+-----------------------------------
 
 ``.ci/run`` in a clean clone with an empty HOME passed (5 passed, 0 failed)
 twice: at ``ade3b62`` in 21 min 51 s beside the layout and slice sign-off
 phase of ``signoff-8`` (``ci-9``), 1 min 51 s over the 20-minute aim, and at
 ``edb1afe`` in 17 min 55 s beside the end of ``release-5``, ``checks-1`` and
 the base top's release run (``ci-10``). The ECO configuration's lock, design
-and bench checks took 77 s of ``ci-9``. CI was not timed alone at this
-release.
+and bench checks took 77 s of ``ci-9``. At the ``Release 1.2`` commit
+(``4de5adb``), with nothing else running, it passed in 12 min 36 s
+(``ci-11``).
 
 Release 1.1 top (``release-6``)
 -------------------------------

@@ -91,7 +91,7 @@ records are in [runs/](runs/README.md).
 | mutants | 85% caught, 70% in control | ECO top 28 of 30, 20 of 20; slice 29 of 30, 18 of 20 | `signoff-8` |
 | cells | slice about 23,000, top 17,000 (corrected to 35,000) | slice 23,563, top 37,001 (synthesis of the patched RTL, against which the ECO is proved; the layout keeps Release 1.1's cells) | `signoff-8` |
 | power on the virus window | reported | 293.1 mW (sign-off, SRAMs counted twice); 211.1 mW flat, of it 77.8 mW SRAM estimates | `signoff-8` |
-| CI | about 20 minutes | 17 min 55 s on 15 cores beside sign-off runs; 21 min 51 s beside `signoff-8`'s busiest part | `ci-10`, `ci-9` |
+| CI | about 20 minutes | 12 min 36 s on 15 cores at the Release 1.2 commit; 17 min 55 s beside sign-off runs | `ci-11`, `ci-10` |
 
 What is closed: every sign-off check of the slice and the ECO top, the
 metal-only rule (no cell added, removed, resized or moved; only V1 to V6 and
@@ -104,8 +104,7 @@ targets with the spares used), the hand-off views, and CI.
 
 Open, as `signoff/pending` lists them: nothing. Open beyond the sign-off
 command's checks: `make signoff` of the final rules has not run from a clean
-checkout in one piece (it ran as `signoff-8` and `checks-1`, below), and CI
-was timed only beside a sign-off run at this release.
+checkout in one piece (it ran as `signoff-8` and `checks-1`, below).
 
 What changed from Release 1.1, and why:
 
@@ -153,10 +152,8 @@ Weak, but not failing a check:
   a byte address, the bench's own cycle-1 check), the acknowledge of a write
   raised in cycle 1 is not checked, and the mutant draw put no mutant on the
   new logic; bad-input copies of the RTL stand in for it (`eco-1`).
-- CI took 21 min 51 s beside the busiest part of `signoff-8`, over its
-  20-minute aim, and 17 min 55 s beside lighter runs (`ci-10`); alone it
-  took 13 min 19 s at Release 1.1 (`ci-8`), and it was not timed alone at
-  this release.
+- CI took 21 min 51 s beside the busiest part of `signoff-8` (`ci-9`), over
+  its 20-minute aim; alone it takes 12 min 36 s (`ci-11`).
 - No clean checkout has run the whole of `make signoff` in one piece with
   the final rules: `signoff-8` stopped after both sign-off runs at the stamp
   race, and `checks-1` ran the rest, `make signoff-checks`, in its clone.
@@ -192,8 +189,8 @@ testbench in four states, the clock-gate test, the leaf tag and start gate
 proofs with their fault copies, the slice's flow through placement with its
 checks and an equivalence proof of the placed netlist, the early sign-off
 checks of both levels, and the fault inputs on which each of the project's
-own checks must fail. It took 17 min 55 s on 15 cores beside sign-off runs
-(`ci-10`).
+own checks must fail. It took 12 min 36 s on 15 cores at the Release 1.2
+commit (`ci-11`).
 
 `make signoff` builds the slice to GDS and signs it off, checks its power at
 the top, rebuilds the Release 1.1 top and checks it against the hashes of

@@ -70,3 +70,4 @@ slices counted as macros at the top, or the die where the row says so.
 | `ci-10` | `edb1afe` | both | `.ci/run` from a clean clone with an empty HOME: 5 passed, 0 failed in 17 min 55 s, beside `release-5`, `checks-1` and the base top's release run | | | | | | | [release-1.2.rst](release-1.2.rst) |
 | `checks-1` | `b56f80b` in the `signoff-8` clone | slice, ECO top | `make signoff-checks`: mask comparison (V1 to V6 and M2 to M7 only) and every project check on the ECO top pass, every fault copy fails | +21.6 (flat) | 0 | +9.9 (flat, FF) | | | | [release-1.2.rst](release-1.2.rst) |
 | `release-6` | `b56f80b`, the Release 1.1 top's layout | top (Release 1.1) | `signoff run --release` on `node_addresser` with its settings in the shared file: SIGNOFF PASS, 30 passed, lock and record (32 of 32) compared | +34.4 | 0 | +13.7 | | 0 | | [release-1.2.rst](release-1.2.rst) |
+| `ci-11` | `4de5adb` (Release 1.2) | both | `.ci/run` from a clean clone with an empty HOME, alone: 5 passed, 0 failed in 12 min 36 s | | | | | | | [release-1.2.rst](release-1.2.rst) |
