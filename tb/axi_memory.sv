@@ -65,9 +65,9 @@ module axi_memory
     rlast = 0;
     if (!$value$plusargs("test=%s", test))
       test = "virus";
-    $readmemh({"tests/cases/", test, "/setup.hex"}, setup);
-    $readmemh({"tests/cases/", test, "/image.hex"}, image_words);
-    $readmemh({"tests/cases/", test, "/errors.hex"}, error_lines);
+    $readmemh({CASES, test, "/setup.hex"}, setup);
+    $readmemh({CASES, test, "/image.hex"}, image_words);
+    $readmemh({CASES, test, "/errors.hex"}, error_lines);
     image_base = setup[0];
     image_size = int'(setup[1]);
     for (int i = 0; i < int'(setup[5]); i++)

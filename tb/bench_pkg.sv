@@ -15,9 +15,13 @@ package bench_pkg;
   localparam int MAX_READS = 256;
   localparam int JOB_FIELDS = 12;
 
+  // The bench runs from the project's root and reads its cases there.
+  localparam string CASES = "tests/cases/";
+
   // register map
   localparam logic [11:0] CONTROL = 12'h000;
   localparam logic [11:0] STATUS = 12'h004;
+  localparam logic [11:0] REVISION = 12'h008;
   localparam logic [11:0] LINES = 12'h010;
   localparam logic [11:0] HITS = 12'h014;
   localparam logic [11:0] MISSES = 12'h018;
@@ -28,6 +32,9 @@ package bench_pkg;
   localparam logic [11:0] DONE = 12'h02C;
   localparam logic [11:0] TREELET_LO = 12'h800;
   localparam logic [11:0] TREELET_HI = 12'h804;
+
+  // REVISION of this release: major 1, minor 3
+  localparam logic [31:0] RELEASE_REVISION = 32'h0000_0103;
 
   // box-test unit behaviour, shared with the reference model
   function automatic logic [2:0] order_key(logic [9:0] ray);
