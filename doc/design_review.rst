@@ -7,7 +7,8 @@ into the specification, and the test or run that covers it. Bench runs are
 named by their ``+test`` value. Rows 15 to 19 come from a second reading of the
 plan, rows 20 to 27 from reading Release 1.0 as a block hand-off, for
 integration and test, and rows 28 to 37 from working through the hazards of
-Release 1.2, the metal-only change that disables ray starts at reset.
+Release 1.2, the metal-only change that disables ray starts at reset. Release
+1.3 holds that change in its RTL and testbench.
 
 .. list-table::
    :header-rows: 1
@@ -234,8 +235,8 @@ Release 1.2, the metal-only change that disables ray starts at reset.
      - Release 1.2 resets enable to 0. Credits start three cycles after the
        ``CONTROL`` write that sets it, and not before cycle 136. The
        integration notes give the software sequence: table, then enable.
-     - every bench run of the patched testbench checks each cycle for a
-       credit before the write (runs of ``signoff-8``)
+     - every bench run checks each cycle for a credit before the write
+       (runs of ``signoff-8``)
    * - 29
      - A register access in the first cycle after reset: a ``CONTROL`` write
        raised in cycle 1 could be lost, or a ``REVISION`` read could return
@@ -268,8 +269,8 @@ Release 1.2, the metal-only change that disables ray starts at reset.
      - minor
      - The dispatcher holds no credit until the write, so it cannot send
        one. The block does not check a partner that breaks the protocol.
-     - the patched testbench's credit check on every cycle; its dispatcher
-       sends only under credit
+     - the testbench's credit check on every cycle, and its dispatcher sends
+       only under credit
    * - 33
      - A reset in the middle of traffic with enable set: starts could resume
        before software reloads the table.
@@ -283,9 +284,9 @@ Release 1.2, the metal-only change that disables ray starts at reset.
        or a read unknown.
      - minor
      - Enable has a reset value, and ``REVISION`` is built of constants.
-     - ``make four-state`` on the patched RTL and ``make four-state-netlist``
-       on the ECO netlists, with ``TOP_LEVEL=node_addresser_eco1``
-       (``signoff-8``)
+     - ``make four-state`` and ``make four-state-netlist``, which
+       ``signoff-8`` ran on the patched RTL and the ECO netlists
+       (``TOP_LEVEL=node_addresser_eco1``)
    * - 35
      - Scan and capture on the changed top: the spares could break a chain
        or capture a value that the function does not give.
@@ -297,9 +298,10 @@ Release 1.2, the metal-only change that disables ray starts at reset.
      - A later metal-only change that left ``REVISION`` as it was would make
        two layouts indistinguishable to software and test.
      - moderate
-     - Every metal-only change must change ``REVISION``, as the integration
-       notes say how, and its testbench patch checks the new value.
-     - the ``REVISION`` checks of the patched testbench
+     - Every released layout has its own ``REVISION`` value, by the rule of
+       the Integration document, section Revision, and the testbench checks
+       the value.
+     - the ``REVISION`` checks of the testbench
    * - 37
      - The ECO itself could move cells, wires of other nets, M1 or the
        supply layers, and so cost more masks than the metal-only rule

@@ -7,9 +7,11 @@ traversal slice around a spine of top logic, takes its supply from the bump
 array over it, and registers every port in the first or last flop behind the
 pin. Its ports and their protocols are specified in the Interface document.
 
-Every figure below names the run that gave it. Run ``signoff-8`` signed off
-Release 1.2 (commit ``d93edb6``): the Release 1.1 slice and the top with its
-metal-only ECO.
+Release 1.3 is an all-layer build of Release 1.2 with the same function, pins
+and outline. Every figure below names the run that gave it. The figures come
+from run ``signoff-8``, which signed off Release 1.2 (commit ``d93edb6``), the
+Release 1.1 slice with the top's metal-only change. No sign-off run of the
+Release 1.3 layout is recorded yet.
 
 Outline and pins
 ----------------
@@ -247,7 +249,7 @@ reset it is). Cycle 1 is the first cycle with ``rst_n`` high.
    * - first credit granted by a partner
      - cycle 17 or later
    * - first credits granted by the block
-     - hit results in cycle 18; ray starts three cycles after the ``CONTROL``
+     - hit results in cycle 18. Ray starts three cycles after the ``CONTROL``
        write that sets enable is raised, and not before cycle 136, the end of
        the 128-cycle reset sweep
    * - reset of the block without its partners
@@ -258,13 +260,16 @@ reset.
 
 Ray starts are disabled after every reset, because the treelet table keeps
 its contents over a reset and holds unknown values after power-up. After each
-reset, software first writes the descriptors that the coming rays use
-(``TREELET_LO`` then ``TREELET_HI`` for each), and then writes ``CONTROL`` with
-bit 0 set and bit 1 clear (0x1). The descriptors may be written during the
-reset sweep, and the enable too: the credits then start in cycle 136. The
-dispatcher needs nothing more than its credits. Releases 1.0 and 1.1 enabled
-ray starts at reset; software that must run on every release reads
-``REVISION`` (0 before Release 1.2) and writes the enable in every case.
+reset, software starts the block in this order:
+
+1. It writes the descriptors that the coming rays use, ``TREELET_LO`` and
+   then ``TREELET_HI`` for each.
+2. It writes ``CONTROL`` with bit 0 set and bit 1 clear (0x1).
+
+Both steps may fall in the reset sweep, and the credits then start in cycle
+136. The dispatcher needs nothing more than its credits. Releases 1.0 and 1.1
+enabled ray starts at reset, and software that must run on every release
+writes the enable in every case.
 
 Port budgets
 ------------
@@ -347,8 +352,8 @@ netlist.
      - 0
      - 0
      - 1.111 ns
-     - ``rst_n`` low for at least 8 cycles, then every treelet descriptor
-       written again
+     - ``rst_n`` low for at least 8 cycles, then the start-up sequence
+       above, with every treelet descriptor written again
 
 While ``scan_en`` is high the clock gates are open and every SRAM's chip
 enable and write enable are held low, so shifting never writes an SRAM. In
@@ -530,21 +535,40 @@ afterwards. Antennas are cured by layer changes and bridges only, because a
 diode would be a new cell. The new database is signed off whole before its
 GDS is taken, with a ``[frozen]`` comparison against the released one.
 
-Release 1.2 is the first such change (``eco/eco1``). Its scripts find the
-registers whose next state changed, build the new logic on the released
-nets, take ten spares of the register port's groups and route 23 nets; the
-run record ``eco-1`` gives the figures. A later ECO follows the same steps
-in a folder of its own (``eco/README.rst``).
+Release 1.2 was such a change of the Release 1.1 top. Its scripts found the
+registers whose next state changed, built the new logic on the released
+nets, took ten spares of the register port's groups and routed 23 nets, and
+the run record ``eco-1`` gives the figures. Release 1.3 carries that change
+in its RTL and is built on every layer, so all of its spares are free. A
+metal-only change of Release 1.3 follows the same steps, with its RTL and
+testbench changes kept as patches that the build applies to a copy of the
+Release 1.3 sources. It also gives ``REVISION`` a new value, as the next
+section states.
 
-Every metal-only change must also change ``REVISION`` (0x008), so that
-software and test can tell the layouts apart. Its value is a constant of the
-register port's read multiplexer, which ends in the staging register
-``stage_data``. A new value changes the data bits whose value changes: a
-bit that goes from 0 to 1 ORs the ``REVISION`` decode into that bit's data
-net, and one that goes from 1 to 0 masks it out. Release 1.2 made bits 1 and
-8 (0x0102) with four spares for the decode (``eco1_n39681``) and two for
-each OR, and a later change can reuse that decode, as the ECO script looks
-for such nets among the released ones.
+Revision
+--------
+
+``REVISION`` (0x008) gives the release of the layout, so that software and
+test can tell every released layout apart. Releases 1.0 and 1.1 have no such
+register and read 0 there, as at an unlisted address. The value is a constant
+of the register port's read multiplexer, which ends in the staging register
+``stage_data``.
+
+A release number is never used twice. Each new layout, full-layer or
+metal-only, takes the minor number after the highest one given out so far in
+its major number, or a full-layer release starts a new major number at minor
+0. The release is named by that number.
+
+- A full-layer release sets its number in the RTL constant.
+- A metal-only change of a release sets its number with an RTL patch that
+  is built on spare cells. A data bit that goes from 0 to 1 ORs the
+  ``REVISION`` decode into that bit's data net, and one that goes from 1 to 0
+  masks it out. Release 1.2 set bits 1 and 8 (0x0102) with four spares for
+  the decode and two for each OR.
+
+A metal-only change of Release 1.3 therefore reads 0x0000_0104 only while no
+layout has been given 1.4. Otherwise it takes the minor number after the
+highest one given out, 0x0000_0105 if a full-layer Release 1.4 exists.
 
 Power
 -----

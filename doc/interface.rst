@@ -365,9 +365,8 @@ write's ``cfg_ack``, the third after the cycle W in which ``cfg_req`` was
 raised, and the four credits in cycles W + 3 to W + 6. A write raised in cycle
 1, or at any time up to cycle 132, sets enable as soon as the top logic takes
 it (one raised in cycle 1 or 2 is acknowledged in cycle 5), and the credits
-then come in cycles 136 to 139, as they would if enable had been set by
-reset. Until the write, the dispatcher holds no credit and cannot start a
-ray.
+then come in cycles 136 to 139, once the sweep has ended. Until the write,
+the dispatcher holds no credit and cannot start a ray.
 
 A reset in the middle of traffic has this outcome, which the bench run
 ``reset`` exercises.
@@ -428,8 +427,7 @@ included.
    * - 0x000
      - CONTROL
      - RW
-     - bit 0 enable (reset 0, and 1 in Releases 1.0 and 1.1): ray-start
-       credits are granted only while 1.
+     - bit 0 enable (reset 0): ray-start credits are granted only while 1.
        Bit 1 invalidate: writing 1 starts a cache invalidate, and it reads 1
        until the invalidate ends. Every write of CONTROL writes bit 0, so a
        write that starts an invalidate sets bit 0 too to keep ray starts
@@ -442,9 +440,10 @@ included.
    * - 0x008
      - REVISION
      - R
-     - bits [15:8] major and bits [7:0] minor release of the layout:
-       0x0000_0102 for Release 1.2. Writes are acknowledged and ignored.
-       Releases 1.0 and 1.1 read 0 here, as at an unlisted address
+     - release of the layout, bits [15:8] major and bits [7:0] minor,
+       0x0000_0103. Writes are acknowledged and ignored. The value changes
+       with every released layout, as the Integration document, section
+       Revision, states
    * - 0x010
      - LINES
      - R, W clears

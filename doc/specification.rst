@@ -185,8 +185,11 @@ Ray dispatch
 
 The top queues up to four ray starts and sends each to the slice with the most
 free slots, the lowest index on a tie. A slice grants the top one start credit
-for each free slot. Done records of the four slices are merged in a queue and
-sent round robin.
+for each free slot. The top grants the dispatcher start credits only once the
+reset sweep has ended and while ``CONTROL`` bit 0 (enable) is set. Enable
+resets to 0, so no ray starts until software has loaded the treelet table and
+then set it. Done records of the four slices are merged in a queue and sent
+round robin.
 
 Request crossbar and allocator
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -252,7 +255,8 @@ Treelet table and register port
 The treelet table is the 128x64 SRAM. It serves one slice lookup a cycle,
 round robin, and the register port's reads and writes. An invalidate stops new
 lookups, waits until no fill entry is in use and the bank pipelines are empty,
-sweeps the sets of all four banks, and then lets lookups resume.
+sweeps the sets of all four banks, and then lets lookups resume. ``REVISION``
+is a constant of the port's read multiplexer.
 
 Size of the top
 ~~~~~~~~~~~~~~~
@@ -477,7 +481,7 @@ slices' window rather than behind its end.
      - 488
 
 Scan is full, with mux-D flops and synchronous resets only, since no ASAP7 scan
-flop has an asynchronous reset. Each slice has eight chains and the top six,
+flop has an asynchronous reset. Each slice has eight chains and the top nine,
 each of 2,000 flops or fewer, stitched by placement. Clock gates are ICG cells
 behind a wrapper whose test enable is ``scan_en``. They are open in shift and
 follow their functional enables in capture, so scan tests the enable logic.
@@ -1221,6 +1225,7 @@ and 0.44% of the top's 62,273 placed cells (runs ``route-12`` and
 final utilization stays inside its window with them. They are left out of
 every cell count that is compared with the estimates above, which count the
 synthesized netlist.
+
 RTL freeze
 ----------
 
@@ -1249,17 +1254,21 @@ the chain lengths of ``signoff-5`` showed the top's six chains of 1,801 flops
 setting the shift time, 45% above the slices' 1,243. The function is
 unchanged. The spare cells came in with the layout alone.
 
-Release 1.2 is a metal-only change of the Release 1.1 top, and the slice is
-unchanged. ``CONTROL`` bit 0 resets to 0, so that no ray starts before
-software has loaded the treelet table, and a read-only ``REVISION`` register
-at 0x008 reads 0x0000_0102. The frozen design's RTL, testbench and flow stay
-as released, and the change is a set of patches (``eco/eco1``) that the ECO
-scripts apply to a copy. The patched RTL is synthesized, the registers whose
-next state changed are found against the released netlist, and the new
-logic is built on ten spare gates of the register port's groups, with 23
-nets routed again on M2 to M7. Every cell, M1, the supply layers above M7
-and the clock tree stay as released, and the masks V1 to V6 and M2 to M7
-change. The run record ``eco-1`` gives the figures.
+Release 1.2 was a metal-only change of the Release 1.1 top, with the slice
+unchanged. It reset ``CONTROL`` bit 0 to 0, so that no ray starts before
+software has loaded the treelet table, and added the read-only ``REVISION``
+register at 0x008. The change was made as patches to a copy of the frozen
+RTL and testbench. The patched RTL was synthesized, the registers whose next
+state changed were found against the released netlist, and the new logic was
+built on ten spare gates of the register port's groups, with 23 nets routed
+again on M2 to M7. Every cell, M1, the supply layers above M7 and the clock
+tree stayed as released, and the masks V1 to V6 and M2 to M7 changed. The
+run record ``eco-1`` gives the figures.
+
+Release 1.3 is built on every layer from sources that hold the change of
+Release 1.2, with the same function, pins and outline. The only other RTL
+change is the ``REVISION`` value, which is set for each release as the
+Integration document, section Revision, states.
 
 Verification
 ------------
