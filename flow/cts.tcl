@@ -65,8 +65,10 @@ if {[file exists $clock_script]} {
 
 # leaves for the SRAMs
 # A leaf is a net of the ungated tree that drives registers. Each SRAM gets
-# a copy of the leaf buffer that stands nearest its clock pin, fed from the
-# same net and placed at the pin, so that it is clocked with the registers.
+# a copy of a leaf buffer, placed at its clock pin and fed from that leaf's
+# parent net. The leaf is the one whose parent is driven nearest the pin:
+# the nearest leaf buffer can hang on a parent driven from over 120 um away,
+# which made the SRAMs the latest sinks.
 proc leaf_nets {net} {
   set leaves {}
   set registers 0
@@ -91,34 +93,51 @@ proc leaf_nets {net} {
   return $leaves
 }
 
-set drivers {}
-foreach net [leaf_nets $clock_net] {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend drivers $iterm
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getNet]
     }
   }
 }
-puts "register leaves: [llength $drivers]"
+
+proc driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [lrange [$iterm getAvgXY] 1 2]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+
+set leaves {}
+foreach net [leaf_nets $clock_net] {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set parent [input_net [$iterm getInst]]
+      lappend leaves [list [$iterm getInst] $parent [driver_location $parent]]
+    }
+  }
+}
+puts "register leaves: [llength $leaves]"
 
 set count 0
 foreach iterm $macro_pins {
   lassign [$iterm getAvgXY] -> x y
   set best ""
-  foreach driver $drivers {
-    lassign [$driver getAvgXY] -> driver_x driver_y
-    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+  foreach leaf $leaves {
+    lassign $leaf inst parent location
+    lassign $location parent_x parent_y
+    set distance [expr {abs($parent_x - $x) + abs($parent_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $driver
+      set best $leaf
       set best_distance $distance
     }
   }
-  set leaf [$best getInst]
-  foreach input [$leaf getITerms] {
-    if {[$input isInputSignal]} {
-      set parent [$input getNet]
-    }
-  }
+  lassign $best leaf parent
   set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_macro_$count]
   set net [odb::dbNet_create $block clknet_macro_$count]
   $net setSigType CLOCK
@@ -132,8 +151,8 @@ foreach iterm $macro_pins {
   $iterm connect $net
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  puts [format "%s hangs on %s, copy of %s %.1f um away" [[$iterm getInst] getName] [$parent getName] \
-    [$leaf getName] [microns $best_distance]]
+  puts [format "%s hangs on %s, driven %.1f um away, beside %s" [[$iterm getInst] getName] [$parent getName] \
+    [microns $best_distance] [$leaf getName]]
   incr count
 }
 detailed_placement

@@ -5,3 +5,10 @@ design = "designs/node_addresser.json"
 synth = "build/node_addresser/synth/netlist.v"
 def = "build/node_addresser/layout/final.def"
 gds = "build/node_addresser/layout/final.gds"
+
+# Release 1.3 is laid out anew around Release 1.2's pins: its ports, pin
+# shapes, pin order and outline must equal those of that layout, which the
+# start file holds (outline, rows, macros and pins only).
+[frozen]
+start = "flow/node_addresser/release-1.2.pins.def"
+keep = ["ports", "pins", "pin_order", "outline"]

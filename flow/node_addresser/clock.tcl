@@ -143,7 +143,8 @@ clock_tree_synthesis -clk_nets [lmap tap $taps {$tap getName}] -buf_list $tree_b
 # taken as the middle of the shortest and longest clock tree paths of its
 # slow view with the late derate. That lands within about 6 ps of the middle
 # of the slice's own late arrivals. Delay stages go in ahead of each group's
-# tap until the group reaches the slices or the latest group.
+# tap until the group's mean arrival is within half a stage of the slices'
+# registers or of the latest group.
 set view_name [lindex $block_views 0]
 set view [open $build/$view_name/views/${view_name}_slow.lib]
 set text [read $view]
@@ -165,10 +166,16 @@ proc mean_arrival {pins} {
   expr {$sum / [llength $pins]}
 }
 
-# After the tree builder the clock wires are timed at the platform's values
-# again, about 40 ps later at the slice pins, so M5's are set anew.
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+# The arrivals are read on global routes, not on the placement's estimate,
+# which is blind to the double-width trunk rule and to detours: the west
+# group once landed 22 ps earlier after routing than estimated, and a group
+# under the half-stage line got no stage. The layers are those of the
+# routing stage.
+set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
+set_global_routing_layer_adjustment M2-$top_signal_layer $route_adjustment
+global_route -allow_congestion
+estimate_parasitics -global_routing
+
 set slice_pins [get_pins [lmap inst $slices {format %s/clk [$inst getName]}]]
 set slice_arrival [expr {[mean_arrival $slice_pins] + $slice_latency}]
 set target $slice_arrival
@@ -182,30 +189,48 @@ foreach group {west centre east} {
   }
   set arrival($group) [mean_arrival $registers($group)]
   set target [expr {max($target, $arrival($group))}]
+  puts [format "%s group: %d registers at %.1f ps on the global routes" $group \
+    [llength $registers($group)] $arrival($group)]
 }
+puts [format "slice registers at %.1f ps on the global routes" $slice_arrival]
 
+# A stage stays only if it brings the group nearer the target than it was
+# without it. What a stage is worth follows the tap's place and load, so it
+# is measured and not assumed.
 foreach group {west centre east} {
   lassign [[$block findInst clock_tap_$group] getLocation] x y
-  set step [expr {[get_property [get_pins clock_tap_$group/Y] arrival_max_rise]
-    - [get_property [get_pins clock_tap_$group/A] arrival_max_rise]}]
   set stages 0
-  while {$target - $arrival($group) > $step / 2} {
+  while {$arrival($group) < $target} {
+    global_route -start_incremental
     set stage [get_full_name [insert_buffer -buffer_cell $tree_buffers -load_pins clock_tap_$group/A \
       -location [list [microns $x] [microns $y]] -buffer_name clock_delay_$group -net_name clock_delay_${group}_out]]
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    set later [mean_arrival $registers($group)]
+    puts [format "%s group: a delay stage moves it from %.1f to %.1f ps, target %.1f ps" $group \
+      $arrival($group) $later $target]
+    if {abs($later - $target) >= $target - $arrival($group)} {
+      if {[llength [get_cells $stage]] != 1} {
+        error "no delay stage $stage to take out"
+      }
+      global_route -start_incremental
+      remove_buffers $stage
+      detailed_placement
+      global_route -end_incremental
+      estimate_parasitics -global_routing
+      break
+    }
     set net [get_full_name [get_nets -of_objects [get_pins $stage/Y]]]
     assign_ndr -ndr clock_trunk -net $net
     lappend tree_cells $stage
     lappend tree_nets $net
     incr stages
-    estimate_parasitics -placement
-    set later [mean_arrival $registers($group)]
-    set step [expr {$later - $arrival($group)}]
     set arrival($group) $later
   }
-  puts [format "%s group: %d registers at %.1f ps after %d delay stages" $group \
-    [llength $registers($group)] $arrival($group) $stages]
+  puts [format "%s group: %d registers at %.1f ps after %d delay stages, %.1f ps from the target" $group \
+    [llength $registers($group)] $arrival($group) $stages [expr {$target - $arrival($group)}]]
 }
-puts [format "slice registers at %.1f ps" $slice_arrival]
 
 # Trunk, branches and delay stages keep their places, cells and wires
 # through repair.

@@ -39,28 +39,54 @@ set table_height [microns [[$table getMaster] getHeight]]
 place_macro -macro_name [$table getName] -location [list [expr {$core_left + $west_band}] \
   [expr {$spine_middle - $table_height / 2}]] -orientation MY
 
-# box-test pins
-# Each sits on the die edge straight out from its slice's pin on the same
-# M5 track, so the top joins them with one short wire.
-foreach inst $slices number {0 1 2 3} {
-  foreach iterm [$inst getITerms] {
-    set pin [[$iterm getMTerm] getName]
-    if {![string match bt_* $pin]} continue
-    set box [$iterm getBBox]
-    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set y [expr {$number < 2 ? $die_height : 0}]
-    place_pin -pin_name bt$number[string range $pin 2 end] -layer M5 -location [list $x $y] -force_to_die_boundary
+# pins
+# Every signal pin stands where Release 1.2 put it, so that the ray core is
+# laid out around the same pins. The file holds that layout's outline, rows,
+# macros and pins (scripts/pins_def.py).
+set scale [$block getDbUnitsPerMicron]
+set pins_file [open $flow_dir/$design/release-1.2.pins.def]
+set pins_text [read $pins_file]
+close $pins_file
+set placed 0
+foreach {-> name layer x1 y1 x2 y2 x y orient} [regexp -all -inline \
+    {\n    - (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+) ;} \
+    $pins_text] {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "pin $name of Release 1.2 is no port of $design"
+  }
+  switch $orient {
+    N {set box [list [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]}
+    S {set box [list [expr {$x - $x2}] [expr {$y - $y2}] [expr {$x - $x1}] [expr {$y - $y1}]]}
+    default {error "pin $name: orientation $orient"}
+  }
+  foreach pin [$bterm getBPins] {
+    odb::dbBPin_destroy $pin
+  }
+  set pin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] {*}$box
+  $pin setPlacementStatus PLACED
+  incr placed
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+    error "port [$bterm getName] has no pin in Release 1.2's pins"
   }
 }
+puts "pins of Release 1.2: $placed placed"
 
-# other pins
-# Dispatcher, primitive units, register port, reset and scan on the west
-# edge, AXI on the east, all within the spine. The clock enters on the
-# spine's centre line.
-set spine_low [expr {[lindex $slice_bottom 0] + $slice_height + 1}]
-set spine_high [expr {[lindex $slice_bottom 1] - 1}]
-set_io_pin_constraint -pin_names [ports_matching {disp_* prim* cfg_* rst_n scan_* test_mode}] \
-  -region left:$spine_low-$spine_high
-set_io_pin_constraint -pin_names [ports_matching axi_*] -region right:$spine_low-$spine_high
-place_pin -pin_name clk -layer M4 -location [list 0 $spine_middle] -force_to_die_boundary
-place_pins -hor_layers {M4 M6} -ver_layers M5
+# Each box-test pin sits on the die edge straight out from its slice's pin
+# on the same M5 track, so the top joins them with one short wire.
+foreach inst $slices number {0 1 2 3} {
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {![string match bt_* $name]} continue
+    set box [$iterm getBBox]
+    set slice_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin [lindex [[$block findBTerm bt$number[string range $name 2 end]] getBPins] 0]
+    set pin_box [$pin getBBox]
+    if {([$pin_box xMin] + [$pin_box xMax]) / 2 != $slice_x} {
+      error "pin bt$number[string range $name 2 end] is not in line with its slice's pin"
+    }
+  }
+}
