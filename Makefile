@@ -590,9 +590,13 @@ signoff:
 	$(MAKE) signoff-checks
 
 # the project's own checks of both levels, on the layouts and sign-off runs
-# that the build holds
+# that the build holds, with the bench's fault copies beside them
 signoff-checks:
-	$(MAKE) $(OWN_CHECKS)
+	@{ $(MAKE) -j 3 bench-faults BENCH_THREADS=1 > $(BUILD_DIR)/bench-faults.log 2>&1; \
+	  echo $$? > $(BUILD_DIR)/bench-faults.status; } & \
+	$(MAKE) $(OWN_CHECKS); status=$$?; \
+	wait; cat $(BUILD_DIR)/bench-faults.log; \
+	test $$status -eq 0 && test "$$(cat $(BUILD_DIR)/bench-faults.status)" = 0
 
 .PHONY: signoff signoff-checks
 

@@ -686,8 +686,9 @@ module node_addresser_tb;
       x_armed <= 1;
 
     // The block's reset lags the pin by up to 4 cycles, so a grant in the
-    // first 4 cycles of rst_n low is only noted.
-    if (cycle < 17) begin
+    // first 4 cycles of rst_n low is only noted. The partners grant from
+    // cycle 17, and the block from cycle 18.
+    if (cycle < 18) begin
       if (disp_start_ready === 1'b1)
         credit_in_reset("disp_start_ready");
       for (int n = 0; n < SLICES; n++)
@@ -723,7 +724,7 @@ module node_addresser_tb;
 
   function automatic void credit_in_reset(string name);
     if (rst_n !== 1'b0)
-      fail($sformatf("%s high in cycle %0d, before cycle 17", name, cycle));
+      fail($sformatf("%s high in cycle %0d, before cycle 18", name, cycle));
     else if (low_cycles < 4)
       $display("note: %s high in cycle %0d of rst_n low", name, low_cycles + 1);
     else
@@ -1368,7 +1369,7 @@ module node_addresser_tb;
     logic [31:0] data;
     logic [31:0] values [8];
     logic [11:0] unlisted [6] = '{12'h00C, 12'h030, 12'h3FC, 12'h7FC, 12'hC00, 12'hFFC};
-    logic [31:0] revision_writes [2] = '{~RELEASE_REVISION, 32'h0};
+    logic [31:0] revision_writes [3] = '{32'hFFFF_FFFF, ~RELEASE_REVISION, 32'h0};
     int raised, acked, waited, started_before;
 
     // enable left unwritten
@@ -1437,7 +1438,9 @@ module node_addresser_tb;
     if (reads_seen != base_reads)
       fail($sformatf("%0d reads in the warm phase", reads_seen - base_reads));
 
-    // REVISION takes no write, and the writes reach no other register
+    // REVISION takes no write, and the writes reach no other register. Had
+    // the all-ones write reached CONTROL, it would also have started an
+    // invalidate, which STATUS would show.
     expect_register(REVISION, RELEASE_REVISION, "REVISION after traffic");
     for (int i = 0; i < 8; i++)
       read_register(LINES + 12'(4 * i), values[i]);

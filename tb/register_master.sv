@@ -30,6 +30,12 @@ module register_master (
     ack_before = 0;
   end
 
+  // The top logic runs from cycle 3, so an access raised in cycle 1 or 2 is
+  // taken then and acknowledged in cycle 5.
+  function automatic int expected_ack(int raised);
+    return (raised + 3 > 5) ? raised + 3 : 5;
+  endfunction
+
   // Called and returning on a falling edge: the request is on the pins from
   // the cycle of the call, and it is lowered in the cycle after cfg_ack.
   task automatic access(input logic is_write, input logic [11:0] where, input logic [31:0] data,
@@ -52,6 +58,10 @@ module register_master (
     if (ack !== 1'b1) begin
       errors++;
       $display("BENCH FAIL cycle %0d: no cfg_ack for the %s of %h raised in cycle %0d", cycle, is_write ? "write" : "read", where, raised);
+    end else if (acked != expected_ack(raised)) begin
+      errors++;
+      $display("BENCH FAIL cycle %0d: cfg_ack for the %s of %h raised in cycle %0d came in cycle %0d, expected cycle %0d",
+               cycle, is_write ? "write" : "read", where, raised, acked, expected_ack(raised));
     end
     @(negedge clk);
     req = 0;
