@@ -571,6 +571,39 @@ flat-ir-faults: scripts/flat_ir.py
 .PHONY: scan-flush scan-flush-faults scan-capture scan-capture-faults flat-timing vt-share flat-ir
 .PHONY: flat-ir-power flat-ir-faults
 
+# timing profile at SS
+# The ten worst path classes of each level alone and of the flat design, in
+# func and capture modes, at the sign-off period and at 1.000 ns with every
+# port budget kept at its share of the period. Three sessions run side by
+# side, each on one thread.
+TIMING_PROFILE_DIR = $(BUILD_DIR)/timing_profile
+TIMING_PROFILE_VIEWS := flat top slice
+TIMING_PROFILE_MODES := func capture
+TIMING_PROFILE_RUN ?= timing-profile
+
+timing-profile: THREADS = 1
+timing-profile: scripts/timing_profile.tcl scripts/timing_profile.py
+	@mkdir -p $(TIMING_PROFILE_DIR)
+	@rm -rf $(TIMING_PROFILE_DIR)/*.tsv $(TIMING_PROFILE_DIR)/*.txt $(TIMING_PROFILE_DIR)/*.rpt \
+	  $(TIMING_PROFILE_DIR)/constraints_*
+	@for level in $(LEVELS); do \
+	  LEVEL=$$level $(PNR) scripts/timing_profile.tcl > $(TIMING_PROFILE_DIR)/$$level.log 2>&1 \
+	    || { tail -20 $(TIMING_PROFILE_DIR)/$$level.log; exit 1; }; \
+	  grep ' parasitics: ' $(TIMING_PROFILE_DIR)/$$level.log; \
+	done
+	@printf '%s\n' $(foreach view,$(TIMING_PROFILE_VIEWS),$(foreach mode,$(TIMING_PROFILE_MODES),$(view):$(mode))) \
+	| xargs -P 3 -I {} sh -c 'view=$${1%:*}; mode=$${1#*:}; \
+	  for period in 1111 1000; do \
+	    log=$(TIMING_PROFILE_DIR)/$${view}_$${mode}_$$period.log; \
+	    VIEW=$$view MODE=$$mode PERIOD=$$period $(PNR) scripts/timing_profile.tcl > $$log 2>&1 \
+	      && test -s $(TIMING_PROFILE_DIR)/$${view}_$${mode}_$$period.txt \
+	      || { echo "$$view $$mode $$period failed"; tail -5 $$log; exit 1; }; \
+	    tail -1 $$log; \
+	  done' sh {}
+	@RUN=$(TIMING_PROFILE_RUN) COMMIT=$$(git rev-parse --short HEAD 2>/dev/null) python3 scripts/timing_profile.py
+
+.PHONY: timing-profile
+
 # sign-off of every level from a clean checkout, outside CI
 # The slice is built to GDS and signed off whole first, because the top
 # reads its views and its run. The top follows, signed off whole, and then
