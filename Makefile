@@ -832,5 +832,17 @@ flat-skew: scripts/flat_skew.tcl
 
 .PHONY: flat-skew
 
+# a level's own clock spread on its final layout, at SS and FF
+CLOCK_SPREAD_LEVEL ?= $(SLICE)
+clock-spread: scripts/clock_spread.tcl
+	@for corner in slow fast; do \
+	  DESIGN=$(CLOCK_SPREAD_LEVEL) CORNER=$$corner $(PNR) scripts/clock_spread.tcl \
+	    > $(BUILD_DIR)/$(CLOCK_SPREAD_LEVEL)/layout/clock_spread_$$corner.log 2>&1 \
+	    || { tail -5 $(BUILD_DIR)/$(CLOCK_SPREAD_LEVEL)/layout/clock_spread_$$corner.log; exit 1; }; \
+	  sed -n '/: spread /,$$p' $(BUILD_DIR)/$(CLOCK_SPREAD_LEVEL)/layout/clock_spread_$$corner.log; \
+	done
+
+.PHONY: clock-spread
+
 # metal-only ECO stages
 include eco/eco.mk
