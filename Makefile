@@ -447,8 +447,9 @@ scan-flush-faults: scripts/scan_flush.py tests/scan_flush_tb.sv
 	$(call scan_flush_fault,cut_link,chain 3: not traced)
 	$(call scan_flush_fault,scan_enable_low,chain 3: cycle)
 
-# scan load, one capture pulse and unload, each flop against the netlist's
-# function as the Liberty gives it
+# scan loads, each with one capture pulse and unloaded by the next load,
+# each flop against the netlist's function as the Liberty gives it, until
+# every clock gate has been captured open
 SCAN_CAPTURE_DIR = $(BUILD_DIR)/scan_capture$(TOP_SUFFIX)
 SCAN_CAPTURE = SIM="$(SIM)" SIM_TOP="$(SIM_TOP)" BUILD_DIR=$(BUILD_DIR) TOP_LEVEL=$(TOP_LEVEL) \
   PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/scan_capture.py
@@ -473,10 +474,25 @@ define scan_capture_fault
 	echo "$(1): fails as it should ($$(grep -m1 "mismatches [0-9]" $$log), $$(grep -m1 -F "$$flop: " $(SCAN_CAPTURE_DIR)/$(1)/mismatches.txt))"
 endef
 
+# A clock gate whose enable is tied low in the copy that is analysed must be
+# named as never captured open.
+define scan_capture_gate_fault
+	@mkdir -p $(SCAN_CAPTURE_DIR)
+	@if $(SCAN_CAPTURE) --fault $(1) > $(SCAN_CAPTURE_DIR)/$(1).log 2>&1; then \
+	  echo "$(1): passed on a broken netlist"; exit 1; fi
+	@log=$(SCAN_CAPTURE_DIR)/$(1).log; \
+	gate=$$(sed -n 's/^fault $(1): clock gate \([^ ]*\) .*/\1/p' $$log); \
+	if [ -z "$$gate" ] || ! grep -qF "clock gate $$gate never captured open, FAIL" $$log; then \
+	  tail -5 $$log; echo "$(1): no line names the broken gate as never open"; exit 1; fi; \
+	grep -m1 "^fault $(1):" $$log; \
+	echo "$(1): fails as it should ($$(grep -m1 -F "clock gate $$gate never captured open" $$log))"
+endef
+
 scan-capture-faults: scripts/scan_capture.py scripts/scan_flush.py tests/scan_capture_tb.sv
 	$(call scan_capture_fault,gate_function)
 	$(call scan_capture_fault,scan_enable_high)
 	$(call scan_capture_fault,clock_gate_open)
+	$(call scan_capture_gate_fault,clock_gate_closed)
 
 # flat timing, one mode and corner a session
 FLAT_MODES := func capture shift
