@@ -60,3 +60,7 @@ $(BUILD_DIR)/%/synth/eqcheck.pass: $(BUILD_DIR)/%/synth/netlist.v $(TOOLS_DIR)/e
 # masters, the list of points where two netlists differ, and a SAT solver
 ECO_TOOLS_ENV = $(TOOL_ENV) PATCH_SYNTH=$(TOOLS_DIR)/patch_synth.sh \
   EQUIVALENCE_POINTS=$(TOOLS_DIR)/eqcheck_points.sh SAT=$(TOOLS_DIR)/sat.sh
+
+# the router's own check of the wiring by metal alone (opens, dead ends,
+# rings), which the metal-only stage runs after its last round
+ECO_WIRING_CHECK := check_wiring -verbose
