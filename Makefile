@@ -130,18 +130,19 @@ FORCE:
 # top under check
 # The own checks of the final layouts read the top from the folder that
 # TOP_LEVEL names: the released top by default, or a metal-only ECO of it
-# such as node_addresser_eco1, whose module is still node_addresser. The
-# outputs of an ECO go to folders with its suffix (flat_timing_eco1) beside
+# such as node_addresser_eco2, whose module is still node_addresser. The
+# outputs of an ECO go to folders with its suffix (flat_timing_eco2) beside
 # those of the released top. Its bench runs take the patched RTL and
-# testbench that eco1-src makes, and still run from the project's root,
-# where the patched testbench looks for its cases.
+# testbench that make eco-src ECO=eco2 writes into the ECO's folder, and
+# still run from the project's root, where the patched testbench looks for
+# its cases.
 TOP_LEVEL ?= $(TOP)
 ifeq ($(filter $(TOP) $(TOP)_%,$(TOP_LEVEL)),)
 $(error TOP_LEVEL=$(TOP_LEVEL) is not a folder of the top $(TOP))
 endif
 TOP_SUFFIX := $(TOP_LEVEL:$(TOP)%=%)
 CHECK_LEVELS := $(SLICE) $(TOP_LEVEL)
-CHECK_SOURCES := $(if $(TOP_SUFFIX),$(BUILD_DIR)/$(TOP_SUFFIX:_%=%)/src/)
+CHECK_SOURCES := $(if $(TOP_SUFFIX),$(BUILD_DIR)/$(TOP_LEVEL)/src/)
 CHECK_SOURCES_READY := $(if $(TOP_SUFFIX),$(CHECK_SOURCES)applied)
 
 # four-state runs

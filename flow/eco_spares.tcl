@@ -1,6 +1,3 @@
-# Takes a free spare for each gate of an ECO's mapped patch and writes the
-# connections that the metal-only stage makes. The register port's groups
-# are taken first, then the spares nearest the patched registers.
 set flow_dir [file dirname [file normalize [info script]]]
 set patch_file $env(PATCH)
 set connections_file $env(CONNECTIONS)
@@ -87,7 +84,9 @@ foreach instance [$block getInsts] {
   set rank [expr {$region eq $first_region ? 0 : 1}]
   lappend free [list $rank $distance $name [[$instance getMaster] getName] $region]
 }
-set free [lsort -integer -index 1 [lsort -integer -index 0 $free]]
+# the groups of FIRST_REGION first, then the spares nearest the patched
+# registers
+set free [lsort -integer -index 0 [lsort -integer -index 1 $free]]
 puts "free spares: [llength $free]"
 
 # assignment

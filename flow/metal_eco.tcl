@@ -1,12 +1,18 @@
-if {![info exists env(DESIGN)]} {
-  set env(DESIGN) node_addresser_eco1
+if {![info exists env(ECO)] || ![regexp {^[a-z][a-z0-9]*$} $env(ECO)]} {
+  error "metal_eco: ECO must name the change in lower case, such as eco2"
 }
+set eco $env(ECO)
 source [file join [file dirname [info script]] common.tcl]
+
+# The ECO's level is the top with spares wired in, so it keeps the top's
+# settings and writes to a folder of its own.
+set results $build/${design}_$eco/layout
+file mkdir $results
 
 if {[info exists env(START)]} {
   set start [file normalize $env(START)]
 } else {
-  set start $build/$base_design/layout/final.odb
+  set start $build/$design/layout/final.odb
 }
 set start_def [file rootname $start].def
 if {![info exists env(CONNECTIONS)]} {
@@ -17,6 +23,9 @@ foreach path [list $start $start_def $connections] {
   if {![file exists $path]} {
     error "metal_eco: $path is missing"
   }
+}
+if {![info exists env(WIRING_CHECK)]} {
+  error "metal_eco: WIRING_CHECK names no check of the wiring"
 }
 
 # slow and fast corners
@@ -55,11 +64,12 @@ set start_sdc [file rootname $start].sdc
 if {[file exists $start_sdc]} {
   read_sdc $start_sdc
 } else {
-  read_sdc $root/constraints/$base_design.sdc
+  read_sdc $root/constraints/$design.sdc
 }
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 
 # connections
 # A name is looked up as given, then with its brackets escaped as the
@@ -101,8 +111,8 @@ while {[gets $handle line] >= 0} {
   }
   dict set pins_seen $iterm $number
   if {[find_object Net $net_name] eq "NULL"} {
-    if {![string match eco1_* $net_name]} {
-      error "$where: no net $net_name, and a new net must start with eco1_"
+    if {![string match ${eco}_* $net_name]} {
+      error "$where: no net $net_name, and a new net must start with ${eco}_"
     }
     dict set new_nets $net_name 1
   }
@@ -179,6 +189,7 @@ foreach name $changed {
   dict set before $name [net_state $name]
 }
 set cell_count [llength [$block getInsts]]
+set start_layers [list [$block getMinRoutingLayer] [$block getMaxRoutingLayer]]
 
 # timing before
 proc extract {name} {
@@ -223,10 +234,222 @@ proc timing_of {names} {
 extract eco_start
 set timing_before [timing_of $changed]
 
+# wiring by layer
+# A wire's shapes as {layer x1 y1 x2 y2}, a via as the boxes of its metal
+# on the layers above and below the cut.
+proc wire_boxes {net} {
+  set boxes {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $boxes
+  }
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {![$shape isVia]} {
+      lappend boxes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      continue
+    }
+    lassign [$shape getViaXY] x y
+    set via [$shape getTechVia]
+    if {$via eq "NULL"} {
+      set via [$shape getVia]
+    }
+    foreach box [$via getBoxes] {
+      set layer [$box getTechLayer]
+      if {[$layer getType] ne "ROUTING"} continue
+      lappend boxes [list [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+        [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+    }
+  }
+  return $boxes
+}
+
+# the layers of a net's wire, cuts included
+proc wire_layers {net} {
+  set layers {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $layers
+  }
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {![$shape isVia]} {
+      dict set layers [[$shape getTechLayer] getName] 1
+      continue
+    }
+    set via [$shape getTechVia]
+    if {$via eq "NULL"} {
+      set via [$shape getVia]
+    }
+    foreach box [$via getBoxes] {
+      dict set layers [[$box getTechLayer] getName] 1
+    }
+  }
+  dict keys $layers
+}
+
+# the spacing that a net asks on each routing layer: its non-default rule's
+# where that is wider, else the layer's own
+proc layer_spacings {} {
+  set spacing {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+      dict set spacing [$layer getName] [$layer getSpacing]
+    }
+  }
+  return $spacing
+}
+
+proc rule_spacings {net} {
+  global least_spacing
+  set spacing $least_spacing
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL"} {
+    return $spacing
+  }
+  foreach layer_rule [$rule getLayerRules] {
+    set name [[$layer_rule getLayer] getName]
+    if {[dict exists $spacing $name] && [$layer_rule getSpacing] > [dict get $spacing $name]} {
+      dict set spacing $name [$layer_rule getSpacing]
+    }
+  }
+  return $spacing
+}
+
+set least_spacing [layer_spacings]
+
+# held nets
+# The router moves the wires of neighbours to make room, whatever their
+# wire type or dont_touch. Every net that a round leaves alone is therefore
+# shown to it as a special net whose shapes are fixed, and gets its own wire
+# back after the route. The wire is detached and attached again, not
+# rebuilt, so it keeps every point, via and patch as it was.
+# A special net's non-default rule is not read by the router, so a new wire
+# could pass a clock root at the layer's least spacing. A held net with a
+# wider rule is therefore shown with each shape above M1 widened on every
+# side by the rule's spacing less the layer's. The widened shape may ask
+# more spacing of its own, so a new wire keeps at least the rule. M1 keeps
+# its shapes, because the router draws there only the vias onto pins.
+proc hold_nets {routed} {
+  global least_spacing
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set die [$block getDieArea]
+  set skip {}
+  foreach name $routed {
+    dict set skip $name 1
+  }
+  set held {}
+  set widened 0
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $skip [$net getName]]} continue
+    set wire [$net getWire]
+    set swire NULL
+    if {$wire ne "NULL"} {
+      set swire [odb::dbSWire_create $net ROUTED]
+      set margins {}
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        dict for {name spacing} [rule_spacings $net] {
+          set margin [expr {$spacing - [dict get $least_spacing $name]}]
+          if {$margin > 0 && $name ne "M1"} {
+            dict set margins $name $margin
+          }
+        }
+        foreach box [wire_boxes $net] {
+          lassign $box name x1 y1 x2 y2
+          if {![dict exists $margins $name]} continue
+          set margin [dict get $margins $name]
+          odb::dbSBox_create $swire [$tech findLayer $name] \
+            [expr {max([$die xMin], $x1 - $margin)}] [expr {max([$die yMin], $y1 - $margin)}] \
+            [expr {min([$die xMax], $x2 + $margin)}] [expr {min([$die yMax], $y2 + $margin)}] NONE
+          incr widened
+        }
+      }
+      $shapes begin $wire
+      while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+          lassign [$shape getViaXY] x y
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          odb::dbSBox_create $swire $via $x $y NONE
+        } else {
+          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+      }
+      $wire detach
+    }
+    $net setSpecial
+    lappend held [list $net $wire $swire]
+  }
+  puts "metal_eco: [llength $held] nets held, $widened shapes widened to their rules"
+  return $held
+}
+
+proc release_nets {held} {
+  foreach entry $held {
+    lassign $entry net wire swire
+    if {$swire ne "NULL"} {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    if {$wire ne "NULL"} {
+      $wire attach $net
+    }
+  }
+}
+
+# the router's violations of a round's nets
+# A violation among held nets alone comes from the widened shapes of the
+# rules and is only counted. drt::check_drc judges the real wiring after
+# the last round.
+proc round_violations {report routed} {
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set ours 0
+  set others 0
+  set nets {}
+  foreach block [regexp -all -inline {violation type:[^\n]*\n[^\n]*srcs:[^\n]*} $text] {
+    set named 0
+    foreach {match name} [regexp -all -inline {net:(\S+)} $block] {
+      if {$name in $routed} {
+        dict set nets $name 1
+        set named 1
+      }
+    }
+    if {$named} {
+      incr ours
+    } else {
+      incr others
+    }
+  }
+  if {$ours + $others != [regexp -all {violation type} $text]} {
+    error "$report: a violation without its sources"
+  }
+  list $ours $others [dict keys $nets]
+}
+
 # edits
 # dont_touch comes off the spares that are taken. The database refuses to
 # move a pin of a dont_touch cell or net (ODB-0370, ODB-0372), so the tie
 # nets lose theirs only while they are rewired and routed.
+set route_layers {}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] ne "ROUTING"} continue
+  if {[$layer getName] eq "M2" || [llength $route_layers]} {
+    lappend route_layers [$layer getName]
+  }
+  if {[$layer getName] eq $top_signal_layer} break
+}
+set_routing_layers -signal M2-[lindex $route_layers 1]
 global_route -start_incremental
 foreach name [dict keys $spares] {
   [$block findInst $name] setDoNotTouch 0
@@ -249,86 +472,86 @@ foreach edit $edits {
   }
   $iterm connect [find_object Net $net_name]
 }
+
+# rounds of routing
+# The changed nets are routed on M2 and M3 first, so that the change costs
+# as few masks as it can. A net that a round leaves with a violation or an
+# antenna is routed again in the next round, with one more layer on top,
+# while the nets already routed are held with the rest of the design. Every
+# changed net is routed anew: the router did so in trials even where a net
+# kept its wire and only gained a pin, so the layers of its old wire change
+# as well. Antennas are cured by bridges and layer changes only, because a
+# diode would be a new cell.
+set old_layers {}
 foreach name $changed {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  foreach layer [wire_layers $net] {
+    dict set old_layers $layer 1
   }
 }
-global_route -end_incremental
 
-# held nets
-# The router moves the wires of neighbours to make room, whatever their
-# wire type or dont_touch. Every net that the ECO leaves alone is therefore
-# shown to it as a special net whose shapes are fixed, and gets its own wire
-# back after the route. The wire is detached and attached again, not
-# rebuilt, so it keeps every point, via and patch as it was.
-proc hold_nets {changed} {
-  set block [ord::get_db_block]
-  set skip {}
-  foreach name $changed {
-    dict set skip $name 1
+set rounds {}
+set routed $changed
+set top_index 1
+while {1} {
+  set round [expr {[llength $rounds] + 1}]
+  set top [lindex $route_layers $top_index]
+
+  # A later round starts the global route anew on its wider range. Each net
+  # of the round is taken off a pin and put back, so that the global router
+  # counts it as changed.
+  set_routing_layers -signal M2-$top
+  if {$round > 1} {
+    global_route -start_incremental
+    foreach name $routed {
+      set net [$block findNet $name]
+      set iterm [lindex [$net getITerms] 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
   }
-  set held {}
-  set shape [odb::dbShape]
-  set shapes [odb::dbWireShapeItr]
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $skip [$net getName]]} continue
-    set wire [$net getWire]
-    set swire NULL
+  foreach name $routed {
+    set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
-      set swire [odb::dbSWire_create $net ROUTED]
-      $shapes begin $wire
-      while {[$shapes next $shape]} {
-        if {[$shape isVia]} {
-          lassign [$shape getViaXY] x y
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          odb::dbSBox_create $swire $via $x $y NONE
-        } else {
-          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-        }
-      }
-      $wire detach
-    }
-    $net setSpecial
-    lappend held [list $net $wire $swire]
-  }
-  return $held
-}
-
-proc release_nets {held} {
-  foreach entry $held {
-    lassign $entry net wire swire
-    if {$swire ne "NULL"} {
-      odb::dbSWire_destroy $swire
-    }
-    $net clearSpecial
-    if {$wire ne "NULL"} {
-      $wire attach $net
+      odb::dbWire_destroy $wire
     }
   }
+  global_route -end_incremental
+
+  puts "metal_eco: round $round, [llength $routed] nets on M2 to $top"
+  set held [hold_nets $routed]
+  set report $results/9_eco.round$round.drc.rpt
+  detailed_route -bottom_routing_layer M2 -top_routing_layer $top -bridge_antennas -output_drc $report -verbose 1
+  release_nets $held
+
+  lassign [round_violations $report $routed] violations held_violations named
+  set failed {}
+  foreach name $routed {
+    if {$name in $named || [check_antennas -net $name]} {
+      lappend failed $name
+    }
+  }
+  lappend rounds [list $round $top [llength $routed] $violations $held_violations [llength $failed]]
+  puts "metal_eco: round $round left $violations violations on [llength $failed] nets,\
+    $held_violations among held nets"
+  if {![llength $failed]} break
+  if {$top_index == [llength $route_layers] - 1} {
+    error "round $round: [llength $failed] nets still fail on M2 to $top, first [lindex $failed 0]"
+  }
+  incr top_index
+  set routed $failed
 }
-
-set held [hold_nets $changed]
-puts "metal_eco: [llength $held] nets held as special nets"
-
-# routing
-# Antennas are cured by bridges and layer changes only, because a diode
-# would be a new cell.
-detailed_route -bottom_routing_layer M2 -top_routing_layer $top_signal_layer -bridge_antennas \
-  -output_drc $results/9_eco.drc.rpt -verbose 1
-release_nets $held
+set new_layers {}
+foreach name $changed {
+  foreach layer [wire_layers [$block findNet $name]] {
+    dict set new_layers $layer 1
+  }
+}
+$block setMinRoutingLayer [lindex $start_layers 0]
+$block setMaxRoutingLayer [lindex $start_layers 1]
 
 # checks
-set report [open $results/9_eco.drc.rpt]
-set violations [regexp -all {violation type} [read $report]]
-close $report
-if {$violations} {
-  error "$violations router violations left in $results/9_eco.drc.rpt"
-}
 drt::check_drc -output_file $results/9_eco.check_drc.rpt
 set report [open $results/9_eco.check_drc.rpt]
 set drc_violations [regexp -all {violation type} [read $report]]
@@ -336,9 +559,9 @@ close $report
 if {$drc_violations} {
   error "drt::check_drc: $drc_violations violations in $results/9_eco.check_drc.rpt"
 }
-set wiring_faults [check_wiring -verbose]
+set wiring_faults [eval $env(WIRING_CHECK)]
 if {$wiring_faults} {
-  error "check_wiring: $wiring_faults faults"
+  error "wiring: $wiring_faults faults"
 }
 set antennas [check_antennas -report_file $results/9_eco.antenna.rpt]
 if {$antennas} {
@@ -352,75 +575,58 @@ foreach name $dont_touch_nets {
   [$block findNet $name] setDoNotTouch 1
 }
 
-# spacing to the clock roots
-# A held net has no non-default rule while the changed nets are routed, so a
-# new wire may pass a clock root at the layer's least spacing. Routing the
-# changed nets at twice the spacing instead left 92 violations after three
-# passes on two nets of some 240 um, and was stopped. The closer places are
-# listed in the report, counting segments and patches but not via metal.
-proc wire_boxes {net} {
-  set boxes {}
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return $boxes
-  }
-  set shape [odb::dbShape]
-  set shapes [odb::dbWireShapeItr]
-  $shapes begin $wire
-  while {[$shapes next $shape]} {
-    if {[$shape isVia]} continue
-    lappend boxes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-  }
-  return $boxes
-}
-
-proc rule_spacing {net} {
-  set spacing {}
-  set rule [$net getNonDefaultRule]
-  if {$rule eq "NULL"} {
-    return $spacing
-  }
-  foreach layer_rule [$rule getLayerRules] {
-    set layer [$layer_rule getLayer]
-    if {[$layer_rule getSpacing] > [$layer getSpacing]} {
-      dict set spacing [$layer getName] [$layer_rule getSpacing]
-    }
-  }
-  return $spacing
-}
-
-proc close_to_rules {changed} {
+# spacing to other nets
+# Every shape of a changed net against every other signal or clock net's
+# wiring on its layer, at the spacing of the wider rule of the two. The
+# layer's rules beyond its least spacing are the router's and
+# drt::check_drc's.
+proc close_places {changed} {
+  global least_spacing
   set block [ord::get_db_block]
-  set ruled {}
-  foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL" && [$net getName] ni $changed && [$net getWire] ne "NULL"} {
-      lappend ruled $net
-    }
+  set reach 0
+  foreach spacing [dict values $least_spacing] {
+    set reach [expr {max($reach, 2 * $spacing)}]
   }
-  set places {}
+  set mine {}
   foreach name $changed {
     set net [$block findNet $name]
-    if {[$net getWire] eq "NULL"} continue
-    set box [[$net getWire] getBBox]
-    foreach other $ruled {
-      set other_box [[$other getWire] getBBox]
-      if {[$other_box xMin] > [$box xMax] + 100 || [$other_box xMax] < [$box xMin] - 100
-          || [$other_box yMin] > [$box yMax] + 100 || [$other_box yMax] < [$box yMin] - 100} continue
-      set spacing [rule_spacing $other]
-      set other_boxes [wire_boxes $other]
-      foreach mine [wire_boxes $net] {
-        lassign $mine layer x1 y1 x2 y2
-        if {![dict exists $spacing $layer]} continue
-        foreach theirs $other_boxes {
-          lassign $theirs other_layer u1 v1 u2 v2
-          if {$other_layer ne $layer} continue
-          set dx [expr {max(0, max($x1, $u1) - min($x2, $u2))}]
-          set dy [expr {max(0, max($y1, $v1) - min($y2, $v2))}]
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set box [$wire getBBox]
+    dict set mine $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [wire_boxes $net] [rule_spacings $net]]
+  }
+  set places {}
+  foreach other [$block getNets] {
+    if {[$other isSpecial]} continue
+    set wire [$other getWire]
+    if {$wire eq "NULL"} continue
+    set box [$wire getBBox]
+    set other_name [$other getName]
+    set other_boxes {}
+    dict for {name entry} $mine {
+      if {$name eq $other_name || ([dict exists $mine $other_name] && $other_name < $name)} continue
+      lassign $entry x1 y1 x2 y2 boxes spacing
+      if {[$box xMin] > $x2 + $reach || [$box xMax] < $x1 - $reach
+          || [$box yMin] > $y2 + $reach || [$box yMax] < $y1 - $reach} continue
+      if {![llength $other_boxes]} {
+        set other_boxes [wire_boxes $other]
+        set other_spacing [rule_spacings $other]
+      }
+      foreach theirs $other_boxes {
+        lassign $theirs layer u1 v1 u2 v2
+        if {$u1 > $x2 + $reach || $u2 < $x1 - $reach || $v1 > $y2 + $reach || $v2 < $y1 - $reach} continue
+        set rule [expr {max([dict get $spacing $layer], [dict get $other_spacing $layer])}]
+        foreach ours $boxes {
+          lassign $ours our_layer a1 b1 a2 b2
+          if {$our_layer ne $layer} continue
+          set dx [expr {max(0, max($a1, $u1) - min($a2, $u2))}]
+          set dy [expr {max(0, max($b1, $v1) - min($b2, $v2))}]
           set gap [expr {hypot($dx, $dy)}]
-          if {$gap > 0 && $gap < [dict get $spacing $layer]} {
-            set x [expr {(max($x1, $u1) + min($x2, $u2)) / 2}]
-            set y [expr {(max($y1, $v1) + min($y2, $v2)) / 2}]
-            lappend places [list $name [$other getName] $layer [microns $x] [microns $y] [microns [expr {round($gap)}]]]
+          if {$gap < $rule} {
+            set x [expr {(max($a1, $u1) + min($a2, $u2)) / 2}]
+            set y [expr {(max($b1, $v1) + min($b2, $v2)) / 2}]
+            lappend places [list $name $other_name $layer [microns $x] [microns $y] [microns [expr {round($gap)}]] \
+              [microns $rule]]
           }
         }
       }
@@ -429,7 +635,55 @@ proc close_to_rules {changed} {
   return $places
 }
 
-set rule_places [close_to_rules $changed]
+# With SPACING_FAULT set, the first changed net's wire is replaced by one
+# segment at the layer's least spacing beside a shape of a net with a wider
+# rule, on which the check below must fail.
+if {[info exists env(SPACING_FAULT)]} {
+  set victim [$block findNet [lindex $changed 0]]
+  set fault {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getNonDefaultRule] eq "NULL" || [$net getName] in $changed} continue
+    set spacing [rule_spacings $net]
+    foreach box [wire_boxes $net] {
+      lassign $box name x1 y1 x2 y2
+      if {$name eq "M1" || [dict get $spacing $name] <= [dict get $least_spacing $name]} continue
+      if {$x2 - $x1 >= 1000 && $y2 - $y1 < $x2 - $x1} {
+        set layer [$tech findLayer $name]
+        set y [expr {$y2 + [dict get $least_spacing $name] + [$layer getWidth] / 2}]
+        set fault [list $layer $x1 $y [expr {$x1 + 500}] $y [$net getName]]
+        break
+      }
+    }
+    if {[llength $fault]} break
+  }
+  if {![llength $fault]} {
+    error "SPACING_FAULT: no horizontal shape of 1 um under a wider rule"
+  }
+  lassign $fault layer x1 y x2 y neighbour
+  if {[$victim getWire] ne "NULL"} {
+    odb::dbWire_destroy [$victim getWire]
+  }
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $victim]
+  $encoder newPath $layer ROUTED
+  $encoder addPoint $x1 $y
+  $encoder addPoint $x2 $y
+  $encoder end
+  puts "SPACING_FAULT: [$victim getName] on [$layer getName] at the least spacing beside $neighbour"
+}
+
+set close [close_places $changed]
+set handle [open $results/9_eco.spacing.rpt w]
+puts $handle [format "%-30s %-34s %-5s %10s %10s %8s %8s" "changed net" "other net" layer "x (um)" "y (um)" "gap (um)" "rule (um)"]
+foreach place $close {
+  puts $handle [format "%-30s %-34s %-5s %10.3f %10.3f %8.3f %8.3f" {*}$place]
+}
+close $handle
+if {[llength $close]} {
+  error "[llength $close] places where a changed net is closer to another net than their rules ask,\
+    first [lrange [lindex $close 0] 0 2], in $results/9_eco.spacing.rpt"
+}
+puts "metal_eco: no changed net closer to another net than their rules ask"
 set after {}
 foreach name $changed {
   dict set after $name [net_state $name]
@@ -441,7 +695,7 @@ foreach name [dict keys $spares] {
 
 # save
 # The database is saved ahead of extraction, which may drop the router's
-# patches.
+# patches. The final files are taken back if the layers fail below.
 save_stage 9_eco
 save_stage final
 set physical {}
@@ -477,6 +731,14 @@ set layers_failed [catch {
 if {![file exists $results/eco_layers.txt]} {
   error "eco_layers: no output in $results/eco_layers.txt"
 }
+set masks {}
+set handle [open $results/eco_layers.txt]
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^(\S+)\s+(routing|cut)\s.*\s(changed|FAULT)$} $line -> name kind verdict]} {
+    lappend masks $name
+  }
+}
+close $handle
 
 # timing after
 extract 9_eco
@@ -491,25 +753,40 @@ proc slack_text {entry} {
 }
 
 set handle [open $results/eco.txt w]
-puts $handle "Metal-only ECO of $base_design"
+puts $handle "Metal-only ECO $eco of $design"
 puts $handle ""
 puts $handle "start        $start"
 puts $handle "connections  $connections ([llength $edits] pins moved)"
 puts $handle "cells        $cell_count at the start and after the route"
-puts $handle "method       [llength $changed] changed nets routed, [llength $held] other nets held as special nets"
-puts $handle "checks       router $violations and drt::check_drc $drc_violations violations, check_wiring $wiring_faults faults,"
-puts $handle "             check_antennas $antennas violations"
+puts $handle "method       [llength $changed] changed nets routed in [llength $rounds] rounds, the other nets held as special nets"
+puts $handle "checks       router 0 on the changed nets and drt::check_drc $drc_violations violations at the end,"
+puts $handle "             the router's wiring check $wiring_faults faults, check_antennas $antennas violations"
+puts $handle "masks        [llength $masks] changed: [join $masks {, }]"
+puts $handle "             new wire on [join [lsort [dict keys $new_layers]] {, }]; the old wire of the changed nets"
+puts $handle "             lay on [join [lsort [dict keys $old_layers]] {, }]"
 puts $handle ""
 
-puts $handle "Spacing to nets with a non-default rule"
+puts $handle "Routing rounds"
 puts $handle ""
-puts $handle "[llength $rule_places] pairs of shapes in which a new wire is closer to a net with a"
-puts $handle "non-default rule than the rule asks. The layer's own spacing is kept everywhere."
-if {[llength $rule_places]} {
+puts $handle "The router's violations of the round's nets, and those among held nets alone, which come"
+puts $handle "from the shapes widened to the non-default rules."
+puts $handle ""
+puts $handle [format "%5s %-10s %6s %11s %11s %12s" round layers nets violations "among held" "nets failed"]
+foreach entry $rounds {
+  lassign $entry round top count violations held_violations failed
+  puts $handle [format "%5d %-10s %6d %11d %11d %12d" $round "M2 to $top" $count $violations $held_violations $failed]
+}
+puts $handle ""
+
+puts $handle "Spacing to other nets"
+puts $handle ""
+puts $handle "[llength $close] places where a changed net's shape is closer to another net's wiring"
+puts $handle "than the wider of the two nets' rules asks (non-default or the layer's least)."
+if {[llength $close]} {
   puts $handle ""
-  puts $handle [format "%-30s %-34s %-5s %10s %10s %8s" "changed net" "net with a rule" layer "x (um)" "y (um)" "gap (um)"]
-  foreach place $rule_places {
-    puts $handle [format "%-30s %-34s %-5s %10.3f %10.3f %8.3f" {*}$place]
+  puts $handle [format "%-30s %-34s %-5s %10s %10s %8s %8s" "changed net" "other net" layer "x (um)" "y (um)" "gap (um)" "rule (um)"]
+  foreach place $close {
+    puts $handle [format "%-30s %-34s %-5s %10.3f %10.3f %8.3f %8.3f" {*}$place]
   }
 }
 puts $handle ""
@@ -592,6 +869,10 @@ foreach name [concat design $changed] {
 close $handle
 
 if {$layers_failed} {
+  foreach suffix {odb def v sdc} {
+    file delete $results/final.$suffix
+  }
   error "eco_layers: no pass, see $results/eco_layers.txt"
 }
-puts "metal_eco: [llength $changed] nets rerouted, report in $results/eco.txt"
+puts "metal_eco: [llength $changed] nets rerouted in [llength $rounds] rounds on [join $masks { }],\
+  report in $results/eco.txt"
