@@ -285,15 +285,15 @@ Release 1.2, the metal-only change that disables ray starts at reset. Release
      - minor
      - Enable has a reset value, and ``REVISION`` is built of constants.
      - ``make four-state`` and ``make four-state-netlist``, which
-       ``signoff-8`` ran on the patched RTL and the ECO netlists
-       (``TOP_LEVEL=node_addresser_eco1``)
+       ``signoff-8`` ran on the patched RTL and the ECO netlists, and
+       ``signoff-9`` on the RTL and netlists of Release 1.3
    * - 35
      - Scan and capture on the changed top: the spares could break a chain
        or capture a value that the function does not give.
      - moderate
      - The change uses no spare flop, and every flop keeps its chain.
      - ``make scan-flush`` and ``make scan-capture`` on the ECO netlist
-       (``signoff-8``)
+       (``signoff-8``) and on the Release 1.3 netlists (``signoff-9``)
    * - 36
      - A later metal-only change that left ``REVISION`` as it was would make
        two layouts indistinguishable to software and test.
@@ -310,5 +310,6 @@ Release 1.2, the metal-only change that disables ray starts at reset. Release
      - Spares only, inputs moved off their ties, only the changed nets
        routed, every other net held during the route.
      - sign-off's ``frozen`` check against the rebuilt Release 1.1 top,
-       ``make eco1-masks`` (GDS mask by mask), ``make eco1-proof``
-       (``signoff-8``)
+       the mask comparison (GDS mask by mask) and the proof of the ECO
+       netlist (``signoff-8``); for a change of Release 1.3, ``make
+       eco-masks`` and ``make eco-proof`` (``eco-rehearsal-1``)
