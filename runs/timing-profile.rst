@@ -1218,3 +1218,20 @@ Not checked
   not looked at.
 - The SRAM delays come from typical-only views with 10% margin, so the
   SRAM access figures are estimates.
+
+Sign-off parasitics (``timing-profile-2``)
+------------------------------------------
+
+``make timing-profile THREADS=3`` ran again in the ``signoff-9`` clone
+(``988b2f2``) on its layouts, which equal those above, with the sign-off
+parasitics of both levels (76 s). The slice's figures are those above, the
+top reads better than on the flow's extraction, and the classes keep their
+order::
+
+    slice: worst at 1111 ps u_requests req_valid -> port req_valid +33.9, at 1000 ps u_leaf_queue head -> u_leaf_queue sending_offset -64.9
+    top: worst at 1111 ps u_slice* bt_line_ray -> port bt*_line_ray +52.0, at 1000 ps u_return entry -> u_slice* ret_entry -49.6
+    flat: worst at 1111 ps u_slice*/u_leaf_queue head -> u_slice*/u_leaf_queue sending_offset +46.1, at 1000 ps u_slice*/u_leaf_queue head -> u_slice*/u_leaf_queue sending_offset -64.9
+    port checks: 9, failures: 0
+
+At 1.000 ns the top has 170 failing endpoints in func and in capture (328 on the
+flow's extraction) and the flat design 1,275 (1,426).

@@ -71,3 +71,13 @@ slices counted as macros at the top, or the die where the row says so.
 | `checks-1` | `b56f80b` in the `signoff-8` clone | slice, ECO top | `make signoff-checks`: mask comparison (V1 to V6 and M2 to M7 only) and every project check on the ECO top pass, every fault copy fails | +21.6 (flat) | 0 | +9.9 (flat, FF) | | | | [release-1.2.rst](release-1.2.rst) |
 | `release-6` | `b56f80b`, the Release 1.1 top's layout | top (Release 1.1) | `signoff run --release` on `node_addresser` with its settings in the shared file: SIGNOFF PASS, 30 passed, lock and record (32 of 32) compared | +34.4 | 0 | +13.7 | | 0 | | [release-1.2.rst](release-1.2.rst) |
 | `ci-11` | `4de5adb` (Release 1.2) | both | `.ci/run` from a clean clone with an empty HOME, alone: 5 passed, 0 failed in 12 min 36 s | | | | | | | [release-1.2.rst](release-1.2.rst) |
+| `rebuild-1.1` | `872fd9b` | both | Release 1.1 rebuilt in a clean clone: all six netlists, DEFs and GDS files equal to `signoff-7`'s hashes; its final DEF gives Release 1.2's pins (`make release-pins`) | +27.8 (top, flow) | 0 | +14.1 (top, flow, FF) | | 0 (router) | | [respin-1.rst](respin-1.rst) |
+| `respin-1` | `7b099da` | both | both levels from synthesis with Release 1.2's pins, SRAM leaves fed near their pins and the top balanced on global routes; flat skew 63.4 ps (SS) and 42.4 ps (FF) on the flow's extraction; slice sign-off passed all but the record, top run stopped after 14 checks passed | +48.1 (slice, sign-off), +50.6 (top, flow) | 0 | +10.0 (slice, FF), +14.4 (top, flow, FF) | | 0 | 27,537 and 157,931 (die) | [respin-1.rst](respin-1.rst) |
+| `bench-faults-1` | `1cdbe5a` | top | `make bench-faults`: 22 copies of the RTL or bench, each failing its runs with the expected messages; a link-up one cycle early survived before the credit check moved to cycle 18 | | | | | | | [tb/README.rst](../tb/README.rst) |
+| `timing-profile-1` | `1cdbe5a` on the `respin-1` layouts | slice, top, flat | ten worst path classes a view at SS in func and capture, at 1.111 and 1.000 ns: worst at 1.000 ns -64.9 ps (slice and flat), -58.8 ps (top) | +33.9 (slice, flow's timer) | | | | | | [timing-profile.rst](timing-profile.rst) |
+| `eco-trial-1`, `eco-replay-1`, `eco-rehearsal-1` | `cd591bc` scripts | slice, top | the reworked metal-only stage: ECO 1 replayed on the rebuilt Release 1.1 top on M2 and M3 with no place under a rule; `REVISION` 0x0000_0104 on the Release 1.3 top with 8 spares, 19 nets, 8 masks, proof passed | +52.2 (rehearsal, stage's extraction) | | +14.4 (FF) | | 0 (router, check_drc) | | [eco-rehearsal.rst](eco-rehearsal.rst) |
+| `signoff-9` | `988b2f2` | both | `make signoff SIGNOFF_FLAGS="--record -j 12"` from a clean clone, in one piece: SIGNOFF PASS for `traversal_slice` (28 passed) and `node_addresser` (30 passed, frozen pins 4 of 4); every project check passes on the new layouts | +48.1 (slice), +61.4 (top), +46.1 (flat) | 0 | +10.0 (slice), +13.3 (top), +13.3 (flat, FF) | | 0 | 27,537 and 157,931 (die) | [release-1.3.rst](release-1.3.rst) |
+| `rebuild-1.3` | `cd591bc` | both | both levels built in a clean clone: the six netlists, DEFs and GDS files equal to `signoff-9`'s | | | | | | | [release-1.3.rst](release-1.3.rst) |
+| `handoff-6` | `988b2f2` on the `signoff-9` layouts | both | `make handoff handoff-faults`: both levels read back, the five fault copies fail | | | | | | | [release-1.3.rst](release-1.3.rst) |
+| `release-7` | `988b2f2` layouts, record of `signoff-9` | slice | `signoff run --release`: SIGNOFF PASS, 29 passed, lock and record (32 of 32) compared | +48.1 | 0 | +10.0 | | 0 | | [release-1.3.rst](release-1.3.rst) |
+| `ci-12` | `3bed114` | both | `.ci/run` from a clean clone with an empty HOME: 5 passed, 0 failed in 22 min 35 s, beside `release-7` and the own checks of `signoff-9` | | | | | | | [release-1.3.rst](release-1.3.rst) |
