@@ -9,9 +9,8 @@ pin. Its ports and their protocols are specified in the Interface document.
 
 Release 1.3 is an all-layer build of Release 1.2 with the same function, pins
 and outline. Every figure below names the run that gave it. The figures come
-from run ``signoff-8``, which signed off Release 1.2 (commit ``d93edb6``), the
-Release 1.1 slice with the top's metal-only change. No sign-off run of the
-Release 1.3 layout is recorded yet.
+from run ``signoff-9``, which signed off Release 1.3 (commit ``988b2f2``) with
+both levels laid out again.
 
 Outline and pins
 ----------------
@@ -173,24 +172,24 @@ are.
    * - flat, 1.25 times the power virus (the worse of the virus and the
        fill mix at each cell)
      - 3%
-     - 1.30% VDD, 1.42% VSS
-     - ``signoff-8``
+     - 1.06% VDD, 1.16% VSS
+     - ``signoff-9``
    * - top share, virus load
      - 1.8%
-     - 1.081% VDD, 1.222% VSS
-     - ``signoff-8``
+     - 1.083% VDD, 0.970% VSS
+     - ``signoff-9``
    * - top share, fill mix
      - 1.8%
-     - 1.068% VDD, 0.882% VSS
-     - ``signoff-8``
+     - 1.068% VDD, 0.884% VSS
+     - ``signoff-9``
    * - slice share, virus load
      - 0.6%
-     - 0.320% VDD, 0.352% VSS
-     - ``signoff-8``
+     - 0.367% VDD, 0.377% VSS
+     - ``signoff-9``
    * - slice share, fill mix
      - 0.6%
      - 0.266% VDD, 0.263% VSS
-     - ``signoff-8``
+     - ``signoff-9``
 
 Clock
 -----
@@ -213,20 +212,20 @@ block's mean insertion at the same corner.
      - Run
    * - insertion, ``clk`` pin to any flop or SRAM, flat
      - at most 595 ps
-     - 506.8 ps at SS, 325.9 ps at FF
-     - ``signoff-8``
+     - 501.9 ps at SS, 313.8 ps at FF
+     - ``signoff-9``
    * - skew, flat
      - within 100 ps
-     - 82.5 ps at SS, 65.9 ps at FF
-     - ``signoff-8``
+     - 66.6 ps at SS, 45.7 ps at FF
+     - ``signoff-9``
    * - top's port registers from the top's mean
      - within 55 ps
-     - 23.7 ps at SS, 24.5 ps at FF
-     - ``signoff-8``
+     - 24.0 ps at SS, 17.9 ps at FF
+     - ``signoff-9``
    * - a slice's port registers from the slice's mean
      - within 55 ps
-     - 16.5 ps at SS, 11.6 ps at FF
-     - ``signoff-8``
+     - 16.1 ps at SS, 12.4 ps at FF
+     - ``signoff-9``
 
 Reset and credits
 -----------------
@@ -324,10 +323,10 @@ netlist.
      - Flops in a chain
    * - slice N, 8
      - ``scan_in[8N+7:8N]``, ``scan_out[8N+7:8N]``
-     - seven of 1,243 and one of 1,242 (run ``signoff-8``)
+     - seven of 1,243 and one of 1,242 (run ``signoff-9``)
    * - top, 9
      - ``scan_in[40:32]``, ``scan_out[40:32]``
-     - eight of 1,201 and one of 1,198 (run ``signoff-8``)
+     - eight of 1,201 and one of 1,198 (run ``signoff-9``)
 
 .. list-table:: Test sequence
    :header-rows: 1
@@ -342,7 +341,7 @@ netlist.
      - 1
      - 1
      - 10 ns
-     - the longest chain, 1,243, a slice's (run ``signoff-8``)
+     - the longest chain, 1,243, a slice's (run ``signoff-9``)
    * - capture
      - 0
      - 1
@@ -413,42 +412,54 @@ edge it holds the functional enable alone, and a flop behind a gate whose
 enable is low keeps its loaded value.
 
 ``make scan-capture`` runs this sequence on both final netlists, the top with
-its four slice netlists, from random patterns, with every other input held at
-a random value and ``rst_n`` held high. Each unloaded flop is compared with
+its four slice netlists, once for each of many patterns in one simulation
+run: two random patterns, then patterns chosen so that every clock gate
+still closed is captured open, then two with the reset asserted. Every other
+input is held at a value of the pattern. Each unloaded flop is compared with
 its next state computed from the netlist's cell functions as the slow-corner
-Liberty gives them, flat through the slices at the top. The SRAMs are not
-loaded, and flops whose next state depends on an SRAM output are left out.
-Spare flops are on no chain and are only counted, and any other flop off the
-chains fails the check. The simulation has no delays, so it checks the
-function of the capture and not its timing.
+Liberty gives them, flat through the slices at the top. The check fails when
+a clock gate was never captured open. The SRAMs are not loaded, and flops
+whose next state depends on an SRAM output are left out. Spare flops are on
+no chain and are only counted, and any other flop off the chains fails the
+check. The simulation has no delays, so it checks the function of the
+capture and not its timing.
 
-.. list-table:: Capture test (run ``capture-1``)
+.. list-table:: Capture test (run ``signoff-9``)
    :header-rows: 1
 
    * - Level
      - Chains
      - Flops on chains
-     - Clocked
-     - Held by a closed gate
+     - Patterns
+     - Clock gates captured open
+     - Compared
+     - Reset flops clocked with the reset asserted
      - Left out (SRAM)
      - Spare flops
      - Mismatches
    * - slice
      - 8
      - 9,943
-     - 1,812
-     - 7,618
+     - 29
+     - 220 of 220
+     - 9,430
+     - 475
      - 513
      - 16
      - 0
    * - top with its slices
      - 41
      - 50,578
-     - 13,400
-     - 35,156
-     - 2,022
+     - 103
+     - 1,127 of 1,127
+     - 48,491
+     - 3,265
+     - 2,087
      - 88
      - 0
+
+Every flop was clocked in at least one pattern, and every flop behind a
+clock gate (8,367 in the slice, 39,770 at the top) through an open gate.
 
 Views
 -----
@@ -456,7 +467,7 @@ Views
 Each level's views are written from its final routed database. The ray core
 takes those of ``node_addresser``, and the slice's own are used inside the
 block. ``make handoff`` writes both levels' views and reads them back (run
-``handoff-3``).
+``handoff-6``).
 
 .. list-table:: Views of ``node_addresser``
    :header-rows: 1
@@ -585,23 +596,23 @@ and the totals are estimates too.
      - Power (mW)
      - Run
    * - standard cells of the four slices and the top
-     - 133.3
-     - ``signoff-8``
+     - 128.4
+     - ``signoff-9``
    * - 31 SRAMs (estimate)
      - 77.8
      - estimate
    * - block (estimate)
-     - 211.1, and 263.8 at 1.25 times
-     - ``signoff-8``
+     - 206.2, and 257.8 at 1.25 times
+     - ``signoff-9``
    * - block under the power virus, each cell at the larger of its virus and
        fill-mix power (estimate)
-     - 218.4, and 273.0 at 1.25 times
-     - ``signoff-8``
+     - 213.3, and 266.7 at 1.25 times
+     - ``signoff-9``
 
 At 0.7 V the block draws about 300 mA at the virus load. The virus run reads
 every bank in every cycle (bank duty 1.000) and turns every bit of every
-return path in every cycle (run ``signoff-8``, bench). The fill mix draws
-38.0 mW in the cells, because most slots wait on fills. The sign-off
-command's figure for the block, 293.1 mW (run ``signoff-8``), counts each
-SRAM both by its view and by its estimate, so it is higher than the sum
-above.
+return path in every cycle (run ``signoff-9``, bench). The fill mix draws
+36.7 mW in the cells (run ``signoff-9``), because most slots wait on fills.
+The sign-off command's figure for the block, 291.2 mW (run ``signoff-9``),
+counts each SRAM both by its view and by its estimate, so it is higher than
+the sum above.

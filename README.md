@@ -11,170 +11,190 @@ around the top logic, with 31 SRAM macros in all.
 
 ![Routed top: four slices around the spine](runs/node_addresser_routed.png)
 
-The picture is the routed top of run `signoff-7` (`make
+The picture is the routed top of run `signoff-9` (`make
 routed-picture-node_addresser`), without its supply meshes: the four slices
-as their abstracts, the spine with the crossbars across the middle. The
-metal-only ECO of Release 1.2 leaves it as it is but for 23 nets in the
-register port, west of the die's centre, shown below with the other routing
-hidden (run `signoff-8`, `make eco1-picture`; 95 x 40 um, with a macro of the
-top on the left).
-
-![The ECO's nets in the register port](runs/node_addresser_eco1_change.png)
+as their abstracts, the spine with the crossbars across the middle.
 
 ## Status
 
-The block delivered is **Release 1.2**: the Release 1.1 slice, unchanged,
-and the Release 1.1 top changed by a metal-only ECO (`node_addresser_eco1`)
-so that ray starts are disabled after every reset until software writes
-`CONTROL` bit 0, and a `REVISION` register at 0x008 reads 0x0000_0102. Both
-are **signed off**. One `make signoff SIGNOFF_FLAGS=--record` from a clean
-clone (run `signoff-8`, commit `d93edb6`) rebuilt both levels, found the
-rebuilt Release 1.1 layouts equal to their hashes, made and proved the ECO,
-and gave SIGNOFF PASS for `traversal_slice` and for `node_addresser_eco1`.
-That make then stopped before the ECO top's own checks, because two makes
-side by side raced on a content stamp (fixed in `8771ca6`); `make
-signoff-checks` then ran the mask comparison and every project check on the
-ECO top in the same clone and build (run `checks-1`, commit `b56f80b`), and
-all passed. The release runs (`signoff run --release`) gave SIGNOFF PASS for
-the slice (`release-4`) and the ECO top (`release-5`), with the lock and the
-record compared, and `make handoff TOP_LEVEL=node_addresser_eco1` built and
-read back the slice's and the ECO top's views (`handoff-5`). The commits
-after `d93edb6` change only the make rules of the stamps, the hand-off, the
-fill-mix runs and `signoff-checks`, and records and documents; no input of a
-layout or of a sign-off run changed. The Release 1.1 top configuration
-(`node_addresser`) stays, with `make signoff-base` to sign it off; its layout
-is rebuilt byte for byte (`make release-1.1-check`), and a release run of it
-with its settings now in `signoff/node_addresser.common.toml` gave SIGNOFF
-PASS, 30 passed, lock and record compared (`release-6`, `b56f80b`), as
-`signoff-7` and `release-3` had at Release 1.1. Releases
-1.0 (`a75159a`) and 1.1 (`1648425`) build from their own commits. Every
-figure below comes from `signoff-8` unless its row names another run; the
-records are in [runs/](runs/README.md).
+The block delivered is **Release 1.3**, an all-layer respin of Release 1.2
+with the same function, pins and outline. Ray starts are disabled after
+every reset until software writes `CONTROL` bit 0, and `REVISION` (0x008)
+reads 0x0000_0103. Release 1.2 made that change as a metal-only ECO, and
+it is now ordinary RTL. Both levels were laid out again from RTL, and both
+are **signed off**.
+
+One `make signoff SIGNOFF_FLAGS="--record -j 12"` from a clean clone of
+`988b2f2` (run `signoff-9`) built both levels, gave SIGNOFF PASS for
+`traversal_slice` and `node_addresser`, and passed every project check on
+the new layouts. The slice's release run (`signoff run --release`) gave
+SIGNOFF PASS, 29 passed, with the lock and the record compared
+(`release-7`). The top's release run (`release-8`) was still running when
+the `Release 1.3` commit was made, and the commit after it records the
+result. `make handoff handoff-faults` built and read back the views of both
+levels, and its five fault copies failed as they should (`handoff-6`).
+
+The commits after `988b2f2` change the metal-only ECO stage, which `make
+signoff` does not run, the tools' make include and README, which the
+synthesis stamp lists, and records and documents. A clean build at
+`cd591bc` gave the same six netlists, DEFs and GDS files as `signoff-9`
+(`rebuild-1.3`). Releases 1.0 (`a75159a`), 1.1 (`1648425`) and 1.2
+(`4de5adb`) build from their own commits. Every figure below comes from
+`signoff-9` unless its row names another run; the records are in
+[runs/](runs/README.md).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| sustained hit throughput, each slice on its own bank | at least 0.99 lines per slice per cycle | 1.000 | `signoff-8` (bench) |
-| hit throughput, random banks | reported | 0.782 | `signoff-8` (bench) |
-| hit mask at the pin to the next node line | at most 12 cycles | 10 | `signoff-8` (bench) |
-| virus: cycles in which the least busy bank reads its SRAMs | at least 0.95 | 1.000, every return bit turning every cycle | `signoff-8` (bench) |
-| fill mix: cycles with an R beat | reported (limit one in three) | 0.333 | `signoff-8` (bench) |
-| ray-start credits after reset | none before the `CONTROL` write; four in W + 3 to W + 6, or 136 to 139 for a write before cycle 133 | as specified in every run, after power-up and after the mid-traffic reset | `signoff-8` (bench) |
-| `REVISION` | 0x0000_0102, writes ignored | as specified, in cycle 1 and after traffic | `signoff-8` (bench) |
-| slice: every sign-off check | SIGNOFF PASS | SIGNOFF PASS; setup +72.2 ps (SS), hold +13.4 ps (FF) | `signoff-8`, `release-4` |
-| ECO top: every sign-off check | SIGNOFF PASS | SIGNOFF PASS; setup +34.4 ps (SS), hold +13.7 ps (FF) | `signoff-8`, `release-5` |
-| metal-only rule | no cell added, removed, resized or moved; M1, base layers, clock tree, pins kept | 0, 0, 0, 0; every frozen item kept (the change's own V1 vias excepted on M1); 23 nets rerouted | `signoff-8` |
-| masks changed by the ECO | V1 to V6 and M2 to M7 at most | V1 to V6 and M2 to M7 changed; M1, V0, V7 to V9, M8, M9 and every base layer unchanged | `signoff-8` (`eco1-masks`) |
-| spares used | register port's groups first | 10 of the register port's 28 logic spares (4 inv, 4 nor2, 2 nand2); 266 of 276 spare cells free | `eco-1`, `signoff-8` |
-| ECO netlist against the patched RTL | equal | proved register by register; the released netlist fails the same proof | `signoff-8` (`eco1-proof`) |
-| flat timing, both netlists, every mode | not negative | setup +21.6 ps (SS), hold +9.9 ps (FF) | `signoff-8` |
-| insertion delay, block pin to any flop or SRAM, flat | at most 595 ps | 506.8 ps (SS), 325.9 ps (FF) | `signoff-8` |
-| clock skew, flat | within 100 ps | 82.5 ps (SS), 65.9 ps (FF); cause in [runs/flat-skew-1.rst](runs/flat-skew-1.rst) | `signoff-8`, `flat-skew-1` |
-| port registers about their level's mean | within 55 ps | top 23.7 ps, slices 16.5 ps (SS) | `signoff-8` |
-| slew, capacitance and fanout | Liberty's and the SDC's limits | none over; worst top slew 279.3 ps (SS) | `signoff-8` |
-| scan enable timed in shift | not negative | slice setup +4.70 ns, top +2.38 ns; hold in shift +13.7 ps (FF) | `signoff-8` |
-| static IR, slice share | 0.6% at virus power | 0.320% VDD, 0.352% VSS | `signoff-8` |
-| static IR, top share | 1.8% at virus power | 1.081% VDD, 1.222% VSS | `signoff-8` |
-| static IR under the fill mix (sign-off command) | slice 0.6%, top 1.8% | slice 0.266% VDD, 0.263% VSS; ECO top 1.068% VDD, 0.882% VSS | `signoff-8` |
-| static IR, flat, at 1.25 times the power virus (the worse of the virus and the fill mix at each cell; estimate) | within 3% of 0.7 V | 1.30% VDD, 1.42% VSS (maps: [VDD](runs/ir_vdd_envelope_eco1.png), [VSS](runs/ir_vss_envelope_eco1.png)) | `signoff-8` |
-| fill mix against the virus, flat | reported | worst 0.63% VDD, 0.72% VSS, under the virus over the block and in the fill and AXI region, but above it at 4.0% of the cells by up to 1.73 mV | `signoff-8` |
-| slice power at the top | the slice's own measured power | top counts 57.300 mW, the slice measures 57.300 mW | `signoff-8` |
-| SLVT share of all placed cells | at most 32% | 2.94% (slice 2.45%, top 4.10%) | `signoff-8` |
-| slice utilization, final | 52% (51.5% to 52.5%) | 52.2% | `signoff-8` |
-| die area | slice 27,290 to 27,820 um2; top at most 160,100 um2 | 27,537 um2; 157,931 um2 | `signoff-8` |
-| channels | at most 12 um | 6 to the edges, 10.248 between slices | `signoff-8` |
-| DRC and LVS | clean | slice and ECO top clean | `signoff-8` |
-| scan chains | top chains no longer than the slices' | slice 8 of at most 1,243; top 9 of at most 1,201 | `signoff-8` |
-| scan flush through every chain | every pattern back | 8 slice and 41 top chains pass | `signoff-8` |
-| scan capture, each flop against the netlist's function | no mismatch | none; slice 9,430 and ECO top 48,556 flops predicted, 513 and 2,022 behind SRAMs left out | `signoff-8` |
-| four-state runs | no unknown control output after reset, every run passes | all nine on the patched RTL and on the final netlists | `signoff-8` |
-| coverage | 90% of lines and branches | ECO top 100% lines, 99.7% branches; slice 100% and 100% | `signoff-8` |
-| mutants | 85% caught, 70% in control | ECO top 28 of 30, 20 of 20; slice 29 of 30, 18 of 20 | `signoff-8` |
-| cells | slice about 23,000, top 17,000 (corrected to 35,000) | slice 23,563, top 37,001 (synthesis of the patched RTL, against which the ECO is proved; the layout keeps Release 1.1's cells) | `signoff-8` |
-| power on the virus window | reported | 293.1 mW (sign-off, SRAMs counted twice); 211.1 mW flat, of it 77.8 mW SRAM estimates | `signoff-8` |
-| CI | about 20 minutes | 12 min 36 s on 15 cores at the Release 1.2 commit; 17 min 55 s beside sign-off runs | `ci-11`, `ci-10` |
+| sustained hit throughput, each slice on its own bank | at least 0.99 lines per slice per cycle | 1.000 | `signoff-9` (bench) |
+| hit throughput, random banks | reported | 0.782 | `signoff-9` (bench) |
+| hit mask at the pin to the next node line | at most 12 cycles | 10 | `signoff-9` (bench) |
+| virus: cycles in which the least busy bank reads its SRAMs | at least 0.95 | 1.000, every return bit turning every cycle | `signoff-9` (bench) |
+| fill mix: cycles with an R beat | reported (limit one in three) | 0.333 | `signoff-9` (bench) |
+| ray-start credits after reset | none before the `CONTROL` write; four in W + 3 to W + 6, or 136 to 139 for a write before cycle 133 | as specified in every run, after power-up and after the mid-traffic reset | `signoff-9` (bench) |
+| `REVISION` | 0x0000_0103, writes ignored | as specified, in cycle 1 and after traffic | `signoff-9` (bench) |
+| slice: every sign-off check | SIGNOFF PASS | SIGNOFF PASS; setup +48.1 ps (SS), hold +10.0 ps (FF) | `signoff-9`, `release-7` |
+| top: every sign-off check | SIGNOFF PASS | SIGNOFF PASS; setup +61.4 ps (SS), hold +13.3 ps (FF) | `signoff-9` |
+| top ports, pins, pin order and outline | equal to Release 1.2's | equal (sign-off `frozen`, 4 of 4, against `flow/node_addresser/release-1.2.pins.def`) | `signoff-9` |
+| flat timing, both netlists, every mode | not negative | setup +46.1 ps (SS), hold +13.3 ps (FF) | `signoff-9` |
+| insertion delay, block pin to any flop or SRAM, flat | at most 595 ps | 501.9 ps (SS), 313.8 ps (FF) | `signoff-9` |
+| clock skew, flat | within 100 ps; aim 64.5 ps (SS) and 44.1 ps (FF), Release 1.0's | 66.6 ps (SS), 45.7 ps (FF); ends in [runs/release-1.3.rst](runs/release-1.3.rst) | `signoff-9` |
+| slice's own clock spread, every flop and SRAM | reported | 38.5 ps (SS), 26.7 ps (FF), against 50.3 and 42.1 ps at Release 1.1 | `respin-1` |
+| port registers about their level's mean | within 55 ps | top 24.0 ps, slices 16.1 ps (SS) | `signoff-9` |
+| slew, capacitance and fanout | Liberty's and the SDC's limits | none over; worst top slew 244.2 ps (SS) | `signoff-9` |
+| scan enable timed in shift | not negative | slice setup +4.68 ns, top +3.13 ns; hold in shift +10.0 ps (FF) | `signoff-9` |
+| static IR, slice share | 0.6% at virus power | 0.367% VDD, 0.377% VSS | `signoff-9` |
+| static IR, top share | 1.8% at virus power | 1.083% VDD, 0.970% VSS | `signoff-9` |
+| static IR under the fill mix (sign-off command) | slice 0.6%, top 1.8% | slice 0.266% VDD, 0.263% VSS; top 1.068% VDD, 0.884% VSS | `signoff-9` |
+| static IR, flat, at 1.25 times the power virus (the worse of the virus and the fill mix at each cell; estimate) | within 3% of 0.7 V | 1.06% VDD, 1.16% VSS (maps: [VDD](runs/ir_vdd_envelope_r13.png), [VSS](runs/ir_vss_envelope_r13.png)) | `signoff-9` |
+| slice power at the top | not under the slice's own measured power | top counts 57.300 mW, the slice measures 56.564 mW | `signoff-9` |
+| SLVT share of all placed cells | at most 32% | 1.80% (slice 1.05%, top 3.60%) | `signoff-9` |
+| slice utilization, final | 52% (51.5% to 52.5%) | 51.9% | `signoff-9` |
+| die area | slice 27,290 to 27,820 um2; top at most 160,100 um2 | 27,537 um2; 157,931 um2 | `signoff-9` |
+| DRC and LVS | clean | both levels clean | `signoff-9` |
+| scan chains | top chains no longer than the slices' | slice 8 of at most 1,243; top 9 of at most 1,201 | `signoff-9` |
+| scan flush through every chain | every pattern back | 8 slice and 41 top chains pass | `signoff-9` |
+| scan capture, each flop against the netlist's function | no mismatch, every clock gate captured open | none; slice 29 patterns, 220 of 220 gates open, every gated flop (8,367) captured through an open gate, 9,430 of 9,943 flops compared; top 103 patterns, 1,127 of 1,127 gates, every gated flop (39,770), 48,491 of 50,578 flops; reset asserted in 2 patterns a level (475 and 3,265 flops); 513 and 2,087 flops behind SRAMs left out | `signoff-9` |
+| four-state runs | no unknown control output after reset, every run passes | all nine on the RTL and on the final netlists | `signoff-9` |
+| bench checks seen failing | every check fails on a bad input | 22 fault copies fail as they should; the four-state row only in the four-state run | `signoff-9` (`bench-faults`) |
+| coverage | 90% of lines and branches | top 100% lines, 99.7% branches; slice 100% and 100% | `signoff-9` |
+| mutants | 85% caught, 70% in control | top 28 of 30, 20 of 20; slice 29 of 30, 18 of 20 | `signoff-9` |
+| cells | slice about 23,000, top 17,000 (corrected to 35,000) | slice 23,563, top 37,133 | `signoff-9` |
+| power on the virus window | reported | 291.2 mW (sign-off, SRAMs counted twice) | `signoff-9` |
+| metal-only ECO stage, rehearsed | spares only, fewest masks, every rule's spacing | 8 register-port spares, 19 nets on M2 and M3, no place under a rule's spacing, 8 masks (V1 to V4, M2 to M5), router and DRC clean, proof passed | `eco-rehearsal-1` |
+| CI | about 20 minutes | 5 passed, 0 failed in 22 min 35 s beside the release runs and own checks; not timed alone at this release | `ci-12` |
 
-What is closed: every sign-off check of the slice and the ECO top, the
-metal-only rule (no cell added, removed, resized or moved; only V1 to V6 and
-M2 to M7 changed, by mask comparison), the proof of the ECO netlist against
-the patched RTL's, the setup and hold margins aimed at (20 ps and 5 ps at
-each level), the project's own checks on the ECO top (four-state runs on
-RTL and netlists, scan flush, scan capture, flat timing, SLVT share, slice
-power, flat IR under the virus, the fill mix and their envelope, floorplan
-targets with the spares used), the hand-off views, and CI.
+What is closed: every sign-off check of both levels, the top's ports, pins,
+pin order and outline against Release 1.2's (the sign-off command's
+`frozen` check on a DEF of that layout's outline, rows, macros and pins),
+the setup and hold margins aimed at (20 ps and 5 ps at each level, in
+every mode), flat timing, the project's own checks on both final layouts (four-state runs on RTL and
+netlists, the bench's 22 fault copies, scan flush, scan capture with every
+clock gate open once and the reset asserted, flat timing, flat skew, SLVT
+share, slice power, flat IR under the virus, the fill mix and their
+envelope, floorplan targets), the hand-off views, the ECO stage's
+rehearsal, and CI's pass.
 
-Open, as `signoff/pending` lists them: nothing. Open beyond the sign-off
-command's checks: `make signoff` of the final rules has not run from a clean
-checkout in one piece (it ran as `signoff-8` and `checks-1`, below).
+Open, as `signoff/pending` lists them: nothing. The limits were not
+changed, and nothing in them was seen to misstate the requirements. Open
+beyond the sign-off command's checks: the flat skew misses its aim of
+Release 1.0's figures (66.6 against 64.5 ps at SS, 45.7 against 44.1 ps
+at FF; below), and CI has not been timed alone at this release (22 min
+35 s beside the release runs, `ci-12`).
 
-What changed from Release 1.1, and why:
+What changed from Release 1.2, and why:
 
-- `CONTROL` bit 0 (enable) resets to 0. The treelet table keeps its contents
-  over a reset and is unknown after power-up, so with enable set by reset a
-  ray could start from a stale descriptor and read arbitrary addresses.
-  Ray-start credits now come three cycles after the `CONTROL` write that
-  sets enable, and not before cycle 136. Software loads the table and then
-  writes `CONTROL` = 0x1 after every reset
-  ([doc/integration.rst](doc/integration.rst)).
-- `REVISION` (0x008, read-only) reads 0x0000_0102. Every later metal-only
-  change must change it.
-- Both are one metal-only ECO on the top, as a change after tape-out would
-  be made: the frozen RTL, testbench and flow stay as released, and the
-  change is a set of patches (`eco/eco1`) that the ECO scripts apply to a
-  copy. The equivalence checker finds the three registers whose next state
-  changed, the script builds the change on the released nets, ten spare
-  cells of the register port take it, and 23 nets are routed again with
-  every other wire held. It costs the masks V1 to V6 and M2 to M7 of the
-  top; the slice and every base layer, M1, M8, M9 and their vias are
-  unchanged ([runs/eco-1.rst](runs/eco-1.rst)).
-- The bench writes the enable after each reset and checks that no credit
-  comes before it, that the first comes where the interface says, and that
-  `REVISION` reads and ignores writes as specified.
-- The project's own checks run on either top (`TOP_LEVEL`), and a four-state
-  run of every bench run on the final netlists joined them.
-- The flat skew rise of Release 1.1 was traced to the top's balance step
-  ([runs/flat-skew-1.rst](runs/flat-skew-1.rst)); the ECO keeps the tree.
+- The ECO's change is source now: `CONTROL` bit 0 resets to 0 and
+  `REVISION` reads 0x0000_0103 (major 1, minor 3). The testbench reads its
+  cases from `tests/cases` again, and `make` applies no ECO. How
+  `REVISION` changes at a full-layer and at a metal-only release is stated
+  in [doc/integration.rst](doc/integration.rst), section Revision.
+- Both levels were laid out again from RTL at the same clock, outlines and
+  limits. The top's floorplan places every signal pin from a DEF of
+  Release 1.2's layout (`flow/node_addresser/release-1.2.pins.def`,
+  written by `make release-pins` from the Release 1.1 top rebuilt byte for
+  byte; its ECO kept the pins), and the sign-off run compares the final
+  top with it ([runs/respin-1.rst](runs/respin-1.rst)).
+- The top's balance step reads its groups' arrivals on global routes, not
+  on the placement's estimate, and keeps a delay stage only where it
+  brings the group nearer the target. Release 1.1's half-stage rule on the
+  estimate had left the west group early
+  ([runs/flat-skew-1.rst](runs/flat-skew-1.rst)).
+- Each SRAM's clock leaf is now fed from the parent net driven nearest its
+  pin. The slice's data SRAMs were fed from up to 126.6 um away and were
+  its latest sinks. The slice's own spread fell from 50.3 to 38.5 ps (SS)
+  and from 42.1 to 26.7 ps (FF) (`make clock-spread`, `respin-1`).
+- Every bench check has been seen failing on a bad input (`make
+  bench-faults`, 22 copies, among them the enable's reset value, the
+  `REVISION` decode and value, the write acknowledge of `REVISION`,
+  `STATUS` after a `REVISION` write, `CONTROL` at a byte address and the
+  bench's own cycle-1 access). The register master checks every
+  acknowledge, a write raised in cycle 1 included. A surviving mutant, a
+  link-up one cycle early, showed the bench allowing a block credit in
+  cycle 17 where the interface says 18; it fails now
+  ([tb/README.rst](tb/README.rst)).
+- Scan capture runs many patterns a level until every clock gate has been
+  captured open, and captures the reset asserted
+  ([runs/release-1.3.rst](runs/release-1.3.rst)).
+- The metal-only ECO stage takes its start, name and patches as
+  parameters, keeps every non-default rule's spacing and checks it, and
+  routes on M2 and M3 first; it was rehearsed on this release's top with
+  `REVISION` 0x0000_0104, not released ([runs/eco-rehearsal.rst](runs/eco-rehearsal.rst)).
+- A timing profile at a 1.000 ns period lists the worst path classes of
+  each level and flat, and what would close each
+  ([runs/timing-profile.rst](runs/timing-profile.rst)).
 
 Weak, but not failing a check:
 
-- The ECO routed its nets with every other net held as a special net, so the
-  clock nets' double-spacing rule was not seen by the router. One new wire
-  runs at the layer's own spacing, 0.032 um, beside `clock_root_out` on M6
-  for a short stretch (`eco-1`). It is no DRC violation, and the coupling is
-  extracted and timed. The method also rests on the router leaving special
-  nets alone, which the DEF and mask comparisons check after the fact.
-- Sign-off's `frozen` check counts a via's M1 enclosure as M1, so its M1
-  item excepts the change's own nets (their new V1 vias). The GDS comparison
-  shows the M1 mask unchanged.
-- The patched testbench reads its cases from `build/eco1/src/tests/cases`,
-  so the ECO configuration's bench needs `BUILD_DIR` to be `build`. Four of
-  its new checks were never seen to fail on a bad input (the write
-  acknowledge of `REVISION`, `STATUS` after a `REVISION` write, `CONTROL` at
-  a byte address, the bench's own cycle-1 check), the acknowledge of a write
-  raised in cycle 1 is not checked, and the mutant draw put no mutant on the
-  new logic; bad-input copies of the RTL stand in for it (`eco-1`).
-- CI took 21 min 51 s beside the busiest part of `signoff-8` (`ci-9`), over
-  its 20-minute aim; alone it takes 12 min 36 s (`ci-11`).
-- No clean checkout has run the whole of `make signoff` in one piece with
-  the final rules: `signoff-8` stopped after both sign-off runs at the stamp
-  race, and `checks-1` ran the rest, `make signoff-checks`, in its clone.
-  The Release 1.1 top's own checks were not run again at this release
-  (`release-6` ran the sign-off command's checks alone).
-- Two slice mutants survive the sign-off command's mutant check, whose
-  benches drive only the block's pins; `make start-gate` and `make leaf-tag`
-  kill them formally (`runs/mutants.rst`). The ECO top's two survivors only
-  move a round-robin starting point, which the interface leaves free.
-- The scan capture test runs one pattern a level, so about three quarters of
-  the flops sit behind a closed clock gate, reset paths are not captured, and
-  SRAM-fed flops are left out.
-- The pad size of 18 um is an assumption of the grid, and the SRAM powers are
-  estimates, the same under both workloads.
+- The flat skew misses the aim of Release 1.0's figures by 2.1 ps (SS) and
+  1.6 ps (FF): 66.6 and 45.7 ps, within the 100 ps limit. The early end is
+  the top's east group, the flops of slot 0 of the miss queue of bank 3
+  (435.3 ps at SS), whose group kept no delay stage: the trial stage moved
+  it 23.9 ps, 12.3 ps past the target, against 11.6 ps early without it.
+  The late end is the slices' own latest leaf, the `g_ray[18]` and
+  `g_ray[19]` group flops of each copy (501.9 ps). A delay stage is coarser
+  than the miss, and the balance step aims the groups' means, not their
+  ends ([runs/release-1.3.rst](runs/release-1.3.rst)).
+- The routed clock nets do not keep their non-default rules' double
+  spacing everywhere. A measurement with the ECO stage's spacing
+  procedures, from a scratch script that is not part of the project,
+  found wire of `clock_trunk` nets at the layer's own spacing in 1,368
+  places on M6 (0.032 um against 0.064 um), and of the tree builder's
+  root rule in some 2,168 places, nearly all on M2. The deck has no such rule, so DRC
+  passes, and the coupling is extracted and timed; no project check
+  covers it.
+- The metal-only ECO stage reroutes the whole old wire of a net that gains
+  or loses a pin, so an ECO still costs the masks of every layer that such
+  wire used (the rehearsal's 8, of which V3 to V5 and M4 and M5 only by
+  removed wire). Its retry rounds ran only on the slice, and the rehearsal
+  had no sign-off run and no testbench patch (`eco-rehearsal-1`).
+- `make signoff` ran at `988b2f2`. The commits after it change the ECO
+  stage, which it does not run, and the tools' make include and README,
+  which the synthesis stamp lists; a clean build at `cd591bc` gave the same
+  six netlists, DEFs and GDS files (`rebuild-1.3`).
+- Five mutants survive the sign-off command's draws, the same as at
+  Release 1.2: two at the top move a round-robin starting point, which the
+  interface leaves free; in the slice the leaf tag compare and the start
+  gate, which `make leaf-tag` and `make start-gate` kill formally, and the
+  reload of the buffered hit candidate, which changes only the fairness
+  between buffered and fresh results ([runs/mutants.rst](runs/mutants.rst)).
+- Scan capture leaves out the flops that SRAMs feed (513 in the slice,
+  2,087 at the top) and the paths into the SRAMs, checks function and not
+  delay, and asserts the reset in the top and the slices at once.
+- The bench's fault copies cover every row of its checks but one: an
+  unknown control output can only show in the four-state run, which the
+  two-state copies do not run. Not every single check of a row has a copy
+  of its own.
+- The timing profile's figures come from the layout tool's timer, which
+  reads paths inside the slice 3 to 7 ps worse than sign-off's, and takes
+  another reference register for the slice's port budgets
+  ([runs/timing-profile.rst](runs/timing-profile.rst)).
+- The slice's hold margin at FF is 10.0 ps (13.4 ps at Release 1.2), over
+  the 5 ps aimed at.
+- The pad size of 18 um is an assumption of the grid, and the SRAM powers
+  are estimates, the same under both workloads.
 - The placed proof of equivalence leaves out the scan path and the repair
   after stitching, and several cases of the interface's tables of meeting
   requests are exercised by no bench run; the tables say which.
-- Flat clock skew stays at 82.5 ps (SS) and 65.9 ps (FF), within 100 ps. Its
-  rise at Release 1.1 comes from the top's balance step, which a new full
-  layout of the top would change ([runs/flat-skew-1.rst](runs/flat-skew-1.rst));
-  the ECO keeps the tree.
 
 ## Building and testing
 
@@ -182,36 +202,33 @@ The test command, run by CI, is
 
     make ci
 
-It applies the ECO's patches (`make eco1-src`) and runs the sign-off
-command's lock, design, bench, coverage and mutant checks on both levels and
-the ECO configuration's lock, design and bench checks, side by side; then the
-testbench in four states, the clock-gate test, the leaf tag and start gate
-proofs with their fault copies, the slice's flow through placement with its
-checks and an equivalence proof of the placed netlist, the early sign-off
-checks of both levels, and the fault inputs on which each of the project's
-own checks must fail. It took 12 min 36 s on 15 cores at the Release 1.2
-commit (`ci-11`).
+It runs the sign-off command's lock, design, bench, coverage and mutant
+checks on both levels side by side; then the testbench in four states, the
+clock-gate test, the leaf tag and start gate proofs with their fault
+copies, the slice's flow through placement with its checks and an
+equivalence proof of the placed netlist, the early sign-off checks of both
+levels, and the fault inputs on which each of the project's own checks
+must fail. It passed in 22 min 35 s at `3bed114`, beside the release runs
+and the own checks (`ci-12`); alone it took 12 min 36 s at Release 1.2
+(`ci-11`).
 
-`make signoff` builds the slice to GDS and signs it off, checks its power at
-the top, rebuilds the Release 1.1 top and checks it against the hashes of
-`eco/release-1.1.sha256`, makes the metal-only ECO of Release 1.2 on it
-(`eco1-synth`, `eco1-patch`, `eco1-spares`, `eco1-route`, `eco1-gds`; see
-[eco/README.rst](eco/README.rst)), proves it (`eco1-proof`), signs off
-`signoff/node_addresser_eco1.toml`, and runs the project's own checks on the
-ECO top (`TOP_LEVEL=node_addresser_eco1`: `four-state`,
-`four-state-netlist`, `scan-flush`, `scan-capture`, `flat-timing`,
-`vt-share`, `flat-ir-power`, `flat-ir`, `targets-final`, each with its fault
-inputs) beside the mask comparison (`eco1-masks`). It runs outside CI;
-`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `signoff run
-CONFIG --release` then makes a release run against that record. A clean run
-takes about two and a half hours on 15 cores and 16 GB. `make signoff-base`
-signs off the Release 1.1 top with the same checks. `make handoff
-TOP_LEVEL=node_addresser_eco1` writes the hand-off views of the slice and
-the ECO top (GDS, netlist, LEF, Liberty and SPEF at SS, TT and FF, one SDC a
-mode) into `build/handoff_eco1` and reads them back; without `TOP_LEVEL` it
-hands off Release 1.1. `make flat-skew` lists every clock sink's arrival.
-Other targets: `make bench`, `make place-LEVEL`, `make route-LEVEL`,
-`make gds-LEVEL`, `make model` (the Murphi models).
+`make signoff` builds the slice to GDS and signs it off, checks its power
+at the top, builds the top and signs it off, and then runs the project's
+own checks on both final layouts (`four-state`, `four-state-netlist`,
+`scan-flush`, `scan-capture`, `flat-timing`, `flat-skew`, `vt-share`,
+`flat-ir-power`, `flat-ir`, `targets-final`, each with its fault inputs)
+with `bench-faults` beside them. It runs outside CI; `SIGNOFF_FLAGS=--record`
+renews `runs/signoff.csv`, and `signoff run CONFIG --release` then makes a
+release run against that record. A clean run took 2 h 55 min on 15 cores
+(`signoff-9`). `make handoff` writes the hand-off views of both levels (GDS,
+netlist, LEF, Liberty and SPEF at SS, TT and FF, one SDC a mode) into
+`build/handoff` and reads them back. `make flat-skew` lists every clock
+sink's arrival, `make clock-spread` a level's own spread, and `make
+timing-profile` the path classes at 1.111 and 1.000 ns. A metal-only change
+of this release is made with `make eco-route ECO=NAME` and the targets that
+follow it ([eco/README.rst](eco/README.rst)). Other targets: `make bench`,
+`make place-LEVEL`, `make route-LEVEL`, `make gds-LEVEL`, `make model` (the
+Murphi models).
 
 The project needs the installed `signoff` command (version 1.6d), which is its
 sign-off: only SIGNOFF PASS counts. It also needs the ASAP7 kit and OpenROAD
@@ -229,9 +246,10 @@ missing.
 - [doc/interface.rst](doc/interface.rst): ports, formats, credits, reset,
   registers, and the outcome wherever requests meet
 - [doc/integration.rst](doc/integration.rst): how a ray core instantiates the
-  block, the start-up sequence, the scan test sequence and the rule for
-  metal-only changes
+  block, the start-up sequence, the scan test sequence, metal-only changes
+  and the rule for `REVISION`
 - [doc/design_review.rst](doc/design_review.rst): the review table
-- [eco/README.rst](eco/README.rst): the metal-only changes and their patches
+- [eco/README.rst](eco/README.rst): the metal-only change stage and its
+  patches
 - [model/README.rst](model/README.rst): the Murphi models
 - [runs/](runs/README.md): the runs and their records
