@@ -161,10 +161,14 @@ checks and CI)::
     PASS  record       32 of 32 items passed, 0 s
     SIGNOFF PASS traversal_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-``signoff run signoff/node_addresser.toml --release -j 12`` started at
-02:01 in the same clone, also with its own output folder (``release-8``).
-It was still running when the ``Release 1.3`` commit was made; the commit
-after it records the result.
+``signoff run signoff/node_addresser.toml --release -j 12`` in the same
+clone, also with its own output folder, compared the lock and the record of
+``signoff-9`` (``release-8``, 78 min)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  frozen       4 of 4 items passed, 447 s
+    PASS  record       32 of 32 items passed, 0 s
+    SIGNOFF PASS node_addresser: 31 passed; not applicable: antenna, rebuilt, faults
 
 Hand-off (``handoff-6``)
 ------------------------

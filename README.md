@@ -29,9 +29,9 @@ One `make signoff SIGNOFF_FLAGS="--record -j 12"` from a clean clone of
 `traversal_slice` and `node_addresser`, and passed every project check on
 the new layouts. The slice's release run (`signoff run --release`) gave
 SIGNOFF PASS, 29 passed, with the lock and the record compared
-(`release-7`). The top's release run (`release-8`) was still running when
-the `Release 1.3` commit was made, and the commit after it records the
-result. `make handoff handoff-faults` built and read back the views of both
+(`release-7`), and the top's SIGNOFF PASS, 31 passed, with the lock and
+the record (32 of 32) compared (`release-8`, which ended after the
+`Release 1.3` commit, `649a56e`). `make handoff handoff-faults` built and read back the views of both
 levels, and its five fault copies failed as they should (`handoff-6`).
 
 The commits after `988b2f2` change the metal-only ECO stage, which `make
@@ -53,7 +53,7 @@ synthesis stamp lists, and records and documents. A clean build at
 | ray-start credits after reset | none before the `CONTROL` write; four in W + 3 to W + 6, or 136 to 139 for a write before cycle 133 | as specified in every run, after power-up and after the mid-traffic reset | `signoff-9` (bench) |
 | `REVISION` | 0x0000_0103, writes ignored | as specified, in cycle 1 and after traffic | `signoff-9` (bench) |
 | slice: every sign-off check | SIGNOFF PASS | SIGNOFF PASS; setup +48.1 ps (SS), hold +10.0 ps (FF) | `signoff-9`, `release-7` |
-| top: every sign-off check | SIGNOFF PASS | SIGNOFF PASS; setup +61.4 ps (SS), hold +13.3 ps (FF) | `signoff-9` |
+| top: every sign-off check | SIGNOFF PASS | SIGNOFF PASS; setup +61.4 ps (SS), hold +13.3 ps (FF) | `signoff-9`, `release-8` |
 | top ports, pins, pin order and outline | equal to Release 1.2's | equal (sign-off `frozen`, 4 of 4, against `flow/node_addresser/release-1.2.pins.def`) | `signoff-9` |
 | flat timing, both netlists, every mode | not negative | setup +46.1 ps (SS), hold +13.3 ps (FF) | `signoff-9` |
 | insertion delay, block pin to any flop or SRAM, flat | at most 595 ps | 501.9 ps (SS), 313.8 ps (FF) | `signoff-9` |

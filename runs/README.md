@@ -81,3 +81,4 @@ slices counted as macros at the top, or the die where the row says so.
 | `handoff-6` | `988b2f2` on the `signoff-9` layouts | both | `make handoff handoff-faults`: both levels read back, the five fault copies fail | | | | | | | [release-1.3.rst](release-1.3.rst) |
 | `release-7` | `988b2f2` layouts, record of `signoff-9` | slice | `signoff run --release`: SIGNOFF PASS, 29 passed, lock and record (32 of 32) compared | +48.1 | 0 | +10.0 | | 0 | | [release-1.3.rst](release-1.3.rst) |
 | `ci-12` | `3bed114` | both | `.ci/run` from a clean clone with an empty HOME: 5 passed, 0 failed in 22 min 35 s, beside `release-7` and the own checks of `signoff-9` | | | | | | | [release-1.3.rst](release-1.3.rst) |
+| `release-8` | `988b2f2` layouts, record of `signoff-9` | top | `signoff run --release`: SIGNOFF PASS, 31 passed, lock and record (32 of 32) compared | +61.4 | 0 | +13.3 | | 0 | | [release-1.3.rst](release-1.3.rst) |
