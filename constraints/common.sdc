@@ -3,7 +3,9 @@ if {![info exists mode]} {
 }
 
 # clock
-set period [expr {$mode eq "shift" ? 10000 : 1111}]
+# 1.0 GHz grade: 1.000 ns in function and capture, 10 ns scan shift
+set core_period 1000
+set period [expr {$mode eq "shift" ? 10000 : $core_period}]
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -26,6 +28,11 @@ set_load 10 [all_outputs]
 # port budgets
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
+
+# A budget is given as a share of the core period and rounded to whole ps.
+proc share {fraction} {
+  return [expr {round($fraction * $::core_period)}]
+}
 
 proc budget {outside delay patterns} {
   set inputs {}

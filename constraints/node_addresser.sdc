@@ -3,17 +3,17 @@
 source [file join [file dirname [info script]] common.sdc]
 
 if {$mode ne "shift"} {
-  # box-test units
-  budget $outside 445 bt*
+  # port budgets as shares of the core period: box-test units 40%
+  budget $outside [share 0.40] bt*
 
-  # dispatcher and primitive units
-  budget $outside 500 {disp_* prim*}
+  # dispatcher and primitive units 45%
+  budget $outside [share 0.45] {disp_* prim*}
 
-  # register port and reset
-  budget $outside 555 {cfg_* rst_n}
+  # register port and reset 50%
+  budget $outside [share 0.50] {cfg_* rst_n}
 
-  # AXI read manager
-  budget $outside 610 axi_*
+  # AXI read manager 55%
+  budget $outside [share 0.55] axi_*
 
   # scan
   budget $outside [expr {0.4 * $period}] {scan_* test_mode}

@@ -4,21 +4,21 @@ source [file join [file dirname [info script]] common.sdc]
 
 if {$mode ne "shift"} {
   # box-test unit
-  budget $outside 445 bt_*
+  budget $outside [share 0.40] bt_*
 
   # request crossbar and allocator, edges 4 to 5
-  budget $outside 830 {req_valid req_line req_slot}
+  budget $outside [share 0.75] {req_valid req_line req_slot}
 
   # bank results to the return crossbar and miss queues, edges 7 to 9
-  budget $outside 780 {bank_hit_* miss_* bank_valid bank_src bank_slot bank_data}
+  budget $outside [share 0.70] {bank_hit_* miss_* bank_valid bank_src bank_slot bank_data}
 
   # lookup and return registers at the spine centre, edges 5 and 9
-  budget $outside 300 {lk_* ret_*}
+  budget $outside [share 0.27] {lk_* ret_*}
 
   # dispatch, treelet table, leaf pipeline and credits
-  budget $outside 400 {rst_n link_up start_valid start_ray start_treelet start_root done_credit
+  budget $outside [share 0.36] {rst_n link_up start_valid start_ray start_treelet start_root done_credit
     leaf_credit tl_req_credit tl_rsp_* req_credit mrsp_* inv_start}
-  budget $outside 680 {start_credit done_valid done_ray done_status leaf_valid leaf_ray leaf_line
+  budget $outside [share 0.61] {start_credit done_valid done_ray done_status leaf_valid leaf_ray leaf_line
     leaf_count tl_req_valid tl_req_treelet tl_req_slot dlv_credit inv_busy overflow_event}
 
   # scan, through the top from the west edge

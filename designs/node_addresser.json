@@ -50,8 +50,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.111,
-      "target_ns": 1.111
+      "period_ns": 1.000,
+      "target_ns": 1.000
     }
   ],
   "reset": {

@@ -16,7 +16,7 @@ from scan_flush import (MAX_WIDTH, PERIOD_NS, ROOT, SLICE, TOP, Failure, Level, 
 SEED = 20261221
 LIBRARY_GROUPS = ["AO", "INVBUF", "OA", "SEQ", "SIMPLE"]
 THRESHOLDS = ["RVT", "LVT", "SLVT"]
-FUNCTIONAL_PERIOD_NS = 1.111
+FUNCTIONAL_PERIOD_NS = 1.000
 CAPTURE_HIGH_NS = FUNCTIONAL_PERIOD_NS / 2
 # scan_en falls this long before the capture edge, rises one shift period
 # after it and stands this long before the first unload edge, which gives

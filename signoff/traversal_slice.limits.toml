@@ -1,4 +1,5 @@
-# traversal slice: the specification's targets at the partition level
+# traversal slice: the specification's targets at the partition level,
+# 1.0 GHz grade (Release 2.0 on)
 kind = "block"
 kit = "asap7"
 cells = 46000                      # ceiling: twice the 23,000-cell estimate
@@ -10,16 +11,17 @@ ir_drop_pct = 0.6                  # slice share of 2.4% at virus power (3% of 0
 top_layer = "M6"
 top_supply_layer = "M6"
 
+# SRAM estimates at 0.9 GHz (3.2, 1.8 and 1.4 mW) scaled to 1.0 GHz
 [power]
-macro_mw.fakeram_256x128 = 3.2
-macro_mw.fakeram_256x64 = 1.8
-macro_mw.fakeram7_128x64 = 1.4
+macro_mw.fakeram_256x128 = 3.556
+macro_mw.fakeram_256x64 = 2.0
+macro_mw.fakeram7_128x64 = 1.556
 
 # core clock in functional and at-speed capture modes
 [[timing.clock]]
 name = ["clk"]
 modes = ["func", "capture"]
-period_ns = 1.111
+period_ns = 1.000
 uncertainty_ns = [0.008, 0.030]
 
 # scan shift on the same tree
@@ -29,8 +31,9 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
 
-# outline fixed at RTL freeze: macros 7,384 um2 and placed cells 6,453 um2
-# at 52% of the core (51.5% to 52.5%), plus the 1.512 um and 1.35 um borders
+# outline kept from Release 1.3 (fixed at its RTL freeze): macros 7,384 um2
+# and placed cells 6,453 um2 at 52% of the core, plus the 1.512 um and
+# 1.35 um borders
 [[goal]]
 figure = "die_area_um2"
 min = 27290

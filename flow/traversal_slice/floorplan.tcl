@@ -50,6 +50,33 @@ set_io_pin_constraint -pin_names [ports_matching {req_* lk_* miss_* bank_hit_*}]
 set_io_pin_constraint -pin_names [ports_matching {rst_n link_up start_* done_* leaf_* tl_* mrsp_* dlv_credit inv_*
   overflow_event scan_* test_mode}] -region bottom:[expr {$core_left + 1}]-[expr {$middle - 36}]
 place_pin -pin_name clk -layer M5 -location [list $middle 0] -force_to_die_boundary
+
+# The top keeps the box-test pins of Release 1.2, each straight out from its
+# slice's pin, so the slice's box-test pins are placed from that file at
+# slice 0's offset rather than by the pin placer.
+set release_pins [open [file join [file dirname [info script]] .. node_addresser release-1.2.pins.def]]
+set origin {}
+set pin_x [dict create]
+set name {}
+while {[gets $release_pins line] >= 0} {
+  if {[regexp {^\s*- u_slice0 traversal_slice \+ FIXED \( (-?\d+) (-?\d+) \) N ;} $line -> x0 y0]} {
+    set origin $x0
+  } elseif {[regexp {^\s*- bt0_(\S+) \+ NET} $line -> port]} {
+    set name bt_$port
+  } elseif {$name ne {} && [regexp {\+ FIXED \( (-?\d+) (-?\d+) \)} $line -> x y]} {
+    dict set pin_x $name $x
+    set name {}
+  }
+}
+close $release_pins
+if {$origin eq {} || [dict size $pin_x] != [llength [ports_matching bt_*]]} {
+  error "Release 1.2's pins: [dict size $pin_x] box-test pins and slice 0 at '$origin' for [llength [ports_matching bt_*]] ports"
+}
+set die_top [microns [[$block getDieArea] yMax]]
+dict for {name x} $pin_x {
+  place_pin -pin_name $name -layer M5 -location [list [microns [expr {$x - $origin}]] $die_top] \
+    -force_to_die_boundary
+}
 # Pins may stand on adjacent M5 tracks, because the bank's output and the
 # return port bring 1,046 pins to 81 um of edge.
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 1 -min_distance_in_tracks
