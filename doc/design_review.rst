@@ -8,7 +8,10 @@ named by their ``+test`` value. Rows 15 to 19 come from a second reading of the
 plan, rows 20 to 27 from reading Release 1.0 as a block hand-off, for
 integration and test, and rows 28 to 37 from working through the hazards of
 Release 1.2, the metal-only change that disables ray starts at reset. Release
-1.3 holds that change in its RTL and testbench.
+1.3 holds that change in its RTL and testbench. Rows 38 to 40 come from reading
+the 1.0 GHz grade's plan in the architecture, and rows 41 to 49 from reading
+its plan in the specification (section Speed grade: 1.0 GHz) against the
+requirements, the grade's targets and the timing profile of Release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -313,3 +316,113 @@ Release 1.2, the metal-only change that disables ray starts at reset. Release
        the mask comparison (GDS mask by mask) and the proof of the ECO
        netlist (``signoff-8``); for a change of Release 1.3, ``make
        eco-masks`` and ``make eco-proof`` (``eco-rehearsal-1``)
+   * - 38
+     - A register stage in the hit path (edges 0 to 10) makes the
+       hit-to-line count 11. The testbench's box-test unit answers in 15 or
+       16 cycles by the parity of the line's content, so with an odd count
+       every answer takes 16 and the loop is 27 cycles. With 26 rays the
+       virus run fails its alternation check and the bank duty falls to
+       0.963.
+     - serious
+     - No stage in the hit path. Should one be needed, it goes before the
+       node-line credit is taken and ``RAYS`` becomes 27.
+     - the hit path of the specification (line at edge 10), bench runs
+       ``virus`` and ``hits`` at 1.000 ns
+   * - 39
+     - With ``REVISION`` at 0x0000_0200 the bench's fault copies that edit
+       or expect 0x0000_0103 match nothing, and with another ``RAYS`` the
+       credit copy expects the wrong count, so ``make bench-faults`` cannot
+       pass.
+     - serious
+     - The copies take ``REVISION`` and ``RAYS`` from the bench's package,
+       so each still fails with its messages.
+     - ``make bench-faults`` (22 copies)
+   * - 40
+     - A registered install select puts the install's line into the return
+       register a cycle after the bank-hit check that keeps that register
+       free, where a hit for the same slice can take it. The return register
+       ORs the two lines.
+     - serious
+     - No install stage. The install select is closed by the threshold and
+       placement.
+     - placed and routed timing of the install select class, bench runs
+       ``misses`` and ``fill_virus``
+   * - 41
+     - A delivery lookup registered after the compare, the lowest-slot pick
+       and the ray select keeps most of the failing path (the profile's
+       ``u_return.entry`` to ``bt_line_ray``, -53.1 ps) in the lookup cycle,
+       and adds the spine crossing from the scheduler.
+     - serious
+     - Only the 25-bit match is registered in the lookup cycle, from a copy
+       of the scheduler's choice beside each return register. The pick,
+       the ray select and the flag clear run in the line's cycle from
+       flops. ``dlv_*`` has a budget group of its own.
+     - flat timing at 1.000 ns, the delivery lookup's own testbench
+       (deliveries on one entry in two and three successive cycles with
+       three waiters)
+   * - 42
+     - With the allocation decided in stage 2 and made in stage 3, two
+       allocations are in flight while the free pick leaves out only one,
+       so two misses one cycle apart can both take entry 0 (two reads with
+       one ARID).
+     - serious
+     - Only stage 3 allocates, with the free pick made as before. Stage 2
+       registers only whether the miss matched and on which entry.
+     - the miss CAM's own testbench (two and three misses on different lines
+       one cycle apart, with 0 to 3 free entries), bench run ``misses``
+   * - 43
+     - A match on an entry freed between stages 2 and 3, answered with a
+       wake, counts in ``MISSES`` but not in ``MERGES`` or ``PARKS``, and the
+       bench's counter identities fail.
+     - serious
+     - An entry is not freed while stage 2 or stage 3 holds a match on it,
+       so a registered match stays valid and no wake is needed.
+     - the miss CAM's own testbench (an entry that would free in the
+       match's stage-2 cycle), bench run ``misses``
+   * - 44
+     - The invalidate's drain reads the CAM as idle while its last miss is in
+       stage 3, so the sweep can start while that miss allocates and its AR
+       is outstanding.
+     - serious
+     - The CAM is busy while any of its three stages holds a miss.
+     - the miss CAM's own testbench (busy with one miss in stage 3), bench
+       runs ``registers`` and ``reset``
+   * - 45
+     - A rule that the top holds a delivery for a cycle after a wait answer
+       puts a compare into the scheduler's delivery path, which already
+       fails at 1.000 ns, for a case that the pipeline excludes.
+     - moderate
+     - No hold. The order (wait answer at least one cycle before the
+       delivery's ``dlv_valid``) is an assertion.
+     - the delivery lookup's own testbench, bench run ``misses``
+   * - 46
+     - A ``dlv_valid`` sent just before a reset leaves a lookup with no
+       line to follow.
+     - moderate
+     - The match register loads in every cycle, so it holds nothing stale
+       once the line would have come.
+     - the delivery lookup's own testbench, bench run ``reset``
+   * - 47
+     - A front register in the leaf queue that freed the group's place early
+       would let a new group take the place that a ray's leaf tag names, and
+       an idle cycle between groups would fill the queue sooner and stall
+       hit results.
+     - moderate
+     - The group keeps its place until its last leaf is picked, and the next
+       group loads in that cycle.
+     - ``make leaf-tag``, the leaf queue's own testbench, bench run ``hits``
+       (0.99 lines per slice per cycle)
+   * - 48
+     - Partition budgets taken from the top's placed timing need a top
+       placed on slice views, which need budgets first.
+     - moderate
+     - The first placement starts from Release 1.3's shares, and one
+       iteration sets them from the top's placed timing.
+     - the Partition budgets section
+   * - 49
+     - ``dlv_*`` adds seven pins to the return port's edge, which already
+       holds 1,046 pins on about 81 um.
+     - moderate
+     - The pins stand beside the return port, and the floorplan targets
+       check the slice's pins.
+     - the slice's floorplan and ``make targets-traversal_slice``

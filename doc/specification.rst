@@ -5,10 +5,203 @@ The node addresser turns box-test results into node-line addresses for one GPU
 ray core. It keeps up to 4 x ``RAYS`` rays in flight (``RAYS`` = 25), walks each
 ray's compressed 8-wide BVH, holds node lines in a 64 KB cache of four banks,
 and fetches misses from the ray core's L1 over an AXI4 read port. It is built
-in ASAP7 for 0.9 GHz (1.111 ns) as one hardened partition, ``traversal_slice``,
+in ASAP7 for 1.0 GHz (1.000 ns, the grade of Release 2.0; Release 1.3 is the
+0.9 GHz grade at 1.111 ns) as one hardened partition, ``traversal_slice``,
 placed four times (``u_slice0`` to ``u_slice3``) around the top logic of
 ``node_addresser``. What is seen at the ports is specified in the interface
 document. This document covers the structure behind them.
+
+Speed grade: 1.0 GHz
+--------------------
+
+Release 2.0 is the same block at 1.000 ns in function and capture, a drop-in
+for the same ray core: the same function, ports, pins, outlines, macros,
+levels, clock, modes and port prefixes as Release 1.3. Scan shift stays at
+10 ns, uncertainty at 30 ps (setup) and 8 ps (hold), SS 0.63 V 100 C with 5%
+OCV and hold also at FF. The block's port budgets keep their shares of the
+period: box-test 400 ps (40%), dispatcher and primitive unit 450 ps (45%),
+register port and reset 500 ps (50%), AXI 550 ps (55%). ``REVISION`` reads
+0x0000_0200. This section is the grade's plan. What it changes is stated
+again in the sections that it touches.
+
+Why the pipeline changes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The timing profile of the Release 1.3 layouts at 1.000 ns (run record
+Timing profile for a 1.000 ns grade) lists about 300 failing endpoints a
+level. Most classes close with SLVT on their own cells. Three do not, or
+only with every cell of the path swapped and no margin left, and they get a
+register stage each, off the hit path:
+
+.. list-table:: Classes closed by a stage
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Class (profile)
+     - At 1.000 ns
+     - Cause
+   * - leaf queue head to ``sending_offset`` and ``count`` (slice)
+     - -64.9 ps
+     - the head's group is read through a 16-way multiplexer, its leaf mask
+       passes the near-to-far pick, and the offset is the sum of up to
+       seven 2-bit line counts, all in one cycle (26 cells); SLVT on all 22
+       of its cells leaves +0.6 ps
+   * - miss CAM stage 2 (``second_line``) to the fill table's ``freed``
+       (top)
+     - fails at placement in the profile's top run
+     - the requalified match, the 34-bit compare with the last allocation,
+       the decision and the fill table's allocation and free logic in one
+       cycle
+   * - return entry (``u_return.entry``) to the slices' ``waiting`` flags
+       (top to slice)
+     - -58.8 ps (-53.6 flat)
+     - the entry crosses the spine (261 ps) and is then compared with every
+       slot's waiting entry, the lowest slot picked and its flag cleared in
+       the same cycle (about 600 ps)
+
+Leaf queue
+~~~~~~~~~~
+
+The leaf queue reads its head group into a front register one cycle before
+the pick: the front register holds the group at the head, with the mask of
+leaves still to send, so the pick and the offset sum start at a flop. The
+prefix sum of the line counts below each leaf is formed from the front
+register's fields alone. A leaf request therefore leaves one cycle later than
+at Release 1.3 after its hit result is taken, and the queue still sends one
+request a cycle while its head group has leaves left and the primitive unit
+gives credits. The ray's leaf flag drops when its last leaf request enters the
+leaf request register, as before, so the done record still follows the ray's
+last leaf request by at least one cycle (interface, Rays and records). The
+front register is a copy: the group keeps its place in the queue until its
+last leaf is picked, so the leaf tag of a ray never points at a place that a
+new group has taken. In the cycle that picks a group's last leaf the front
+register loads the next group (from the add bus when the queue holds no
+other), so groups follow one another without an idle cycle. The queue's full
+flag and the hit path's late add decision are unchanged.
+
+Miss CAM
+~~~~~~~~
+
+The miss CAM looks a miss up over three cycles instead of two. Stage 1
+compares the line with every open entry. Stage 2 requalifies the match
+against the entries' open bits and against the allocations still in flight,
+and registers whether the miss matched and on which entry. Stage 3 acts: it
+adds a waiter to the matched entry, or allocates the free entry picked a
+cycle ahead and queues its AR, or parks the ray, and it drives the miss
+response. The free pick is made as at Release 1.3, once with and once without
+the entry that stage 3 takes in the same cycle, since only stage 3
+allocates.
+
+Stage 2 compares its line with the two allocations that it cannot yet see
+in the table: the one that stage 3 makes in the same cycle and the one made
+in the cycle before. Two or three misses on one line, one to three cycles
+apart, therefore give one allocation and waiters on it. An entry is not freed
+while stage 2 or stage 3 holds a match on it, so a match that stage 2 has
+registered is still valid in stage 3 and needs no third requalification.
+Every miss ends in exactly one of a read, a join or a park, as the counters
+``MISSES``, ``MERGES`` and ``PARKS`` of the register port state. The CAM counts
+as busy for the invalidate's drain while any of its three stages holds a miss.
+A miss answers one cycle later than at Release 1.3. The parked queue, the wake
+rule and the error rule are unchanged.
+
+The testbench's fill runs report bank duty under the assumption that a bank
+read comes 4 cycles before its line and 5 before its AR. With the third CAM
+cycle a miss's AR leaves one cycle later, so the AR-based figures of those
+runs are skewed by a cycle. No goal reads them, and the records say so where
+they are reported.
+
+Delivery lookup
+~~~~~~~~~~~~~~~
+
+The top sends the fill entry of a delivery one cycle ahead of its line on a
+new narrow partition port, ``dlv_valid`` with ``dlv_entry`` (6 bits), from a
+copy of the fill scheduler's registered choice for each slice, placed beside
+that slice's return register at the spine centre. In that cycle the slice
+compares ``dlv_entry`` with the waiting entry of every slot and registers the
+25-bit match. When the line arrives on the return port in the next cycle as a
+delivery, the slice picks the lowest slot of the registered match, leaving out
+the slot that a delivery took in the cycle before, and loads the node-line
+register and clears that slot's waiting flag, all from flops. ``ret_entry`` is
+no longer needed and is removed from the partition interface.
+
+Two deliveries on one entry for one slice in successive cycles therefore go
+to two rays: the second match was taken while the first ray still waited, and
+the first ray's slot, registered as it was picked, is left out. A wait answer
+reaches the slice at least one cycle before the ``dlv_valid`` of any delivery
+to its ray. The answer leaves stage 3 in the cycle in which the table adds the
+waiter, the scheduler can choose the delivery one cycle later at the earliest,
+and ``dlv_valid`` follows one cycle after that, by which time the slot's
+waiting flag and entry are set. This is an assertion of the unit's own
+testbench, not extra logic.
+
+The match register loads in every cycle, so a ``dlv_valid`` that the top sent
+just before a reset, whose line never comes, leaves nothing behind. The top's
+reset ends two cycles before the slices' (Clocking, reset and test), and the
+return registers are cleared with the top's. Install and hit returns do not
+use the match.
+
+The hit path
+~~~~~~~~~~~~
+
+No stage goes into the hit path (edges 0 to 10). The line still leaves at
+edge 10, the credit loop keeps its 12 credits, child pick and offset stay in
+two cycles (edges 2 to 3), each bank's tag compare stays in the tag read's
+cycle (edge 7), and ``RAYS`` stays 25. Should a stage ever be needed there,
+it goes before the node-line credit is taken, and ``RAYS`` becomes 27, not
+26: the testbench's box-test unit answers in 15 or 16 cycles by the parity of
+the line's content, so an odd hit-to-line count makes every loop 27 cycles
+(Design review, finding 15).
+
+The install select (the fill scheduler's candidate, ``ready_delay`` and
+``rvalid_q`` into the lookup register's ``lk_line``) is closed by the
+threshold and placement, not by a stage: a registered select would put the
+install's line into the return register a cycle after the bank-hit check that
+keeps that register free, where a hit for the same slice can take it (Design
+review, finding 17).
+
+Partition interface and budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice gains ``dlv_valid`` and ``dlv_entry`` (inputs, a budget group of
+their own, with pins beside the return port) and loses ``ret_entry``. Every crossing still runs
+from a flop on one side to a flop or SRAM pin on the other, and has the
+period less the setup uncertainty, 970 ps. The top's share of each group is
+set from the top's placed timing at 1.000 ns: the latest arrival of the
+group's slice pins from the top's launching flops (inputs of the slice), or
+the earliest required time at the top's capturing flops (outputs of the
+slice), counted from the slices' mean clock arrival, rounded up to a whole
+percent of the period with at least 3% of it left for the wire that routing
+adds. The slice keeps the rest. The first placement of each level starts
+from Release 1.3's shares, and one iteration sets them from the top's placed
+timing. The table in Partition budgets gives each group's share and its
+derivation.
+
+Threshold plan
+~~~~~~~~~~~~~~
+
+Synthesis and repair choose each cell's threshold by cost, with SLVT priced
+by its leakage. SLVT may go on the cells of paths that fail at SS after
+placement: the classes of the profile that close with SLVT on their own cells
+(the request credits, the ray state into the treelet lookup, the miss
+response into the waiting flags, the install select, the top's request
+crossbar and return multiplexer), and whatever placed timing shows next.
+Clock buffers, clock gates and the flops' clock pins keep their threshold,
+so the tree does not move with leakage. SLVT cells leak about ten times their
+RVT twins at SS, so the share is watched per level and for the block
+against the 32% cap, leakage at SS in the power runs, and hold at FF, where
+SLVT cells are fastest. The drop is measured with their leakage in.
+
+Clocking
+~~~~~~~~
+
+The clock trees stay as built for Release 1.3: the top's trunk and matched
+branches, the slices' own trees, SRAM clock pins on the register tree. The
+insertion limit (595 ps) and skew (100 ps) are unchanged, and the block's
+mean insertion stays near Release 1.3's, since the box-test units and the L1
+are clocked to match it. Port registers stay within 50 ps (5% of 1.000 ns)
+of their level's mean arrival. Flat skew aims at Release 1.0's 64.5 ps (SS)
+and 44.1 ps (FF). Routed clock nets keep their non-default rule's width and
+spacing.
 
 Hit path
 --------
