@@ -137,8 +137,9 @@ module node_addresser (
     wire [3:0] ret_valid;
     wire [7:0] ret_kind;
     wire [19:0] ret_slot;
-    wire [23:0] ret_entry;
     wire [2047:0] ret_data;
+    wire [3:0] dlv_valid;
+    wire [23:0] dlv_entry;
     wire [3:0] mrsp_valid;
     wire [7:0] mrsp_kind;
     wire [19:0] mrsp_slot;
@@ -412,7 +413,6 @@ module node_addresser (
     wire [3:0] hit_for;
     wire [3:0] fill_select;
     wire [7:0] fill_kind;
-    wire [5:0] fill_entry;
     wire [511:0] fill_data;
 
     top_return_xbar u_return (
@@ -424,13 +424,11 @@ module node_addresser (
         .bank_data(bank_data),
         .fill_select(fill_select),
         .fill_kind(fill_kind),
-        .fill_entry(fill_entry),
         .fill_data(fill_data),
         .hit_for(hit_for),
         .ret_valid(ret_valid),
         .ret_kind(ret_kind),
         .ret_slot(ret_slot),
-        .ret_entry(ret_entry),
         .ret_data(ret_data)
     );
 
@@ -663,7 +661,8 @@ module node_addresser (
         .error_send(error_send),
         .fill_select(fill_select),
         .fill_kind(fill_kind),
-        .fill_entry(fill_entry),
+        .dlv_valid(dlv_valid),
+        .dlv_entry(dlv_entry),
         .slice_hold(slice_hold)
     );
 
@@ -778,8 +777,9 @@ module node_addresser (
         .ret_valid(ret_valid[0]),
         .ret_kind(ret_kind[1:0]),
         .ret_slot(ret_slot[4:0]),
-        .ret_entry(ret_entry[5:0]),
         .ret_data(ret_data[511:0]),
+        .dlv_valid(dlv_valid[0]),
+        .dlv_entry(dlv_entry[5:0]),
         .mrsp_valid(mrsp_valid[0]),
         .mrsp_kind(mrsp_kind[1:0]),
         .mrsp_slot(mrsp_slot[4:0]),
@@ -853,8 +853,9 @@ module node_addresser (
         .ret_valid(ret_valid[1]),
         .ret_kind(ret_kind[3:2]),
         .ret_slot(ret_slot[9:5]),
-        .ret_entry(ret_entry[11:6]),
         .ret_data(ret_data[1023:512]),
+        .dlv_valid(dlv_valid[1]),
+        .dlv_entry(dlv_entry[11:6]),
         .mrsp_valid(mrsp_valid[1]),
         .mrsp_kind(mrsp_kind[3:2]),
         .mrsp_slot(mrsp_slot[9:5]),
@@ -928,8 +929,9 @@ module node_addresser (
         .ret_valid(ret_valid[2]),
         .ret_kind(ret_kind[5:4]),
         .ret_slot(ret_slot[14:10]),
-        .ret_entry(ret_entry[17:12]),
         .ret_data(ret_data[1535:1024]),
+        .dlv_valid(dlv_valid[2]),
+        .dlv_entry(dlv_entry[17:12]),
         .mrsp_valid(mrsp_valid[2]),
         .mrsp_kind(mrsp_kind[5:4]),
         .mrsp_slot(mrsp_slot[14:10]),
@@ -1003,8 +1005,9 @@ module node_addresser (
         .ret_valid(ret_valid[3]),
         .ret_kind(ret_kind[7:6]),
         .ret_slot(ret_slot[19:15]),
-        .ret_entry(ret_entry[23:18]),
         .ret_data(ret_data[2047:1536]),
+        .dlv_valid(dlv_valid[3]),
+        .dlv_entry(dlv_entry[23:18]),
         .mrsp_valid(mrsp_valid[3]),
         .mrsp_kind(mrsp_kind[7:6]),
         .mrsp_slot(mrsp_slot[19:15]),

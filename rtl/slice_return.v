@@ -8,8 +8,9 @@ module slice_return (
     input ret_valid,
     input [1:0] ret_kind,
     input [`SLOT_BITS-1:0] ret_slot,
-    input [5:0] ret_entry,
     input [511:0] ret_data,
+    input dlv_valid,
+    input [5:0] dlv_entry,
 
     input [`RAYS-1:0] waiting,
     input [`RAYS*6-1:0] entry,
@@ -42,8 +43,11 @@ module slice_return (
     wire [9:0] ray_of [0:CODES-1];
     wire [6:0] treelet_of [0:CODES-1];
     wire [6:0] flight_treelet_of [0:CODES-1];
-    wire [RAYS-1:0] match;
     wire [RAYS-1:0] line_onehot;
+    wire [RAYS-1:0] match;
+    reg [RAYS-1:0] matched;
+    reg [RAYS-1:0] taken;
+    wire [RAYS-1:0] candidates;
     wire [RAYS-1:0] first;
     wire first_found;
     wire [`SLOT_BITS-1:0] first_slot;
@@ -65,19 +69,37 @@ module slice_return (
 
     generate
         for (slot = 0; slot < RAYS; slot = slot + 1) begin : g_view
-            assign match[slot] = waiting[slot] & (entry[slot * 6 +: 6] == ret_entry);
+            assign match[slot] = dlv_valid & waiting[slot] & (entry[slot * 6 +: 6] == dlv_entry);
             assign line_onehot[slot] = bt_line_slot == slot;
-            assign first[slot] = first_found & (first_slot == slot);
         end
     endgenerate
 
+    // delivery lookup, a cycle ahead of the line
+    // The match register has no reset and loads in every cycle, so a lookup
+    // whose line never comes is dropped a cycle later.
+    always @(posedge clk) begin
+        matched <= match;
+        taken <= deliver;
+    end
+
+    // the ray served by the previous line still waited when the match was
+    // taken, so it is left out
+    assign candidates = matched & ~taken;
+
     // a delivery goes to the lowest slot waiting on its entry
+    slice_lowest #(
+        .WIDTH(RAYS)
+    ) u_lowest (
+        .request(candidates),
+        .grant(first)
+    );
+
     slice_first #(
         .WIDTH(RAYS),
         .BITS(`SLOT_BITS),
         .DATA(10)
     ) u_first (
-        .request(match),
+        .request(candidates),
         .data(ray),
         .found(first_found),
         .index(first_slot),

@@ -27,7 +27,8 @@ module top_fill_scheduler (
     output [3:0] error_send,
     output reg [3:0] fill_select,
     output reg [7:0] fill_kind,
-    output reg [5:0] fill_entry,
+    output reg [3:0] dlv_valid,
+    output reg [23:0] dlv_entry,
     output reg [3:0] slice_hold
 );
 
@@ -199,6 +200,7 @@ module top_fill_scheduler (
             candidate_pointer <= 6'd0;
             error_valid <= 1'b0;
             fill_select <= 4'd0;
+            dlv_valid <= 4'd0;
             slice_hold <= 4'd0;
             hold_delay1 <= 4'd0;
             hold_delay2 <= 4'd0;
@@ -212,6 +214,12 @@ module top_fill_scheduler (
                 candidate_pointer <= serve_entry + 6'd1;
             end
             fill_select <= install_go | deliver;
+
+            // a delivery is announced to its slice a cycle ahead of its
+            // line, from a copy for each slice that is placed beside that
+            // slice's return register
+            dlv_valid <= deliver;
+
             slice_hold <= blocked & ~slice_hold & ~hold_delay1 & ~hold_delay2;
             hold_delay1 <= slice_hold;
             hold_delay2 <= hold_delay1;
@@ -224,9 +232,9 @@ module top_fill_scheduler (
     always @(posedge clk) begin
         candidate <= work_entry;
         error_candidate <= failed_entry;
-        fill_entry <= serve_entry;
         for (i = 0; i < 4; i = i + 1) begin
             fill_kind[2 * i +: 2] <= install_go[i] ? INSTALL : DELIVERY;
+            dlv_entry[6 * i +: 6] <= serve_entry;
         end
     end
 

@@ -7,19 +7,16 @@ module top_return_xbar (
     input [2047:0] bank_data,
     input [3:0] fill_select,
     input [7:0] fill_kind,
-    input [5:0] fill_entry,
     input [511:0] fill_data,
     output [3:0] hit_for,
     output reg [3:0] ret_valid,
     output reg [7:0] ret_kind,
     output reg [19:0] ret_slot,
-    output [23:0] ret_entry,
     output [2047:0] ret_data
 );
 
     // a hit flag now means the bank output holds that hit in the next cycle
     reg [3:0] hit_select [0:3];
-    reg [5:0] entry;
     reg [2047:0] ret_data_n;
     wire [15:0] hit_from;
 
@@ -73,12 +70,10 @@ module top_return_xbar (
             ret_slot[5 * i +: 5] <= slot_next[i];
             ret_data_n[512 * i +: 512] <= ~data_next[i];
         end
-        entry <= fill_entry;
     end
 
     // the library's flops have only an inverted output, so the data are
     // stored inverted and no inverter sits between flop and slice pin
-    assign ret_entry = {4{entry}};
     assign ret_data = ~ret_data_n;
 
 endmodule
