@@ -15,6 +15,10 @@ if {$mode ne "shift"} {
   # lookup and return registers at the spine centre, edges 5 and 9
   budget $outside [share 0.27] {lk_* ret_*}
 
+  # delivery lookup from the copies beside the return registers, a cycle
+  # ahead of the line
+  budget $outside [share 0.27] {dlv_valid dlv_entry}
+
   # dispatch, treelet table, leaf pipeline and credits
   budget $outside [share 0.36] {rst_n link_up start_valid start_ray start_treelet start_root done_credit
     leaf_credit tl_req_credit tl_rsp_* req_credit mrsp_* inv_start}

@@ -69,6 +69,11 @@ modes = ["func", "capture"]
 input_ns = [0.0, 0.300]
 
 [[timing.port]]
+name = ["dlv_valid", "dlv_entry"]
+modes = ["func", "capture"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
 name = ["scan_*", "test_mode"]
 modes = ["func", "capture"]
 input_pct = [0, 50]

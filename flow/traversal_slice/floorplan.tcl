@@ -39,11 +39,12 @@ foreach inst $stack orient {MY R0} {
 
 # pins
 # Box-test ports on the north edge. On the south (spine) edge, the bank's
-# output and the return port take the eastern half, the request, lookup and
-# miss ports lie next to the middle and the slower links further west.
+# output, the return port and its delivery lookup take the eastern half, the
+# request, lookup and miss ports lie next to the middle and the slower links
+# further west.
 set middle [expr {[microns [[$block getDieArea] xMax]] / 2}]
 set_io_pin_constraint -pin_names [ports_matching bt_*] -region top:*
-set_io_pin_constraint -pin_names [ports_matching {bank_valid bank_src* bank_slot* bank_data* ret_*}] \
+set_io_pin_constraint -pin_names [ports_matching {bank_valid bank_src* bank_slot* bank_data* ret_* dlv_valid dlv_entry*}] \
   -region bottom:[expr {$middle + 2}]-[expr {$core_right - 1}]
 set_io_pin_constraint -pin_names [ports_matching {req_* lk_* miss_* bank_hit_*}] \
   -region bottom:[expr {$middle - 36}]-[expr {$middle - 2}]
