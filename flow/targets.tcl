@@ -173,10 +173,10 @@ foreach bterm [$block getBTerms] {
   set pins($name) $box
 }
 
-# bank output and return ports
+# bank output, return and delivery lookup ports
 if {$module eq "traversal_slice"} {
   set middle [expr {([$die xMin] + [$die xMax]) / 2}]
-  foreach name [ports_matching {bank_valid bank_src* bank_slot* bank_data* ret_*}] {
+  foreach name [ports_matching {bank_valid bank_src* bank_slot* bank_data* ret_* dlv_valid dlv_entry*}] {
     if {[info exists pins($name)] && [$pins($name) xMin] < $middle} {
       dict lappend wrong "west of the middle of the south edge" $name
     }
