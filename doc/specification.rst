@@ -406,6 +406,14 @@ a slice in one cycle. The top starts an install or a fill-buffer read for slice
 s only when the bank hit registers (edge 7) show that no hit for slice s will
 take that return register, so an install or a delivery is never displaced.
 
+A delivery is announced to its slice one cycle ahead of its line, on
+``dlv_valid`` with the fill entry on ``dlv_entry``, so that the slice can look
+up its waiting rays in that cycle (Delivery lookup). The two are driven from a
+copy of the fill scheduler's delivery choice for each slice, loaded in the
+cycle in which the choice is registered, and each copy is placed beside its
+slice's return register at the spine centre. The return register holds no
+entry.
+
 Fill buffer and misses
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -553,7 +561,12 @@ block under the names ``bt_*`` (without the slice number), and these.
    * - ``ret_valid``
      - in
      - 1
-     - return (edge 9), with ``ret_kind`` (2: 0 hit, 1 delivery, 2 install), ``ret_slot`` (5), ``ret_entry`` (6), ``ret_data`` (512)
+     - return (edge 9), with ``ret_kind`` (2: 0 hit, 1 delivery, 2 install), ``ret_slot`` (5), ``ret_data`` (512)
+   * - ``dlv_valid``
+     - in
+     - 1
+     - a delivery's line comes on the return port in the next cycle, with
+       ``dlv_entry`` (6), its fill entry
    * - ``mrsp_valid``
      - in
      - 1
@@ -575,13 +588,15 @@ block under the names ``bt_*`` (without the slice number), and these.
      - 1
      - a stack overflow, for the counter
 
-A hit return names its ray by slot. A fill delivery names the fill entry, and
-the slice sends the line for one of its rays waiting on that entry (the lowest
-slot). A miss response of kind wait or park names the slot, and for wait the
-entry too. A wake names the slot. An error names the entry, and ends one ray
+A hit return names its ray by slot. A fill delivery names the fill entry on
+``dlv_entry`` one cycle ahead of its line, and the slice sends the line for one
+of its rays waiting on that entry (the lowest slot, less the ray that a
+delivery took in the cycle before). A miss response of kind wait or park names
+the slot, and for wait the entry too. A wake names the slot. An error names the entry, and ends one ray
 waiting on it. The top sends one delivery or one error for each waiter that a
 slice has on the entry, and the wait answer for a ray always reaches the slice
-at least one cycle before any delivery or error for it.
+at least one cycle before the ``dlv_valid`` of any delivery to it and before
+any error for it.
 
 A descriptor answer with the valid bit clear ends the ray once its outstanding
 hit result, if any, has arrived. That result is dropped without leaf requests
@@ -760,7 +775,8 @@ the hit path and the node-line register.
    * - north, whole edge
      - ``bt_*``
    * - south, eastern half
-     - ``bank_valid``, ``bank_src``, ``bank_slot``, ``bank_data``, ``ret_*``
+     - ``bank_valid``, ``bank_src``, ``bank_slot``, ``bank_data``, ``ret_*``,
+       ``dlv_valid``, ``dlv_entry``
    * - south, middle
      - ``clk``
    * - south, 36 um west of the middle
@@ -770,8 +786,9 @@ the hit path and the node-line register.
        ``mrsp_*``, ``dlv_credit``, ``inv_*``, ``overflow_event``, ``scan_*``,
        ``test_mode``
 
-Pins on the south edge may stand on adjacent M5 tracks, because the bank and
-return ports bring 1,046 pins to about 80 um of edge.
+Pins on the south edge may stand on adjacent M5 tracks, because the bank
+output, the return port and the delivery lookup bring 1,047 pins to about
+80 um of edge.
 
 Top
 ~~~
@@ -1235,8 +1252,15 @@ at the slice's registers, and the slice keeps the rest.
      - 300
      - 781
      - from the return register at the spine centre. The line crosses the
-       slice to the node-line register, a delivery looks up the lowest
-       waiting slot, and an install feeds the data SRAMs
+       slice to the node-line register, a delivery picks the lowest slot of
+       its registered match, and an install feeds the data SRAMs
+   * - ``dlv_valid``, ``dlv_entry`` (edges 8 to 9)
+     - in
+     - 300
+     - 781
+     - from the delivery copies beside the return registers. In the slice
+       the entry is compared with every slot's waiting entry and the 25-bit
+       match is registered
    * - other inputs (``rst_n``, ``link_up``, ray start, credits, ``tl_rsp_*``,
        ``mrsp_*``, ``inv_start``)
      - in
