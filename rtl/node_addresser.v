@@ -474,6 +474,7 @@ module node_addresser (
     wire alloc_valid;
     wire [33:0] alloc_line;
     wire add_valid;
+    wire [63:0] entry_held;
     wire address_space;
 
     top_miss_cam u_cam (
@@ -497,7 +498,8 @@ module node_addresser (
         .result_park(result_park),
         .alloc_valid(alloc_valid),
         .alloc_line(alloc_line),
-        .add_valid(add_valid)
+        .add_valid(add_valid),
+        .held(entry_held)
     );
 
     assign merge_event = add_valid;
@@ -577,6 +579,7 @@ module node_addresser (
         .alloc_valid(alloc_valid),
         .add_valid(add_valid),
         .result_entry(result_entry),
+        .held(entry_held),
         .result_slice(result_slice),
         .alloc_line(alloc_line),
         .beat_valid(stored_valid),

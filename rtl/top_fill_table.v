@@ -5,6 +5,7 @@ module top_fill_table (
     input alloc_valid,
     input add_valid,
     input [5:0] result_entry,
+    input [63:0] held,
     input [1:0] result_slice,
     input [33:0] alloc_line,
     input beat_valid,
@@ -51,9 +52,11 @@ module top_fill_table (
             assign added = joined & (result_entry == e);
             assign looked_up = lookup_entry == e;
 
-            // a slice stops waiting on the entry when the last of its rays
-            // is served; a miss that joins in this cycle keeps the entry
-            assign finished = entry_valid & (entry_failed | (entry_arrived & entry_installed)) & (entry_waiting == 4'd0) & ~added;
+            // A slice stops waiting on the entry when the last of its rays
+            // is served. The finish waits while a miss in the CAM's stage 2
+            // or 3 holds a match on the entry, and comes in a later cycle
+            // because it is a level, not an event.
+            assign finished = entry_valid & (entry_failed | (entry_arrived & entry_installed)) & (entry_waiting == 4'd0) & ~held[e];
 
             always @(posedge clk) begin
                 if (!rst_n) begin

@@ -19,7 +19,8 @@ module top_miss_cam (
     output result_park,
     output alloc_valid,
     output [33:0] alloc_line,
-    output add_valid
+    output add_valid,
+    output [63:0] held
 );
 
     // the pipeline waits while the read address queue is full, so that every
@@ -91,19 +92,8 @@ module top_miss_cam (
         end
     endgenerate
 
-    // stage 2: requalify, take the previous allocation into account, decide
-    reg second_valid;
-    reg [33:0] second_line;
-    reg [1:0] second_src;
-    reg [4:0] second_slot;
-    reg [63:0] second_match;
-    reg last_alloc_valid;
-    reg [33:0] last_alloc_line;
-    reg [5:0] last_alloc_entry;
-    wire [63:0] still_open;
-    wire [5:0] match_entry;
-    wire bypass;
-    wire matched;
+    // free entry for the next allocation, picked a cycle ahead, once with and
+    // once without the entry that stage 3 takes in this cycle
     reg [5:0] free_entry;
     reg free_any;
     wire [63:0] free_now;
@@ -113,40 +103,6 @@ module top_miss_cam (
     wire [5:0] entry_now;
     wire [5:0] entry_later;
 
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            second_valid <= 1'b0;
-            last_alloc_valid <= 1'b0;
-        end else if (advance) begin
-            second_valid <= first_valid;
-            last_alloc_valid <= alloc_valid;
-        end
-    end
-
-    always @(posedge stage_clock) begin
-        second_line <= first_line;
-        second_src <= first_src;
-        second_slot <= first_slot;
-        second_match <= stage_one_match;
-        last_alloc_line <= second_line;
-        last_alloc_entry <= free_entry;
-    end
-
-    // an entry freed since stage 1 no longer counts as a match
-    assign still_open = second_match & entry_open;
-    assign bypass = last_alloc_valid & (last_alloc_line == second_line);
-    assign matched = (|still_open) | bypass;
-
-    top_encode #(
-        .WIDTH(64),
-        .BITS(6)
-    ) u_match_encode (
-        .onehot(still_open),
-        .index(match_entry)
-    );
-
-    // the free entry for the next allocation is picked a cycle ahead, once
-    // with and once without the entry that this cycle may take
     assign free_now = ~entry_valid;
     assign free_later = ~entry_valid & ~({63'd0, 1'b1} << free_entry);
 
@@ -193,16 +149,88 @@ module top_miss_cam (
         end
     end
 
-    assign result_valid = advance & second_valid;
-    assign add_valid = result_valid & matched;
-    assign alloc_valid = result_valid & ~matched & free_any;
-    assign alloc_line = second_line;
+    // stage 2: requalify against the open bits and the allocations in flight
+    reg second_valid;
+    reg [33:0] second_line;
+    reg [1:0] second_src;
+    reg [4:0] second_slot;
+    reg [63:0] second_match;
+    reg second_as_third;
+    reg second_after_last;
+    reg [5:0] last_alloc_entry;
+    wire [63:0] still_open;
+    wire [5:0] open_entry;
+    wire join_now;
+    wire join_last;
 
-    assign result_slice = second_src;
-    assign result_slot = second_slot;
-    assign result_park = ~matched & ~free_any;
-    assign result_entry = bypass ? last_alloc_entry : (matched ? match_entry : free_entry);
+    // stage 3: add a waiter, allocate or park
+    reg third_valid;
+    reg [33:0] third_line;
+    reg [1:0] third_src;
+    reg [4:0] third_slot;
+    reg third_matched;
+    reg [5:0] third_entry;
 
-    assign busy = first_valid | second_valid;
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            second_valid <= 1'b0;
+            second_as_third <= 1'b0;
+            second_after_last <= 1'b0;
+            third_valid <= 1'b0;
+        end else if (advance) begin
+            second_valid <= first_valid;
+            second_as_third <= first_valid & second_valid & (first_line == second_line);
+            second_after_last <= first_valid & alloc_valid & (first_line == third_line);
+            third_valid <= second_valid;
+        end
+    end
+
+    always @(posedge stage_clock) begin
+        second_line <= first_line;
+        second_src <= first_src;
+        second_slot <= first_slot;
+        second_match <= stage_one_match;
+        last_alloc_entry <= free_entry;
+        third_line <= second_line;
+        third_src <= second_src;
+        third_slot <= second_slot;
+        third_matched <= (|still_open) | join_now | join_last;
+        third_entry <= join_last ? last_alloc_entry : (join_now ? free_entry : open_entry);
+    end
+
+    // The line compares with the two allocations in flight are made a stage
+    // early, between the registers that meet in stage 2 at the next advance,
+    // so that stage 2 starts from flops.
+    assign still_open = second_match & entry_open;
+    assign join_now = second_as_third & alloc_valid;
+    assign join_last = second_after_last;
+
+    top_encode #(
+        .WIDTH(64),
+        .BITS(6)
+    ) u_match_encode (
+        .onehot(still_open),
+        .index(open_entry)
+    );
+
+    // entries that stage 2 or 3 will join stay allocated until the join
+    wire [63:0] third_onehot;
+    wire [63:0] last_onehot;
+
+    assign third_onehot = {63'd0, third_valid & third_matched} << third_entry;
+    assign last_onehot = {63'd0, second_valid & join_last} << last_alloc_entry;
+    assign held = ({64{second_valid}} & still_open) | last_onehot | third_onehot;
+
+    assign result_valid = advance & third_valid;
+    assign add_valid = result_valid & third_matched;
+    assign alloc_valid = result_valid & ~third_matched & free_any;
+    assign alloc_line = third_line;
+
+    assign result_slice = third_src;
+    assign result_slot = third_slot;
+    assign result_park = ~third_matched & ~free_any;
+    assign result_entry = third_matched ? third_entry : free_entry;
+
+    assign busy = first_valid | second_valid | third_valid;
 
 endmodule
