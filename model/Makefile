@@ -52,6 +52,9 @@ $(eval $(call counterexample,no_requalify,bank_pipeline,REQUALIFY ERROR_BEATS,wa
 $(eval $(call counterexample,no_requalify_error,bank_pipeline,REQUALIFY,waiter added to a free entry))
 $(eval $(call counterexample,no_bypass,bank_pipeline,BYPASS,a line in at most one fill entry))
 $(eval $(call counterexample,wake_on_free,bank_pipeline,WAKE_WHILE_FREE,deadlock))
+$(eval $(call counterexample,no_bypass_third,bank_pipeline,BYPASS_THIRD,a line in at most one fill entry))
+$(eval $(call counterexample,no_hold,bank_pipeline,HOLD,a miss ends in exactly one outcome))
+$(eval $(call counterexample,pick_with_taken,bank_pipeline,PICK_WITHOUT_TAKEN,entry allocated while valid))
 
 clean:
 	rm -rf $(BUILD)

@@ -10,6 +10,9 @@ const
   -- design choices, each of which can be turned off to see its failure
   REQUALIFY: true;
   BYPASS: true;
+  BYPASS_THIRD: true;
+  HOLD: true;
+  PICK_WITHOUT_TAKEN: true;
   WAKE_WHILE_FREE: true;
 
   -- off only to show the install race without the shorter error case
@@ -71,6 +74,19 @@ type
     match: array [entry_t] of boolean;
   end;
 
+  third_stage_t: record
+    valid: boolean;
+    ray: ray_t;
+    line: line_t;
+    join: boolean;
+    entry: entry_t;
+  end;
+
+  free_pick_t: record
+    any: boolean;
+    entry: entry_t;
+  end;
+
   allocation_t: record
     valid: boolean;
     entry: entry_t;
@@ -104,6 +120,8 @@ var
   miss_count: 0 .. RAY_COUNT;
   miss_queue: array [0 .. RAY_COUNT - 1] of miss_t;
   cam_stage: cam_stage_t;
+  third_stage: third_stage_t;
+  free_pick: free_pick_t;
   last_allocation: allocation_t;
   entry: array [entry_t] of entry_record_t;
   parked_count: 0 .. RAY_COUNT;
@@ -179,6 +197,7 @@ begin
     & (forall r: ray_t do issued[r] = LOOKUPS_PER_RAY end)
     & (forall k: entry_t do !entry[k].valid end)
     & !compare_stage.valid & !install_stage.valid & !cam_stage.valid
+    & !third_stage.valid
     & miss_count = 0 & parked_count = 0;
 end;
 
@@ -220,6 +239,46 @@ begin
   undefine cam_stage.ray;
   undefine cam_stage.line;
   undefine cam_stage.match;
+end;
+
+procedure clear_third_stage();
+begin
+  third_stage.valid := false;
+  undefine third_stage.ray;
+  undefine third_stage.line;
+  undefine third_stage.join;
+  undefine third_stage.entry;
+end;
+
+-- a ray between its tag read and its miss answer is in exactly one place
+function places_of(r: ray_t): 0 .. RAY_COUNT + 3;
+var
+  n: 0 .. RAY_COUNT + 3;
+begin
+  n := 0;
+  if compare_stage.valid then
+    if compare_stage.ray = r then
+      n := n + 1;
+    end;
+  end;
+  for i: 0 .. RAY_COUNT - 1 do
+    if i < miss_count then
+      if miss_queue[i].ray = r then
+        n := n + 1;
+      end;
+    end;
+  end;
+  if cam_stage.valid then
+    if cam_stage.ray = r then
+      n := n + 1;
+    end;
+  end;
+  if third_stage.valid then
+    if third_stage.ray = r then
+      n := n + 1;
+    end;
+  end;
+  return n;
 end;
 
 procedure wake_oldest();
@@ -278,6 +337,9 @@ begin
   miss_count := 0;
   undefine miss_queue;
   clear_cam_stage();
+  clear_third_stage();
+  free_pick.any := false;
+  undefine free_pick.entry;
   clear_allocation();
   for k: entry_t do
     clear_entry(k);
@@ -366,11 +428,18 @@ ruleset op: operation_t; beat: beat_t; stall: boolean;
     deliver: array [slice_t] of boolean;
     was_parked: 0 .. RAY_COUNT;
     was_free: boolean;
-    decided: boolean;
+    was_valid: array [entry_t] of boolean;
+    acting: boolean;
+    third_join: boolean;
+    third_allocate: boolean;
+    third_wake: boolean;
+    outcomes: 0 .. 3;
     join: boolean;
-    allocate: boolean;
     target: entry_t;
+    held: array [entry_t] of boolean;
     next_cam: cam_stage_t;
+    next_third: third_stage_t;
+    next_pick: free_pick_t;
     next_compare: compare_stage_t;
     next_install: install_stage_t;
     next_allocation: allocation_t;
@@ -392,8 +461,16 @@ ruleset op: operation_t; beat: beat_t; stall: boolean;
     deliver[1] := deliver_1;
     was_parked := parked_count;
     was_free := exists e: entry_t do !entry[e].valid end;
+    for e: entry_t do
+      was_valid[e] := entry[e].valid;
+      held[e] := false;
+    end;
     undefine next_cam;
     next_cam.valid := false;
+    undefine next_third;
+    next_third.valid := false;
+    undefine next_pick;
+    next_pick.any := false;
     undefine next_compare;
     next_compare.valid := false;
     undefine next_install;
@@ -404,11 +481,30 @@ ruleset op: operation_t; beat: beat_t; stall: boolean;
       allocated[e] := false;
     end;
 
-    -- CAM stage 2 decision
-    decided := cam_stage.valid;
-    join := false;
-    allocate := false;
-    if decided then
+    -- CAM stage 3 decision, from its registers
+    acting := third_stage.valid;
+    third_join := false;
+    third_allocate := false;
+    third_wake := false;
+    if acting then
+      if third_stage.join then
+        if HOLD then
+          third_join := true;
+        elsif entry[third_stage.entry].valid then
+          third_join := true;
+        else
+          -- without the hold, a third requalification answers a lost match
+          -- with a wake
+          third_wake := true;
+        end;
+      elsif free_pick.any then
+        third_allocate := true;
+      end;
+    end;
+
+    -- CAM stage 2: requalify, compare with the allocations in flight
+    if cam_stage.valid then
+      join := false;
       for e: entry_t do
         if !join & cam_stage.match[e] then
           if !REQUALIFY then
@@ -430,12 +526,21 @@ ruleset op: operation_t; beat: beat_t; stall: boolean;
           cover "stage 2 joins the entry allocated in the previous cycle" true;
         end;
       end;
-      if !join then
-        for e: entry_t do
-          if !allocate & !entry[e].valid then
-            allocate := true;
-            target := e;
-          end;
+      if BYPASS_THIRD & !join & third_allocate then
+        if third_stage.line = cam_stage.line then
+          join := true;
+          target := free_pick.entry;
+          cover "stage 2 joins the entry that stage 3 allocates" true;
+        end;
+      end;
+      next_third.valid := true;
+      next_third.ray := cam_stage.ray;
+      next_third.line := cam_stage.line;
+      next_third.join := join;
+      if join then
+        next_third.entry := target;
+        if HOLD then
+          held[target] := true;
         end;
       end;
     end;
@@ -578,19 +683,24 @@ ruleset op: operation_t; beat: beat_t; stall: boolean;
       end;
     end;
 
-    -- CAM stage 2 result
+    -- CAM stage 3 result
     parking := false;
-    if decided then
-      miss_ray := cam_stage.ray;
-      miss_line := cam_stage.line;
+    if acting then
+      miss_ray := third_stage.ray;
+      miss_line := third_stage.line;
       s := slice_of(miss_ray);
-      if join then
+      outcomes := 0;
+      if third_join then
+        target := third_stage.entry;
         assert entry[target].valid "waiter added to a free entry";
         assert entry[target].line = miss_line "waiter added to an entry that holds another line";
         entry[target].waiters[s] := entry[target].waiters[s] + 1;
         ray[miss_ray].state := WAITING;
         ray[miss_ray].entry := target;
-      elsif allocate then
+        outcomes := outcomes + 1;
+      elsif third_allocate then
+        target := free_pick.entry;
+        assert !entry[target].valid "entry allocated while valid";
         allocated[target] := true;
         entry[target].valid := true;
         entry[target].line := miss_line;
@@ -601,6 +711,9 @@ ruleset op: operation_t; beat: beat_t; stall: boolean;
         next_allocation.line := miss_line;
         ray[miss_ray].state := WAITING;
         ray[miss_ray].entry := target;
+        outcomes := outcomes + 1;
+      elsif third_wake then
+        ray[miss_ray].state := WOKEN;
       else
         for p: ray_t do
           for i: 0 .. RAY_COUNT - 1 do
@@ -615,8 +728,10 @@ ruleset op: operation_t; beat: beat_t; stall: boolean;
         parked_count := parked_count + 1;
         ray[miss_ray].state := PARKED;
         parking := true;
+        outcomes := outcomes + 1;
         cover "two rays are parked" parked_count = 2;
       end;
+      assert outcomes = 1 "a miss ends in exactly one outcome";
     end;
 
     -- free entries whose install and deliveries are done
@@ -627,10 +742,14 @@ ruleset op: operation_t; beat: beat_t; stall: boolean;
             | entry[e].state = FAILED)
            & forall t: slice_t do entry[e].waiters[t] = 0 end
         then
-          cover "stage 1 matches an entry freed after its install in that cycle"
-            next_cam.valid & next_cam.match[e] & entry[e].state = FILLED;
-          clear_entry(e);
-          freed := freed + 1;
+          if held[e] then
+            cover "a match held in stage 2 defers a free" true;
+          else
+            cover "stage 1 matches an entry freed after its install in that cycle"
+              next_cam.valid & next_cam.match[e] & entry[e].state = FILLED;
+            clear_entry(e);
+            freed := freed + 1;
+          end;
         end;
       end;
     end;
@@ -656,6 +775,20 @@ ruleset op: operation_t; beat: beat_t; stall: boolean;
       end;
     end;
 
+    -- free pick for stage 3 in the next cycle, from the valid bits at the
+    -- start of this one
+    for e: entry_t do
+      if !next_pick.any & !was_valid[e] then
+        if !(PICK_WITHOUT_TAKEN & third_allocate) then
+          next_pick.any := true;
+          next_pick.entry := e;
+        elsif e != free_pick.entry then
+          next_pick.any := true;
+          next_pick.entry := e;
+        end;
+      end;
+    end;
+
     -- compare stage
     if compare_stage.valid then
       r := compare_stage.ray;
@@ -673,6 +806,8 @@ ruleset op: operation_t; beat: beat_t; stall: boolean;
     compare_stage := next_compare;
     install_stage := next_install;
     cam_stage := next_cam;
+    third_stage := next_third;
+    free_pick := next_pick;
     last_allocation := next_allocation;
   end;
 end;
@@ -710,3 +845,8 @@ invariant "waiter counts match the waiting rays"
 invariant "a cached copy is current while rays run"
   host_hold | invalidate = DRAINING
   | forall w: way_t do ways[w].valid -> ways[w].version = memory[ways[w].line] end;
+
+invariant "a ray is in one place from its tag read to its miss answer"
+  forall r: ray_t do
+    places_of(r) = (ray[r].state = BUSY ? 1 : 0)
+  end;
