@@ -413,14 +413,27 @@ The fill buffer has 64 entries of 512 bits in the two 64x256 SRAMs, one for
 each half line. Each entry is a miss-status register: line address, AXI state,
 install state, and a waiter count for each slice. Misses from the four banks
 enter per-bank miss queues and are looked up one a cycle in a 64-entry
-line-address CAM over two cycles. Stage 2 bypasses the previous cycle's
-allocation and requalifies the match against the entry's valid bit and
-address, so a match on an entry freed meanwhile counts as no match. A match
-adds a waiter. Otherwise a free entry is allocated and an AR issued with ARID
-equal to the entry. With no free entry the miss is parked in a queue of slice
-and slot, and whenever that queue is not empty and an entry is free, the
-oldest parked ray is woken and repeats its lookup. The slice learns each outcome
-on its miss-response port.
+line-address CAM over three cycles. Stage 1 compares the line with every open
+entry. Stage 2 requalifies the match against the entries' open bits, so a
+match on an entry freed meanwhile counts as no match, and also matches the two
+allocations that the table does not show yet: the one that stage 3 makes in
+the same cycle and the one made in the cycle before. Both line compares are
+made one stage early and registered as flags. Stage 2 registers only whether
+the miss matched and on which entry. Stage 3 acts on it. A match adds a
+waiter. Otherwise the free entry picked a cycle ahead is allocated and an AR
+issued with ARID equal to the entry. Only stage 3 allocates, and the free pick
+leaves out the entry that stage 3 takes in the same cycle. With no free entry
+the miss is parked in a queue of slice and slot, and whenever that queue is
+not empty and an entry is free, the oldest parked ray is woken and repeats its
+lookup. Stage 3 drives the outcome onto the slice's miss-response port.
+Every miss ends in exactly one of a read, a join or a park.
+
+An entry is not freed while stage 2 or stage 3 holds a match on it, so a match
+that stage 2 has registered is still valid when stage 3 adds the waiter. The
+hold only delays the free, because the free condition is a level that stays
+true until the entry is freed. The CAM counts as busy for the invalidate's
+drain while any of its three stages holds a miss. All three stages wait while
+the read-address queue is full.
 
 Each freed entry wakes the oldest parked ray. Because a woken ray whose repeated
 lookup hits takes no entry, the oldest parked ray is also woken when the parked
