@@ -588,21 +588,25 @@ flat-ir-faults: scripts/flat_ir.py
 .PHONY: scan-flush scan-flush-faults scan-capture scan-capture-faults flat-timing vt-share flat-ir
 .PHONY: flat-ir-power flat-ir-faults
 
-# timing profile at SS
-# The ten worst path classes of each level alone and of the flat design, in
-# func and capture modes, at the sign-off period and at 1.000 ns with every
-# port budget kept at its share of the period. Three sessions run side by
-# side, each on one thread.
+# timing profile
+# The ten worst path classes of each level alone and of the flat design, and
+# every failing endpoint by class, in func and capture modes at SS at the
+# committed core period, with hold at FF. TIMING_PROFILE_COMPARE adds other
+# periods at SS, each with the port budgets at their shares of it. Three
+# sessions run side by side, each on one thread.
 TIMING_PROFILE_DIR = $(BUILD_DIR)/timing_profile
 TIMING_PROFILE_VIEWS := flat top slice
 TIMING_PROFILE_MODES := func capture
 TIMING_PROFILE_RUN ?= timing-profile
+TIMING_PROFILE_PERIOD := $(shell sed -n 's/^set core_period \([0-9][0-9]*\)$$/\1/p' constraints/common.sdc)
+TIMING_PROFILE_COMPARE ?=
 
 timing-profile: THREADS = 1
-timing-profile: scripts/timing_profile.tcl scripts/timing_profile.py
+timing-profile: scripts/timing_profile.tcl scripts/timing_profile.py constraints/common.sdc
+	@test -n "$(TIMING_PROFILE_PERIOD)" || { echo "constraints/common.sdc: no core_period"; exit 1; }
 	@mkdir -p $(TIMING_PROFILE_DIR)
 	@rm -rf $(TIMING_PROFILE_DIR)/*.tsv $(TIMING_PROFILE_DIR)/*.txt $(TIMING_PROFILE_DIR)/*.rpt \
-	  $(TIMING_PROFILE_DIR)/constraints_*
+	  $(TIMING_PROFILE_DIR)/*.ports $(TIMING_PROFILE_DIR)/profile.rst $(TIMING_PROFILE_DIR)/constraints_*
 	@for level in $(LEVELS); do \
 	  LEVEL=$$level $(PNR) scripts/timing_profile.tcl > $(TIMING_PROFILE_DIR)/$$level.log 2>&1 \
 	    || { tail -20 $(TIMING_PROFILE_DIR)/$$level.log; exit 1; }; \
@@ -610,14 +614,15 @@ timing-profile: scripts/timing_profile.tcl scripts/timing_profile.py
 	done
 	@printf '%s\n' $(foreach view,$(TIMING_PROFILE_VIEWS),$(foreach mode,$(TIMING_PROFILE_MODES),$(view):$(mode))) \
 	| xargs -P 3 -I {} sh -c 'view=$${1%:*}; mode=$${1#*:}; \
-	  for period in 1111 1000; do \
-	    log=$(TIMING_PROFILE_DIR)/$${view}_$${mode}_$$period.log; \
-	    VIEW=$$view MODE=$$mode PERIOD=$$period $(PNR) scripts/timing_profile.tcl > $$log 2>&1 \
-	      && test -s $(TIMING_PROFILE_DIR)/$${view}_$${mode}_$$period.txt \
-	      || { echo "$$view $$mode $$period failed"; tail -5 $$log; exit 1; }; \
-	    tail -1 $$log; \
+	  for session in $(TIMING_PROFILE_PERIOD):SS $(TIMING_PROFILE_COMPARE:%=%:SS) $(TIMING_PROFILE_PERIOD):FF; do \
+	    period=$${session%:*}; corner=$${session#*:}; \
+	    tag=$${view}_$${mode}_$$period$$(test $$corner = FF && echo _hold); \
+	    VIEW=$$view MODE=$$mode PERIOD=$$period CORNER=$$corner $(PNR) scripts/timing_profile.tcl \
+	      > $(TIMING_PROFILE_DIR)/$$tag.log 2>&1 && test -s $(TIMING_PROFILE_DIR)/$$tag.txt \
+	      || { echo "$$tag failed"; tail -5 $(TIMING_PROFILE_DIR)/$$tag.log; exit 1; }; \
 	  done' sh {}
-	@RUN=$(TIMING_PROFILE_RUN) COMMIT=$$(git rev-parse --short HEAD 2>/dev/null) python3 scripts/timing_profile.py
+	@RUN=$(TIMING_PROFILE_RUN) PERIODS="$(TIMING_PROFILE_PERIOD) $(TIMING_PROFILE_COMPARE)" \
+	  COMMIT=$$(git rev-parse --short HEAD 2>/dev/null) python3 scripts/timing_profile.py
 
 .PHONY: timing-profile
 

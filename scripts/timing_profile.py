@@ -11,8 +11,8 @@ VIEWS = [
     ("flat", "Flat", "flat, both netlists"),
 ]
 MODES = ["func", "capture"]
-PERIODS = (1111, 1000)
-CHANGE = PERIODS[0] - PERIODS[1]
+LEVELS = {"slice": "traversal_slice", "top": "node_addresser", "flat": "node_addresser"}
+SUMMARY = re.compile(r" worst (\S+) ps, TNS (\S+) ps, (\d+) failing endpoints, parasitics (.*)$")
 
 
 def fail(message):
@@ -20,14 +20,25 @@ def fail(message):
     sys.exit(1)
 
 
-def read_rows(path):
+def read_table(path, allow_empty=False):
     if not path.is_file():
         fail(f"cannot read {path}")
     with path.open() as handle:
         rows = list(csv.DictReader(handle, delimiter="\t"))
-    if not rows:
+    if not rows and not allow_empty:
         fail(f"{path} holds no paths")
     return rows
+
+
+def read_summary(path):
+    if not path.is_file():
+        fail(f"cannot read {path}")
+    text = path.read_text().strip()
+    found = SUMMARY.search(text)
+    if not found:
+        fail(f"{path}: cannot parse '{text}'")
+    worst, total, failing, _ = found.groups()
+    return float(worst), float(total), int(failing), text
 
 
 def number(text):
@@ -39,12 +50,23 @@ def place(text):
     return f"``{unit}`` {register}" if unit != "port" else f"port ``{register}``"
 
 
+def class_places(text):
+    start, _, end = text.partition(" -> ")
+    if not end:
+        fail(f"cannot parse class '{text}'")
+    return place(start), place(end)
+
+
 def figure(value):
     return "" if value is None else f"{value:+.1f}"
 
 
 def plain(value):
     return "" if value is None else f"{value:.1f}"
+
+
+def nanoseconds(period):
+    return f"{period / 1000:.3f} ns"
 
 
 def port_delay(row):
@@ -68,23 +90,25 @@ def list_table(title, header, rows, widths=None):
     return lines
 
 
+def in_slvt(row):
+    return f"{figure(number(row['slvt_slack']))} ({row['slvt_cells']})"
+
+
+def failing_rows(path):
+    return [[*class_places(row["class"]), row["count"], figure(number(row["worst"]))]
+            for row in read_table(path, allow_empty=True)]
+
+
 def main():
     build = Path(os.environ.get("BUILD_DIR", "build")).resolve()
     results = build / "timing_profile"
     run = os.environ.get("RUN", "timing-profile")
     commit = os.environ.get("COMMIT", "")
-
-    pairs = []
-    budget_file = results / f"budgets_{PERIODS[1]}.txt"
-    if not budget_file.is_file():
-        fail(f"cannot read {budget_file}")
-    for line in budget_file.read_text().split("\n"):
-        if not line.strip():
-            continue
-        fields = line.split()
-        if len(fields) != 3:
-            fail(f"{budget_file}: cannot parse '{line}'")
-        pairs.append((int(fields[1]), int(fields[2])))
+    periods = [int(period) for period in os.environ.get("PERIODS", "").split()]
+    if not periods:
+        fail("no period given")
+    core = periods[0]
+    others = periods[1:]
 
     sources = {}
     for level in ("traversal_slice", "node_addresser"):
@@ -93,123 +117,133 @@ def main():
             fail(f"cannot read {source}")
         sources[level] = source.read_text().split()[1]
 
-    out = [f"Written by ``make timing-profile`` (``scripts/timing_profile.py``), run ``{run}``"
-           + (f" on ``{commit}``" if commit else "") + ". Parasitics at SS: slice "
-           + f"{sources['traversal_slice']}, top {sources['node_addresser']}. Times in ps.", ""]
-    checks = []
-    headline = []
-    failures = []
-
-    for view, heading, title in VIEWS:
-        tables = {}
+    missing = {}
+    for view, _, _ in VIEWS:
         for mode in MODES:
-            old = read_rows(results / f"{view}_{mode}_{PERIODS[0]}.tsv")
-            new = read_rows(results / f"{view}_{mode}_{PERIODS[1]}.tsv")
-            later = {row["class"]: row for row in new if row["rank"].startswith("was ")}
+            for tag in [f"{view}_{mode}_{period}" for period in periods] + [f"{view}_{mode}_{core}_hold"]:
+                ports = results / f"{tag}.ports"
+                if not ports.is_file():
+                    fail(f"cannot read {ports}")
+                missing.setdefault(LEVELS[view], set()).update(ports.read_text().split())
 
-            def in_slvt(row):
-                return f"{figure(number(row['slvt_slack']))} ({row['slvt_cells']})"
+    out = [f"Written by ``make timing-profile`` (``scripts/timing_profile.py``), run ``{run}``"
+           + (f" on ``{commit}``" if commit else "")
+           + f". Setup at SS at {nanoseconds(core)}"
+           + (" and " + ", ".join(nanoseconds(period) for period in others) if others else "")
+           + f", hold at FF at {nanoseconds(core)}. Parasitics: slice {sources['traversal_slice']}, "
+           + f"top {sources['node_addresser']}, the same at both corners. Times in ps.", ""]
+    lacking = [f"{level} {', '.join(f'``{port}``' for port in sorted(ports))}"
+               for level, ports in sorted(missing.items()) if ports]
+    if lacking:
+        out += ["The SDC names ports that the netlist lacks, so they carry no budget here: "
+                + "; ".join(lacking) + ".", ""]
 
-            ranked = [row for row in old if row["rank"].isdigit()]
-            srams = [row for row in old if row["rank"].startswith("sram ")]
+    sessions = []
+    holds = []
+    printed = []
+    for view, _, title in VIEWS:
+        for mode in MODES:
+            for period in periods:
+                worst, total, failing, text = read_summary(results / f"{view}_{mode}_{period}.txt")
+                sessions.append([title, mode, nanoseconds(period), figure(worst), plain(total), str(failing)])
+                printed.append(text)
+            worst, total, failing, text = read_summary(results / f"{view}_{mode}_{core}_hold.txt")
+            holds.append([title, mode, figure(worst), plain(total), str(failing)])
+            printed.append(text)
+    out += list_table("Setup at SS: worst slack, total negative slack and failing endpoints",
+                      ["View", "Mode", "Period", "Worst slack", "TNS", "Failing endpoints"],
+                      sessions, [30, 10, 10, 10, 12, 10])
+    out += list_table(f"Hold at FF at {nanoseconds(core)}",
+                      ["View", "Mode", "Worst hold slack", "TNS", "Failing endpoints"],
+                      holds, [30, 10, 10, 12, 10])
+
+    checks = 0
+    failures = []
+    for view, heading, title in VIEWS:
+        sections = {}
+        for mode in MODES:
+            rows = read_table(results / f"{view}_{mode}_{core}.tsv")
+            ranked = [row for row in rows if row["rank"].isdigit()]
+            srams = [row for row in rows if row["rank"].startswith("sram ")]
+            later = {}
+            for period in others:
+                later[period] = read_table(results / f"{view}_{mode}_{period}.tsv")
+
             body = []
-            mode_checks = []
             for row in ranked + srams:
-                if row["class"] not in later:
-                    fail(f"{view} {mode}: class {row['class']} missing at {PERIODS[1]} ps")
-                after = later[row["class"]]
-                slack = number(row["slack"])
-                scaled = number(after["slack"])
-                same = number(after["same_pins_slack"])
-                body.append([
-                    row["rank"].replace("sram ", "S"), place(row["start"]), place(row["end"]), row["depth"],
-                    plain(number(row["cells"])), plain(number(row["wires"])), figure(number(row["skew"])),
-                    plain(number(row["sram"])), figure(slack), figure(scaled), in_slvt(after),
-                ])
+                cells = [row["rank"].replace("sram ", "S"), place(row["start"]), place(row["end"]), row["depth"],
+                         plain(number(row["cells"])), plain(number(row["wires"])), figure(number(row["skew"])),
+                         plain(number(row["sram"])), figure(number(row["slack"]))]
+                for period in others:
+                    again = {entry["class"]: entry for entry in later[period] if entry["rank"].startswith("was ")}
+                    if row["class"] not in again:
+                        fail(f"{view} {mode}: class {row['class']} missing at {period} ps")
+                    after = again[row["class"]]
+                    cells.append(figure(number(after["slack"])))
 
-                # a port's budget change must show in the slack one for one
-                before = port_delay(row)
-                if before is not None:
-                    budget_change = before - port_delay(after)
-                    slack_change = slack - same
-                    expected = CHANGE - budget_change
-                    old_budget, new_budget = min(
-                        pairs, key=lambda pair: abs(pair[0] - before) + abs(pair[0] - pair[1] - budget_change))
-                    good = abs(slack_change - expected) <= 0.2 and \
-                        abs(old_budget - new_budget - budget_change) <= 0.2 and abs(old_budget - before) <= 3
-                    mode_checks.append([
-                        f"{view}, {mode}", f"{place(row['start'])} to {place(row['end'])}",
-                        f"{old_budget} to {new_budget} ps", plain(slack_change), plain(expected),
-                        "agrees" if good else "DISAGREES",
-                    ])
-                    if not good:
-                        failures.append(f"{view} {mode} {row['class']}: slack moved {slack_change:.1f} ps, "
-                                        f"expected {expected:.1f} ps")
-                elif abs((slack - same) - CHANGE) > 0.2:
-                    failures.append(f"{view} {mode} {row['class']}: slack moved {slack - same:.1f} ps, "
-                                    f"expected {CHANGE} ps")
+                    # the same pins must move by the period change less any budget change
+                    moved = number(after["same_pins_slack"]) - number(row["slack"])
+                    expected = period - core
+                    if port_delay(row) is not None:
+                        expected -= port_delay(after) - port_delay(row)
+                    checks += 1
+                    if abs(moved - expected) > 0.2:
+                        failures.append(f"{view} {mode} {row['class']}: slack moved {moved:.1f} ps at "
+                                        f"{period} ps, expected {expected:.1f} ps")
+                cells.append(in_slvt(row))
+                body.append(cells)
 
-            entering = [row for row in new if row["rank"].isdigit()
-                        and row["class"] not in {entry["class"] for entry in ranked}]
-            tables[mode] = (body, entering)
-            if mode == "func" or body != tables["func"][0]:
-                checks += mode_checks
-            if mode == "func":
-                worst_new = min(new, key=lambda row: number(row["slack"]))
-                headline.append(
-                    f"{view}: worst at {PERIODS[0]} ps {ranked[0]['class']} {number(ranked[0]['slack']):+.1f}, "
-                    f"at {PERIODS[1]} ps {worst_new['class']} {number(worst_new['slack']):+.1f}")
+            entering = {}
+            for period in others:
+                known = {entry["class"] for entry in ranked}
+                entering[period] = [entry for entry in later[period]
+                                    if entry["rank"].isdigit() and entry["class"] not in known]
+            setup = {period: failing_rows(results / f"{view}_{mode}_{period}.failing.tsv") for period in periods}
+            hold = failing_rows(results / f"{view}_{mode}_{core}_hold.failing.tsv")
+            sections[mode] = (body, entering, setup, hold)
 
         out += [heading, "~" * len(heading), ""]
         for mode in MODES:
-            body, entering = tables[mode]
-            if mode != "func" and tables[mode][0] == tables["func"][0] and \
-                    [row["class"] for row in entering] == [row["class"] for row in tables["func"][1]]:
-                out += [f"Capture mode gives the same classes and figures as func mode.", ""]
+            body, entering, setup, hold = sections[mode]
+            if mode != "func" and sections[mode] == sections["func"]:
+                out += ["Capture mode gives the same classes, figures and failing endpoints as func mode.", ""]
                 continue
             out += list_table(
                 f"{title}, {mode} mode, ten worst classes (S: worst launched by an SRAM)",
                 ["Rank", "Start", "End", "Cells between", "Cell delay", "Wire delay", "Skew", "SRAM access",
-                 f"Slack at {PERIODS[0] / 1000:.3f} ns", f"Slack at {PERIODS[1] / 1000:.3f} ns",
-                 f"At {PERIODS[1] / 1000:.3f} ns, those cells in SLVT (cells swapped)"],
-                body, [3, 20, 20, 6, 7, 7, 7, 7, 8, 8, 9])
-            if entering:
+                 f"Slack at {nanoseconds(core)}"] + [f"Slack at {nanoseconds(period)}" for period in others]
+                + ["Those cells in SLVT (cells swapped)"],
+                body, [3, 20, 20, 6, 7, 7, 7, 7, 8] + [8] * len(others) + [9])
+            for period in periods:
+                if setup[period]:
+                    out += list_table(
+                        f"{title}, {mode} mode, failing endpoints by path class at {nanoseconds(period)}",
+                        ["Start", "End", "Failing endpoints", "Worst slack"], setup[period], [40, 40, 10, 10])
+                else:
+                    out += [f"No endpoint fails setup in {mode} mode at {nanoseconds(period)}.", ""]
+            if hold:
                 out += list_table(
-                    f"{title}, {mode} mode, classes that enter the ten worst at {PERIODS[1] / 1000:.3f} ns",
-                    ["Rank there", "Start", "End", "Cells between", "Cell delay", "Wire delay", "Skew",
-                     f"Slack at {PERIODS[1] / 1000:.3f} ns", "Those cells in SLVT (cells swapped)"],
-                    [[row["rank"], place(row["start"]), place(row["end"]), row["depth"],
-                      plain(number(row["cells"])), plain(number(row["wires"])), figure(number(row["skew"])),
-                      figure(number(row["slack"])), in_slvt(row)] for row in entering],
-                    [5, 22, 22, 6, 7, 7, 7, 8, 9])
-
-    sessions = []
-    for view, heading, title in VIEWS:
-        for mode in MODES:
-            for period in PERIODS:
-                summary = results / f"{view}_{mode}_{period}.txt"
-                if not summary.is_file():
-                    fail(f"cannot read {summary}")
-                text = summary.read_text().strip()
-                found = re.search(r" worst (\S+) ps, TNS (\S+) ps, (\d+) failing endpoints, parasitics (.*)$", text)
-                if not found:
-                    fail(f"{summary}: cannot parse '{text}'")
-                worst, total, failing, origin = found.groups()
-                sessions.append([title, mode, f"{period / 1000:.3f}", f"{float(worst):+.1f}",
-                                 f"{float(total):.1f}", failing])
-    out += list_table("Each session: worst class, total negative slack and failing endpoints",
-                      ["View", "Mode", "Period (ns)", "Worst slack", "TNS", "Failing endpoints"],
-                      sessions, [30, 10, 10, 10, 12, 10])
-
-    out += list_table(
-        f"Port paths: slack lost between {PERIODS[0]} and {PERIODS[1]} ps on the same pins",
-        ["View and mode", "Path", "Budget", "Slack lost", f"{CHANGE} ps less the budget change", "Result"],
-        checks, [12, 40, 12, 10, 12, 10])
+                    f"{title}, {mode} mode, failing hold endpoints at FF by path class",
+                    ["Start", "End", "Failing endpoints", "Worst hold slack"], hold, [40, 40, 10, 10])
+            else:
+                out += [f"No endpoint fails hold at FF in {mode} mode.", ""]
+            for period in others:
+                if entering[period]:
+                    out += list_table(
+                        f"{title}, {mode} mode, classes that enter the ten worst at {nanoseconds(period)}",
+                        ["Rank there", "Start", "End", "Cells between", "Cell delay", "Wire delay", "Skew",
+                         f"Slack at {nanoseconds(period)}", "Those cells in SLVT (cells swapped)"],
+                        [[entry["rank"], place(entry["start"]), place(entry["end"]), entry["depth"],
+                          plain(number(entry["cells"])), plain(number(entry["wires"])),
+                          figure(number(entry["skew"])), figure(number(entry["slack"])), in_slvt(entry)]
+                         for entry in entering[period]],
+                        [5, 22, 22, 6, 7, 7, 7, 8, 9])
 
     (results / "profile.rst").write_text("\n".join(out))
-    for line in headline:
+    for line in printed:
         print(line)
-    print(f"port checks: {len(checks)}, failures: {len(failures)}")
+    if others:
+        print(f"same-pin checks against {core} ps: {checks}, failures: {len(failures)}")
     for line in failures:
         print(line)
     if failures:

@@ -75,77 +75,61 @@ if {[info exists env(LEVEL)]} {
 set view $env(VIEW)
 set mode $env(MODE)
 set period $env(PERIOD)
+set corner SS
+if {[info exists env(CORNER)]} {
+  set corner $env(CORNER)
+}
 if {$view ni {slice top flat}} {
   error "view $view is none of slice, top, flat"
 }
 if {$mode ni {func capture}} {
   error "mode $mode is neither func nor capture"
 }
+if {$corner ni {SS FF}} {
+  error "corner $corner is neither SS nor FF"
+}
 set tag ${view}_${mode}_$period
+if {$corner eq "FF"} {
+  append tag _hold
+}
 
 # constraints at the period under study
-# The sign-off SDC is read as it stands at 1111 ps. For any other period a
-# copy is written here with the clock and every port budget scaled, each
-# budget kept at its share of 1111 ps to the nearest percent (445 ps, 40%,
-# becomes 400 ps at 1000 ps). Budgets given as a share of the period scale
-# themselves.
+# The committed SDC is read as it stands at its own core period. For any
+# other period a copy is written here with core_period changed, and the
+# port budgets, given as shares of it, follow.
+set channel [open [require $root/constraints/common.sdc]]
+set text [read $channel]
+close $channel
+if {[regexp -all -line {^set core_period (\d+)$} $text] != 1} {
+  error "common.sdc: no single core_period"
+}
+# The SDC sets core_period, period and mode at global scope when it is read,
+# so the committed period is kept under a name of its own.
+regexp -line {^set core_period (\d+)$} $text -> committed_period
 set level [dict get [list slice $slice top $top flat $top] $view]
-if {$period == 1111} {
+if {$period == $committed_period} {
   set constraints $root/constraints
 } else {
   set constraints $results/constraints_$period
   file mkdir $constraints
-
-  set channel [open [require $root/constraints/common.sdc]]
-  set text [read $channel]
-  close $channel
-  if {[regsub -all {(\? 10000 : )1111\}} $text "\\1$period\}" text] != 1} {
-    error "common.sdc: no single 1111 ps clock to scale"
-  }
+  regsub -line {^set core_period \d+$} $text "set core_period $period" text
   write_atomic $constraints/common.sdc $text
-
-  set scaled {}
   foreach name [list $slice $top] {
-    set channel [open [require $root/constraints/$name.sdc]]
-    set text [read $channel]
-    close $channel
-    set out ""
-    set count 0
-    while {[regexp -indices {budget \$outside (\d+) } $text whole number]} {
-      set old [string range $text {*}$number]
-      set new [expr {round(100.0 * $old / 1111) * $period / 100}]
-      dict set scaled $name $old $new
-      append out [string range $text 0 [expr {[lindex $number 0] - 1}]] $new
-      set text [string range $text [expr {[lindex $number 1] + 1}] end]
-      incr count
-    }
-    append out $text
-    if {$count == 0} {
-      error "$name.sdc: no port budget to scale"
-    }
-    write_atomic $constraints/$name.sdc $out
-    foreach suffix {func capture} {
-      set channel [open [require $root/constraints/${name}_$suffix.sdc]]
-      write_atomic $constraints/${name}_$suffix.sdc [read $channel]
+    foreach suffix {"" _func _capture} {
+      set channel [open [require $root/constraints/$name$suffix.sdc]]
+      write_atomic $constraints/$name$suffix.sdc [read $channel]
       close $channel
     }
   }
-  set text ""
-  dict for {name pairs} $scaled {
-    dict for {old new} $pairs {
-      append text "$name $old $new\n"
-    }
-  }
-  write_atomic $results/budgets_$period.txt $text
 }
 
-# libraries at SS
+# libraries
 set srams {fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeram7_64x256}
 # The fast RVT corner has a second, later SIMPLE library. The first, as in
 # the platform's own configuration, is read.
 foreach vt {RVT LVT SLVT} {
   foreach group {AO INVBUF OA SEQ SIMPLE} {
-    set found [lsort [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]]
+    set found [lsort [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]]
     read_liberty [require [lindex $found 0]]
   }
 }
@@ -172,7 +156,7 @@ if {$view eq "flat"} {
   }
 } else {
   if {$view eq "top"} {
-    read_liberty [require $build/$slice/views/${slice}_slow.lib]
+    read_liberty [require $build/$slice/views/${slice}_[dict get {SS slow FF fast} $corner].lib]
   }
   read_verilog [require $results/$level.v]
   link_design $level
@@ -182,7 +166,33 @@ if {$view eq "flat"} {
 }
 
 set ::clock_tree_built 1
+
+# A port pattern of the SDC that matches nothing in this netlist only warns,
+# so get_ports is wrapped while the SDC is read and every such pattern is
+# written beside the summary.
+rename get_ports profile_get_ports
+set missing_ports {}
+proc get_ports {args} {
+  set found [profile_get_ports {*}$args]
+  if {"-quiet" ni $args && "-of_objects" ni $args} {
+    foreach pattern [lindex $args end] {
+      if {![llength [profile_get_ports -quiet $pattern]]} {
+        lappend ::missing_ports $pattern
+      }
+    }
+  }
+  return $found
+}
 read_sdc [require $constraints/${level}_$mode.sdc]
+rename get_ports {}
+rename profile_get_ports get_ports
+if {$::core_period != $period} {
+  error "the SDC gives a core period of $::core_period ps, not $period ps"
+}
+set channel [open $results/$tag.ports w]
+puts $channel [lsort -unique $missing_ports]
+close $channel
+
 set_propagated_clock [all_clocks]
 
 # Drivers without parasitics are allowed only on nets that load nothing,
@@ -199,7 +209,7 @@ foreach line [split $annotation "\n"] {
   } else {
     set net [get_nets -quiet $name]
   }
-  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+  if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
     incr unannotated
     puts "no parasitics on $name, which drives [get_full_name $net]"
   }
@@ -353,6 +363,54 @@ proc class_of {path_end} {
   return "[join [place [get_property $path_end startpoint]] { }] -> [join [place [$path_end pin]] { }]"
 }
 
+# failing endpoints by class
+# Each endpoint counts once, in the class of its worst path.
+proc failing_by_class {delay tag} {
+  set classes {}
+  set count 0
+  foreach path_end [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count 1000000 \
+      -endpoint_path_count 1 -sort_by_slack] {
+    set slack [ps [$path_end slack]]
+    if {$slack >= 0} continue
+    incr count
+    set class [class_of $path_end]
+    if {[dict exists $classes $class]} {
+      lassign [dict get $classes $class] number worst
+      dict set classes $class [list [incr number] [expr {min($worst, $slack)}]]
+    } else {
+      dict set classes $class [list 1 $slack]
+    }
+  }
+  set table [open $::results/$tag.failing.tsv w]
+  puts $table [join {class count worst} "\t"]
+  foreach entry [lsort -real -index 2 [lmap {class found} $classes {list $class {*}$found}]] {
+    lassign $entry class number worst
+    puts $table [format "%s\t%d\t%.1f" $class $number $worst]
+  }
+  close $table
+  return $count
+}
+
+proc summary_line {text} {
+  set summary [open $::results/$::tag.txt w]
+  puts $summary $text
+  close $summary
+  puts $text
+}
+
+# hold at FF
+# Only the worst hold slack, its total and the failing endpoints are taken
+# here. The parasitics are those of the SS sessions, because the kit has one
+# set of extraction rules.
+if {$corner eq "FF"} {
+  set hold [worst_slack -min]
+  set hold_tns [total_negative_slack -min]
+  set failing [failing_by_class min $tag]
+  summary_line [format "%s %s %d FF hold worst %.1f ps, TNS %.1f ps, %d failing endpoints, parasitics %s" \
+    $view $mode $period $hold $hold_tns $failing [join [dict values $parasitics] {, }]]
+  exit 0
+}
+
 # the worst path of each class
 # Paths are taken worst first, a few to each endpoint, until ten classes are
 # found, so a class whose paths all sit behind worse ones at every endpoint
@@ -392,10 +450,10 @@ foreach path_end [find_timing_paths -path_delay max -from $macros -group_path_co
   }
 }
 
-# classes of the 1111 ps session, at this period
+# classes of the session at the core period, timed again at this one
 set earlier {}
-if {$period != 1111} {
-  set channel [open [require $results/${view}_${mode}_1111.tsv]]
+if {$period != $committed_period} {
+  set channel [open [require $results/${view}_${mode}_$committed_period.tsv]]
   gets $channel heading
   set columns [split $heading "\t"]
   while {[gets $channel line] >= 0} {
@@ -504,8 +562,8 @@ foreach entry [lrange [lsort -real -index 1 [lmap {class found} $sram_worst {lis
   write_row $table $report "sram [incr rank]" $class $start $end $slack ""
 }
 
-# The classes of the 1111 ps list follow, each by its own worst path here
-# and by the worst path between the same pins.
+# The classes of the core period's list follow, each by its own worst path
+# here and by the worst path between the same pins.
 foreach row $earlier {
   set class [dict get $row class]
   set start [dict get $row start_pin]
@@ -537,12 +595,12 @@ foreach entry $reported {
 }
 close $report
 
-set failing [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000000 \
-  -endpoint_path_count 1]]
-set summary [open $results/$tag.txt w]
-puts $summary [format "%s %s %d %s worst %.1f ps, TNS %.1f ps, %d failing endpoints, parasitics %s" \
-  $view $mode $period [get_full_name $reference] [lindex $ordered 0 1] [total_negative_slack -max] \
+set worst [worst_slack -max]
+if {abs($worst - [lindex $ordered 0 1]) > 0.05} {
+  error [format "worst slack %.1f ps, worst class %.1f ps" $worst [lindex $ordered 0 1]]
+}
+set failing [failing_by_class max $tag]
+summary_line [format "%s %s %d %s worst %.1f ps, TNS %.1f ps, %d failing endpoints, parasitics %s" \
+  $view $mode $period [get_full_name $reference] $worst [total_negative_slack -max] \
   $failing [join [dict values $parasitics] {, }]]
-close $summary
-puts [first_line $results/$tag.txt]
 exit 0

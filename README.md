@@ -224,9 +224,10 @@ release run against that record. A clean run took 2 h 55 min on 15 cores
 netlist, LEF, Liberty and SPEF at SS, TT and FF, one SDC a mode) into
 `build/handoff` and reads them back. `make flat-skew` lists every clock
 sink's arrival, `make clock-spread` a level's own spread, and `make
-timing-profile` the path classes at 1.111 and 1.000 ns. A metal-only change
-of this release is made with `make eco-route ECO=NAME` and the targets that
-follow it ([eco/README.rst](eco/README.rst)). Other targets: `make bench`,
+timing-profile` the worst path classes and the failing endpoints by class at
+the committed period, with hold at FF (`TIMING_PROFILE_COMPARE` adds other
+periods). A metal-only change of this release is made with `make eco-route
+ECO=NAME` and the targets that follow it ([eco/README.rst](eco/README.rst)). Other targets: `make bench`,
 `make place-LEVEL`, `make route-LEVEL`, `make gds-LEVEL`, `make model` (the
 Murphi models).
 
