@@ -114,6 +114,10 @@ the cells are put back (the restored slack is checked against the first).
 It changes no placement, size or wire, and shows only whether the
 threshold alone would close that path.
 
+Later commits time only the committed core period by default, so this
+record's two periods are reproduced by running ``make timing-profile`` on
+``1cdbe5a``, whose constraints are at 1.111 ns.
+
 Timer
 -----
 
