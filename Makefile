@@ -606,7 +606,8 @@ timing-profile: scripts/timing_profile.tcl scripts/timing_profile.py constraints
 	@test -n "$(TIMING_PROFILE_PERIOD)" || { echo "constraints/common.sdc: no core_period"; exit 1; }
 	@mkdir -p $(TIMING_PROFILE_DIR)
 	@rm -rf $(TIMING_PROFILE_DIR)/*.tsv $(TIMING_PROFILE_DIR)/*.txt $(TIMING_PROFILE_DIR)/*.rpt \
-	  $(TIMING_PROFILE_DIR)/*.ports $(TIMING_PROFILE_DIR)/profile.rst $(TIMING_PROFILE_DIR)/constraints_*
+	  $(TIMING_PROFILE_DIR)/*.ports $(TIMING_PROFILE_DIR)/*_[0-9]*.log $(TIMING_PROFILE_DIR)/profile.rst \
+	  $(TIMING_PROFILE_DIR)/constraints_*
 	@for level in $(LEVELS); do \
 	  LEVEL=$$level $(PNR) scripts/timing_profile.tcl > $(TIMING_PROFILE_DIR)/$$level.log 2>&1 \
 	    || { tail -20 $(TIMING_PROFILE_DIR)/$$level.log; exit 1; }; \
