@@ -35,7 +35,6 @@ module slice_leaf_queue (
     reg [3:0] tail;
     reg [4:0] count;
     reg [5:0] credits;
-    reg [7:0] sent;
 
     assign full = count[4];
     assign add_tag = tail;
@@ -64,51 +63,95 @@ module slice_leaf_queue (
         end
     endgenerate
 
-    // next leaf of the head group in near-to-far order
-    wire [WIDTH-1:0] front;
+    // front register
+    // The head group is copied here a cycle before its first pick and keeps
+    // its place in the queue until its last leaf is picked, so a ray's leaf
+    // tag never names a place that a newer group has taken.
+    reg front_valid;
+    reg [7:0] remaining;
+    reg [WIDTH-1:0] front;
+    wire [WIDTH-1:0] front_next;
     wire [15:0] front_lines;
     wire [33:0] front_base;
     wire [2:0] front_key;
-    wire [7:0] front_mask;
     wire [`SLOT_BITS-1:0] front_slot;
     wire [9:0] front_ray;
-    wire [7:0] left;
-    wire [7:0] chosen_onehot;
-    wire [7:0] below;
+    wire front_clk;
     wire fire;
     wire group_done;
-    reg [4:0] offset;
-    reg [1:0] chosen_lines;
-    integer member;
+    wire front_free;
+    wire others;
 
-    assign front = stored[head];
+    // next group, from the add bus when the queue holds no other
+    assign others = |count[4:1];
+    assign front_next = others ? stored[head + 4'd1]
+                               : {add_ray, add_slot, add_mask, add_key, add_base, add_lines};
+    assign front_free = ~front_valid | (fire & group_done);
+
+    clock_gate u_front_gate (
+        .clk(clk),
+        .enable(front_free & (others | offer)),
+        .scan_en(scan_en),
+        .gated_clk(front_clk)
+    );
+
+    always @(posedge front_clk)
+        front <= front_next;
+
     assign front_lines = front[15:0];
     assign front_base = front[49:16];
     assign front_key = front[52:50];
-    assign front_mask = front[60:53];
     assign front_slot = front[61 +: `SLOT_BITS];
     assign front_ray = front[WIDTH-1 -: 10];
-    assign left = front_mask & ~sent;
+
+    // next leaf in near-to-far order
+    wire [7:0] chosen_onehot;
 
     slice_pick u_pick (
-        .mask(left),
+        .mask(remaining),
         .key(front_key),
         .onehot(chosen_onehot)
     );
 
-    assign below = chosen_onehot - 8'd1;
+    // lines below each leaf, summed beside the pick
+    wire [1:0] lines [0:7];
+    wire [4:0] below [0:7];
+    wire [3:0] pair_low;
+    wire [3:0] pair_high;
+    reg [4:0] offset;
+    reg [1:0] chosen_lines;
+    integer member;
+
+    genvar leaf;
+    generate
+        for (leaf = 0; leaf < 8; leaf = leaf + 1) begin : g_lines
+            assign lines[leaf] = front_lines[2 * leaf +: 2];
+        end
+    endgenerate
+
+    assign pair_low = {2'd0, lines[0]} + {2'd0, lines[1]};
+    assign pair_high = {2'd0, lines[2]} + {2'd0, lines[3]};
+
+    assign below[0] = 5'd0;
+    assign below[1] = {3'd0, lines[0]};
+    assign below[2] = {1'b0, pair_low};
+    assign below[3] = {1'b0, pair_low} + {3'd0, lines[2]};
+    assign below[4] = {1'b0, pair_low} + {1'b0, pair_high};
+    assign below[5] = below[4] + {3'd0, lines[4]};
+    assign below[6] = below[4] + {3'd0, lines[4]} + {3'd0, lines[5]};
+    assign below[7] = below[4] + {3'd0, lines[4]} + {3'd0, lines[5]} + {3'd0, lines[6]};
 
     always @(*) begin
         offset = 5'd0;
         chosen_lines = 2'd0;
         for (member = 0; member < 8; member = member + 1) begin
-            offset = offset + ({3'd0, front_lines[2 * member +: 2]} & {5{below[member]}});
-            chosen_lines = chosen_lines | (front_lines[2 * member +: 2] & {2{chosen_onehot[member]}});
+            offset = offset | (below[member] & {5{chosen_onehot[member]}});
+            chosen_lines = chosen_lines | (lines[member] & {2{chosen_onehot[member]}});
         end
     end
 
-    assign fire = (|count) & (|credits);
-    assign group_done = ~(|(left & ~chosen_onehot));
+    assign fire = front_valid & (|credits);
+    assign group_done = ~(|(remaining & ~chosen_onehot));
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -116,7 +159,7 @@ module slice_leaf_queue (
             tail <= 4'd0;
             count <= 5'd0;
             credits <= 6'd0;
-            sent <= 8'd0;
+            front_valid <= 1'b0;
         end else begin
             if (add)
                 tail <= tail + 4'd1;
@@ -127,9 +170,16 @@ module slice_leaf_queue (
             count <= count + {4'd0, add} - {4'd0, fire & group_done};
             credits <= credits + {5'd0, leaf_credit} - {5'd0, fire};
 
-            if (fire)
-                sent <= group_done ? 8'd0 : (sent | chosen_onehot);
+            if (front_free)
+                front_valid <= others | add;
         end
+    end
+
+    always @(posedge clk) begin
+        if (front_free)
+            remaining <= front_next[60:53];
+        else if (fire)
+            remaining <= remaining & ~chosen_onehot;
     end
 
     // leaf being sent

@@ -106,11 +106,14 @@ module leaf_tag_proof (
     wire sending_last = u_leaf_queue.sending_last;
     wire [3:0] sending_tag = u_leaf_queue.sending_tag;
     wire [`SLOT_BITS-1:0] sending_slot = u_leaf_queue.sending_slot;
+    wire front_valid = u_leaf_queue.front_valid;
+    wire [`SLOT_BITS-1:0] front_slot = u_leaf_queue.front_slot;
 
     always @(*) begin
         if (reset_seen) begin
             assert (count <= 5'd16);
             assert (tail == head + count[3:0]);
+            assert (front_valid == (count != 5'd0));
             if (sending && sending_last)
                 assert (sending_tag == head - 4'd1 && count <= 5'd15);
         end
@@ -130,6 +133,11 @@ module leaf_tag_proof (
         for (position = 0; position < 16; position = position + 1) begin : g_position
             assign owner[position] = u_leaf_queue.g_entry[position].data[61 +: `SLOT_BITS];
             assign held[position] = {1'b0, position[3:0] - head} < count;
+
+            // the front register is a copy of the group at the head
+            always @(*)
+                if (reset_seen && front_valid && head == position)
+                    assert (front_slot == owner[position]);
         end
 
         for (slot = 0; slot < RAYS; slot = slot + 1) begin : g_check
