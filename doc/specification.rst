@@ -340,9 +340,38 @@ with new picks.
 Leaf queue
 ~~~~~~~~~~
 
-Hit leaf slots wait in a leaf queue of 16 groups (ray, leaf mask, order key,
-leaf base, leaf lines). The queue sends one request a cycle. A hit result with
-leaf hits waits while the queue is full.
+Hit leaf slots wait in a leaf queue of 16 groups (ray, slot, leaf mask, order
+key, leaf base, leaf lines). A group is written at the tail at edge 2, and a
+hit result with leaf hits waits while the queue is full. The ray's leaf tag is
+the place of its newest group.
+
+The group at the head is copied into a front register, which also holds the
+mask of its leaves still to send. The next leaf is picked from the front
+register in near-to-far order, and the line counts of the slots below each
+slot are summed from the front register's line counts beside the pick, so
+both start at flops. The queue sends one leaf request a cycle while the front
+register holds a group and the primitive unit gives credits.
+
+.. list-table:: Leaf request after its hit result
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Edge
+     - Stage
+   * - 2
+     - group written at the tail, and into the front register if the queue
+       holds no other group
+   * - 3
+     - leaf picked, its line offset and line count registered
+   * - 4
+     - leaf request register (line = leaf base + offset), the ray's leaf flag
+       cleared with its last leaf request
+
+A leaf is later only behind other leaves or for want of a credit. The group
+keeps its place in the queue until its last leaf is picked, so a new group
+never takes the place that a waiting ray's leaf tag names. In the cycle of
+that pick the front register loads the next group, from the add bus when the
+queue holds no other, and groups follow one another without an idle cycle.
 
 Cache bank
 ----------
