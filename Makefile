@@ -526,6 +526,19 @@ flat-timing: scripts/flat_timing.tcl
 	cat $(FLAT_TIMING_DIR)/summary.txt; \
 	exit $$status
 
+# what each side of a partition crossing takes on the placed layouts, the
+# basis of the slice's port budgets
+PARTITION_BUDGETS_DIR = $(BUILD_DIR)/partition_budgets
+partition-budgets: scripts/partition_budgets.tcl
+	@mkdir -p $(PARTITION_BUDGETS_DIR)
+	@for level in $(LEVELS); do \
+	  BUDGETS_FILE=$(PARTITION_BUDGETS_DIR)/$$level.tsv DESIGN=$$level $(PNR) scripts/partition_budgets.tcl \
+	    > $(PARTITION_BUDGETS_DIR)/$$level.log 2>&1 || { tail -5 $(PARTITION_BUDGETS_DIR)/$$level.log; exit 1; }; \
+	  column -t -s "$$(printf '\t')" $(PARTITION_BUDGETS_DIR)/$$level.tsv; \
+	done
+
+.PHONY: partition-budgets
+
 # SLVT share, the slice first because the top counts its copies
 VT_SHARE_DIR = $(BUILD_DIR)/vt_share$(TOP_SUFFIX)
 vt-share: scripts/vt_share.tcl

@@ -3,27 +3,47 @@
 source [file join [file dirname [info script]] common.sdc]
 
 if {$mode ne "shift"} {
-  # box-test unit
+  # Shares of the period taken by the top, from the placed top at 1.000 ns
+  # (Specification, Partition budgets); the slice keeps the rest.
+
+  # box-test unit, the block's own budget
   budget $outside [share 0.40] bt_*
 
   # request crossbar and allocator, edges 4 to 5
-  budget $outside [share 0.75] {req_valid req_line req_slot}
+  budget $outside [share 0.78] {req_valid req_line req_slot}
 
-  # bank results to the return crossbar and miss queues, edges 7 to 9
-  budget $outside [share 0.70] {bank_hit_* miss_* bank_valid bank_src bank_slot bank_data}
+  # bank results, edges 7 to 9: the hit and miss flags into the install and
+  # delivery decision, and the line and miss fields into the return
+  # multiplexer and the miss queues
+  budget $outside [share 0.77] {bank_hit_* miss_valid}
+  budget $outside [share 0.57] {miss_line miss_src miss_slot bank_valid bank_src bank_slot bank_data}
 
-  # lookup and return registers at the spine centre, edges 5 and 9
-  budget $outside [share 0.27] {lk_* ret_*}
+  # lookup register at the spine centre, edge 5
+  budget $outside [share 0.47] lk_*
+
+  # return register at the spine centre, edge 9: the line, and its slot and kind
+  budget $outside [share 0.49] ret_data
+  budget $outside [share 0.32] {ret_valid ret_kind ret_slot}
 
   # delivery lookup from the copies beside the return registers, a cycle
   # ahead of the line
-  budget $outside [share 0.27] {dlv_valid dlv_entry}
+  budget $outside [share 0.29] {dlv_valid dlv_entry}
 
-  # dispatch, treelet table, leaf pipeline and credits
-  budget $outside [share 0.36] {rst_n link_up start_valid start_ray start_treelet start_root done_credit
-    leaf_credit tl_req_credit tl_rsp_* req_credit mrsp_* inv_start}
-  budget $outside [share 0.61] {start_credit done_valid done_ray done_status leaf_valid leaf_ray leaf_line
-    leaf_count tl_req_valid tl_req_treelet tl_req_slot dlv_credit inv_busy overflow_event}
+  # ray starts and descriptors from the west end
+  budget $outside [share 0.76] {start_valid start_ray start_treelet start_root tl_rsp_*}
+
+  # miss responses from the spine centre
+  budget $outside [share 0.41] mrsp_*
+
+  # credits, reset, link and invalidate
+  budget $outside [share 0.42] {rst_n req_credit leaf_credit}
+  budget $outside [share 0.49] {link_up done_credit}
+  budget $outside [share 0.56] {tl_req_credit inv_start}
+
+  # credits and records to the west end
+  budget $outside [share 0.75] {start_credit done_valid tl_req_valid overflow_event}
+  budget $outside [share 0.50] {done_ray done_status leaf_valid leaf_ray leaf_line leaf_count
+    tl_req_treelet tl_req_slot dlv_credit inv_busy}
 
   # scan, through the top from the west edge
   budget $outside [expr {0.5 * $period}] {scan_in scan_out scan_en test_mode}

@@ -66,9 +66,9 @@ The leaf queue reads its head group into a front register one cycle before
 the pick: the front register holds the group at the head, with the mask of
 leaves still to send, so the pick and the offset sum start at a flop. The
 prefix sum of the line counts below each leaf is formed from the front
-register's fields alone. A leaf request therefore leaves one cycle later than
-at Release 1.3 after its hit result is taken, and the queue still sends one
-request a cycle while its head group has leaves left and the primitive unit
+register's fields alone. The front register loads as a group is added, so a
+leaf request leaves in the same cycle as at Release 1.3, and the queue still
+sends one request a cycle while its head group has leaves left and the primitive unit
 gives credits. The ray's leaf flag drops when its last leaf request enters the
 leaf request register, as before, so the done record still follows the ray's
 last leaf request by at least one cycle (interface, Rays and records). The
@@ -1250,81 +1250,136 @@ Partition budgets
 
 Every path between a slice and the top runs from a flop on one side to a flop
 or SRAM pin on the other. Each crossing has the period less the setup
-uncertainty, 1,081 ps, and the two levels share it. The slice's constraints
+uncertainty, 970 ps, and the two levels share it. The slice's constraints
 give the top's share as the port delay, counted from the mean clock arrival
-at the slice's registers, and the slice keeps the rest.
+at the slice's registers, and the slice keeps the rest. The top reads the
+slices' timing views, not these budgets, so a budget binds only the slice:
+it makes the slice leave the top the time that the top needs.
+
+The shares were set from placed layouts of both levels at 1.000 ns, with
+ideal clocks, on the RTL with the grade's three stages (run
+``grade-trial-2``, ``scripts/partition_budgets.tcl``). For each slice pin the
+script reads what the top takes (for an input the latest arrival at the pin,
+for an output the time from the pin to the top's capturing flop, setup
+included) and what the slice takes (from the port to its flop, or from its
+flop to the port). A group's top share is the top's worst use in the group,
+with 30 ps (3%) added for routing and rounded up to a whole percent, where
+the slice's own worst use still fits in the rest. Groups are split by where
+the top's end of the path sits, so that a far end (the west end) does not set
+the share of pins that the spine centre drives. Release 1.3's shares, scaled
+to 1.000 ns, were the start.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 8 10 10 46
+   :widths: 24 7 8 8 35 18
 
    * - Ports
      - Dir
      - Top (ps)
      - Slice (ps)
      - Reason
+     - Placed use, top / slice (ps)
    * - ``bt_*``
      - in, out
-     - 445
-     - 636
-     - the block's box-test budget, as the top adds only the wire across a
-       6 um channel
+     - 400
+     - 570
+     - the block's box-test budget (40%); the top adds only the wire across a 6 um channel
+     - block budget
    * - ``req_valid``, ``req_line``, ``req_slot`` (edges 4 to 5)
      - out
-     - 830
-     - 251
-     - the request register sits at the spine edge, and the per-bank queues,
-       the allocator and the bypass need most of the cycle
-   * - ``bank_hit_*``, ``miss_*`` (edge 7), ``bank_*`` (edges 8 to 9)
-     - out
      - 780
-     - 301
-     - driven from the bank's registers near the spine edge, and followed by
-       the install and delivery decision, the miss queues and the return
-       multiplexer
+     - 190
+     - per-bank queues, allocator and bypass at the spine centre
+     - 755 / 183
+   * - ``bank_hit_*``, ``miss_valid`` (edge 7)
+     - out
+     - 770
+     - 200
+     - the install and delivery decision and the miss queues' entry
+     - 736 / 141
+   * - ``miss_line``, ``miss_src``, ``miss_slot``, ``bank_*`` (edges 7 to 9)
+     - out
+     - 570
+     - 400
+     - the miss queues and the return multiplexer
+     - 543 / 217
    * - ``lk_*`` (edges 5 to 6)
      - in
-     - 300
-     - 781
-     - from the lookup register at the spine centre. In the slice the address
-       passes the sweep multiplexer to the tag SRAM, whose setup is 55 ps
-       with its margin
-   * - ``ret_*`` (edges 9 to 10)
+     - 470
+     - 500
+     - the lookup register at the spine centre; the slice's sweep multiplexer and the tag SRAM's setup
+     - 430 / 358
+   * - ``ret_data`` (edges 9 to 10)
      - in
-     - 300
-     - 781
-     - from the return register at the spine centre. The line crosses the
-       slice to the node-line register, a delivery picks the lowest slot of
-       its registered match, and an install feeds the data SRAMs
-   * - ``dlv_valid``, ``dlv_entry`` (edges 8 to 9)
+     - 490
+     - 480
+     - the return register at the spine centre; the line to the node-line register or the data SRAMs
+     - 454 / 293
+   * - ``ret_valid``, ``ret_kind``, ``ret_slot``
      - in
-     - 300
-     - 781
-     - from the delivery copies beside the return registers. In the slice
-       the entry is compared with every slot's waiting entry and the 25-bit
-       match is registered
-   * - other inputs (``rst_n``, ``link_up``, ray start, credits, ``tl_rsp_*``,
-       ``mrsp_*``, ``inv_start``)
+     - 320
+     - 650
+     - the kind and slot pick the ray, load the node-line register and clear a delivered ray's flag
+     - 289 / 609
+   * - ``dlv_valid``, ``dlv_entry``
      - in
-     - 400
-     - 681
-     - from top flops, some at the west end of the spine; in the slice they
-       end at credit counters, ray-state writes and the reset tree
-   * - other outputs (``start_credit``, ``done_*``, ``leaf_*``, ``tl_req_*``,
-       ``dlv_credit``, ``inv_busy``, ``overflow_event``)
-     - out
+     - 290
      - 680
-     - 401
-     - from registers anywhere in the slice, carried by the top to the
-       dispatcher, treelet table and leaf pipelines at the west end
+     - from the copies beside the return registers; the slice compares every waiting entry
+     - 257 / 539
+   * - ``start_*``, ``tl_rsp_*``
+     - in
+     - 760
+     - 210
+     - from the dispatcher and the treelet table at the west end, into ray-state writes
+     - 726 / 149
+   * - ``mrsp_*``
+     - in
+     - 410
+     - 560
+     - from the miss response register at the spine centre into the waiting flags; the top's share is its need and 9 ps, because the slice needs the rest
+     - 401 / 560
+   * - ``rst_n``, ``req_credit``, ``leaf_credit``
+     - in
+     - 420
+     - 550
+     - reset and credits into the slice's reset tree and credit counters
+     - 384 / 532
+   * - ``link_up``, ``done_credit``
+     - in
+     - 490
+     - 480
+     - from the top's reset and done queue
+     - 454 / 417
+   * - ``tl_req_credit``, ``inv_start``
+     - in
+     - 560
+     - 410
+     - from the treelet table and the invalidate at the west end
+     - 527 / 304
+   * - ``start_credit``, ``done_valid``, ``tl_req_valid``, ``overflow_event``
+     - out
+     - 750
+     - 220
+     - to the dispatcher, the treelet table and the counters at the west end
+     - 711 / 170
+   * - ``done_ray``, ``done_status``, ``leaf_*``, ``tl_req_treelet``, ``tl_req_slot``, ``dlv_credit``, ``inv_busy``
+     - out
+     - 500
+     - 470
+     - data beside the flags above, the leaf pipelines and the fill scheduler
+     - 465 / 227
    * - ``scan_*``, ``test_mode``
      - in, out
      - 50%
      - 50%
      - 40% outside the block and 10% for the top's wire from the west edge
+     - shift paths
 
-In shift mode every slice port and every block port takes 40% of the 10 ns
-period.
+A top use read where the slice's side has much to spare is an upper bound,
+because the top's repair leaves such paths as placed. Only ``mrsp_*`` has no
+30 ps for routing on the top's side. In shift mode every slice port and every
+block port takes 40% of the 10 ns period.
 
 Layout flow
 -----------

@@ -50,40 +50,84 @@ reason = "scan chains are stitched by placement after synthesis"
 [[timing.port]]
 name = ["bt_*"]
 modes = ["func", "capture"]
-input_ns = [0.0, 0.445]
-output_ns = [0.0, 0.445]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
 
 [[timing.port]]
 name = ["req_valid", "req_line", "req_slot"]
 modes = ["func", "capture"]
-output_ns = [0.0, 0.830]
-
-[[timing.port]]
-name = ["bank_hit_*", "miss_*", "bank_valid", "bank_src", "bank_slot", "bank_data"]
-modes = ["func", "capture"]
 output_ns = [0.0, 0.780]
 
 [[timing.port]]
-name = ["lk_*", "ret_*"]
+name = ["bank_hit_*", "miss_valid"]
 modes = ["func", "capture"]
-input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.770]
+
+[[timing.port]]
+name = ["miss_line", "miss_src", "miss_slot", "bank_valid", "bank_src", "bank_slot", "bank_data"]
+modes = ["func", "capture"]
+output_ns = [0.0, 0.570]
+
+[[timing.port]]
+name = ["lk_*"]
+modes = ["func", "capture"]
+input_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["ret_data"]
+modes = ["func", "capture"]
+input_ns = [0.0, 0.490]
+
+[[timing.port]]
+name = ["ret_valid", "ret_kind", "ret_slot"]
+modes = ["func", "capture"]
+input_ns = [0.0, 0.320]
 
 [[timing.port]]
 name = ["dlv_valid", "dlv_entry"]
 modes = ["func", "capture"]
-input_ns = [0.0, 0.300]
+input_ns = [0.0, 0.290]
+
+[[timing.port]]
+name = ["start_valid", "start_ray", "start_treelet", "start_root", "tl_rsp_*"]
+modes = ["func", "capture"]
+input_ns = [0.0, 0.760]
+
+[[timing.port]]
+name = ["mrsp_*"]
+modes = ["func", "capture"]
+input_ns = [0.0, 0.410]
+
+[[timing.port]]
+name = ["rst_n", "req_credit", "leaf_credit"]
+modes = ["func", "capture"]
+input_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = ["link_up", "done_credit"]
+modes = ["func", "capture"]
+input_ns = [0.0, 0.490]
+
+[[timing.port]]
+name = ["tl_req_credit", "inv_start"]
+modes = ["func", "capture"]
+input_ns = [0.0, 0.560]
+
+[[timing.port]]
+name = ["start_credit", "done_valid", "tl_req_valid", "overflow_event"]
+modes = ["func", "capture"]
+output_ns = [0.0, 0.750]
+
+[[timing.port]]
+name = ["done_ray", "done_status", "leaf_valid", "leaf_ray", "leaf_line", "leaf_count", "tl_req_treelet", "tl_req_slot", "dlv_credit", "inv_busy"]
+modes = ["func", "capture"]
+output_ns = [0.0, 0.500]
 
 [[timing.port]]
 name = ["scan_*", "test_mode"]
 modes = ["func", "capture"]
 input_pct = [0, 50]
 output_pct = [0, 50]
-
-[[timing.port]]
-name = ["*"]
-modes = ["func", "capture"]
-input_ns = [0.0, 0.400]
-output_ns = [0.0, 0.680]
 
 [[timing.port]]
 name = ["*"]
