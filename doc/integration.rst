@@ -280,7 +280,7 @@ at SS (0.63 V, 100 C) for setup and at SS and FF for hold. Every input is timed
 with a ``BUFx4_ASAP7_75t_R`` driving it and every output with 10 fF of load. The
 ray core's drivers and loads at the pins must be no worse.
 
-.. list-table:: Budgets in function and capture (period 1.111 ns)
+.. list-table:: Budgets in function and capture (period 1.000 ns)
    :header-rows: 1
    :widths: 36 32 32
 
@@ -288,19 +288,19 @@ ray core's drivers and loads at the pins must be no worse.
      - Input and output delay (ps)
      - Left in the block (ps)
    * - box-test units
-     - 445
-     - 636
+     - 400 (40%)
+     - 570
    * - dispatcher, primitive units
-     - 500
-     - 581
+     - 450 (45%)
+     - 520
    * - register port, reset
-     - 555
-     - 526
+     - 500 (50%)
+     - 470
    * - AXI
-     - 610
-     - 471
+     - 550 (55%)
+     - 420
    * - scan
-     - 444 (40% of the period)
+     - 400 (40%)
      -
 
 In shift, with a period of 10 ns, every port takes 4 ns (40%).
@@ -345,12 +345,12 @@ netlist.
    * - capture
      - 0
      - 1
-     - 1.111 ns
+     - 1.000 ns
      - as the test program sets
    * - return to function
      - 0
      - 0
-     - 1.111 ns
+     - 1.000 ns
      - ``rst_n`` low for at least 8 cycles, then the start-up sequence
        above, with every treelet descriptor written again
 
@@ -366,7 +366,7 @@ Capture test
 
 A pattern is loaded and unloaded at the shift period, and between the two the
 shift clock is stopped for a single capture pulse shaped as one cycle of the
-functional clock (1.111 ns, high for 0.5555 ns). ``test_mode`` stays high
+functional clock (1.000 ns, high for 0.5 ns). ``test_mode`` stays high
 throughout. ``scan_en`` is low for one shift period before the capture edge,
 rises one shift period after it and is high for one more shift period before
 the first unload edge, which gives each of its edges 10 ns to reach every flop
@@ -577,9 +577,12 @@ its major number, or a full-layer release starts a new major number at minor
   masks it out. Release 1.2 set bits 1 and 8 (0x0102) with four spares for
   the decode and two for each OR.
 
-A metal-only change of Release 1.3 therefore reads 0x0000_0104 only while no
-layout has been given 1.4. Otherwise it takes the minor number after the
-highest one given out, 0x0000_0105 if a full-layer Release 1.4 exists.
+Release 2.0, the 1.0 GHz grade, is a full-layer release and starts major
+number 2, so it reads 0x0000_0200. Release 1.3 stays the 0.9 GHz grade at
+0x0000_0103. A metal-only change of Release 2.0 reads 0x0000_0201 while no
+layout has been given 2.1, and a metal-only change of Release 1.3 reads
+0x0000_0104 while no layout has been given 1.4. Otherwise each takes the
+minor number after the highest one given out in its major number.
 
 Power
 -----

@@ -24,7 +24,7 @@ the north edge, slices 2 and 3 on the south edge.
    * - ``clk``
      - in
      - 1
-     - core clock, 1.111 ns in function and capture, 10 ns in shift
+     - core clock, 1.000 ns in function and capture, 10 ns in shift
    * - ``rst_n``
      - in
      - 1
@@ -441,7 +441,7 @@ included.
      - REVISION
      - R
      - release of the layout, bits [15:8] major and bits [7:0] minor,
-       0x0000_0103. Writes are acknowledged and ignored. The value changes
+       0x0000_0200. Writes are acknowledged and ignored. The value changes
        with every released layout, as the Integration document, section
        Revision, states
    * - 0x010

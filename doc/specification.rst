@@ -656,7 +656,7 @@ double-width, double-spacing rule. ASAP7 has one RC set while cell delay falls
 to about 0.55 times at FF, so a tree balanced with buffers at SS splits at FF.
 The target is at most 595 ps from the block pin to any flop or SRAM, flat,
 with about 250 ps in the top and 300 ps in a slice, and skew within 100 ps at
-SS and FF. Port registers stay within 55 ps (5% of the period) of their level's mean arrival at
+SS and FF. Port registers stay within 50 ps (5% of the period) of their level's mean arrival at
 every corner, the sign-off bar for ASAP7. SRAM clock pins are taken off the
 macro tree and hung on the register tree.
 
@@ -670,11 +670,11 @@ macro tree and hung on the register tree.
    * - ``func``
      - 0
      - 0
-     - 1.111 ns
+     - 1.000 ns
    * - ``capture``
      - 0
      - 1
-     - 1.111 ns
+     - 1.000 ns
    * - ``shift``
      - 1 while shifting, timed free
      - 1
