@@ -30,7 +30,7 @@ if {$mode ne "shift"} {
   budget $outside [share 0.29] {dlv_valid dlv_entry}
 
   # ray starts and descriptors from the west end
-  budget $outside [share 0.76] {start_valid start_ray start_treelet start_root tl_rsp_*}
+  budget $outside [share 0.73] {start_valid start_ray start_treelet start_root tl_rsp_*}
 
   # miss responses from the spine centre
   budget $outside [share 0.41] mrsp_*

@@ -1329,9 +1329,9 @@ to 1.000 ns, were the start.
      - 257 / 539
    * - ``start_*``, ``tl_rsp_*``
      - in
-     - 760
-     - 210
-     - from the dispatcher and the treelet table at the west end, into ray-state writes
+     - 730
+     - 240
+     - from the dispatcher and the treelet table at the west end, into ray-state writes; 3% below the rule, because at 76% the routed slice kept only 7 ps on these inputs (``grade-trial-3``)
      - 726 / 149
    * - ``mrsp_*``
      - in
@@ -1378,7 +1378,9 @@ to 1.000 ns, were the start.
 
 A top use read where the slice's side has much to spare is an upper bound,
 because the top's repair leaves such paths as placed. Only ``mrsp_*`` has no
-30 ps for routing on the top's side. In shift mode every slice port and every
+30 ps for routing on the top's side, and the west-end inputs were given back
+3% after the routed slice of ``grade-trial-3``. The crossings themselves are
+judged by flat timing, which reads both sides as laid out. In shift mode every slice port and every
 block port takes 40% of the 10 ns period.
 
 Layout flow

@@ -91,7 +91,7 @@ input_ns = [0.0, 0.290]
 [[timing.port]]
 name = ["start_valid", "start_ray", "start_treelet", "start_root", "tl_rsp_*"]
 modes = ["func", "capture"]
-input_ns = [0.0, 0.760]
+input_ns = [0.0, 0.730]
 
 [[timing.port]]
 name = ["mrsp_*"]
