@@ -294,11 +294,12 @@ check-flow-faults: tests/cases/faults/check.txt flow/check.tcl $(BUILD_DIR)/$(SL
 .PHONY: ci-flow early check-targets-faults check-flow-faults check-equivalence-faults
 
 # layout from the clock tree to the final database
-# The router and placer run on eight threads from here on, whatever the
-# caller's THREADS, so that a run repeats exactly. The stage rules take the
-# value when they are defined.
+# The router and placer run on ROUTE_THREADS from here on, whatever the
+# caller's THREADS, so that a run repeats exactly at a given count. The stage
+# rules take the value when they are defined.
+ROUTE_THREADS ?= 8
 CALLER_THREADS := $(THREADS)
-override THREADS := 8
+override THREADS := $(ROUTE_THREADS)
 $(foreach level,$(LEVELS),\
   $(eval $(call layout_stage,$(level),6_cts,cts,5_detail_place))\
   $(eval $(call layout_stage,$(level),7_global_route,global_route,6_cts))\
