@@ -630,7 +630,8 @@ timing-profile: scripts/timing_profile.tcl scripts/timing_profile.py
 # runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := four-state four-state-netlist four-state-netlist-faults scan-flush scan-flush-faults scan-capture \
-  scan-capture-faults flat-timing flat-skew vt-share flat-ir-power flat-ir flat-ir-faults targets-final
+  scan-capture-faults flat-timing flat-skew vt-share flat-ir-power flat-ir flat-ir-faults targets-final \
+  ndr-check ndr-check-faults
 
 signoff:
 	$(MAKE) gds-$(SLICE) $(BUILD_DIR)/$(SLICE)/views/$(SLICE)_slow.lib
@@ -861,6 +862,40 @@ clock-spread: scripts/clock_spread.tcl
 	done
 
 .PHONY: clock-spread
+
+# non-default rules on the final layouts
+# Every routed net under a rule must keep its width and its spacing to every
+# other net. The copy of the slice with a piece of clock wire laid at the
+# layer's own spacing beside a signal wire must fail at that place.
+NDR_CHECK_DIR = $(BUILD_DIR)/ndr_check$(TOP_SUFFIX)
+ndr-check: scripts/ndr_check.tcl
+	@mkdir -p $(NDR_CHECK_DIR)
+	@status=0; \
+	for level in $(SLICE):$(SLICE) $(TOP):$(TOP_LEVEL); do \
+	  design=$${level%:*}; folder=$${level#*:}; \
+	  DESIGN=$$design LAYOUT=$(BUILD_DIR)/$$folder/layout/final.odb NDR_REPORT=$(NDR_CHECK_DIR)/$$folder.tsv \
+	    $(PNR) scripts/ndr_check.tcl > $(NDR_CHECK_DIR)/$$folder.log 2>&1 || status=1; \
+	  grep -q '^NDR CHECK' $(NDR_CHECK_DIR)/$$folder.log || tail -5 $(NDR_CHECK_DIR)/$$folder.log; \
+	  sed -n '/^ndr check/,$$p' $(NDR_CHECK_DIR)/$$folder.log; \
+	done; \
+	exit $$status
+
+NDR_FAULT_DIR = $(BUILD_DIR)/faults/ndr
+ndr-check-faults: scripts/ndr_check.tcl scripts/ndr_fault.tcl
+	@mkdir -p $(NDR_FAULT_DIR)
+	@DESIGN=$(SLICE) FAULT_LAYOUT=$(NDR_FAULT_DIR)/$(SLICE).odb $(PNR) scripts/ndr_fault.tcl \
+	  > $(NDR_FAULT_DIR)/fault.log 2>&1 || { tail -5 $(NDR_FAULT_DIR)/fault.log; exit 1; }
+	@if DESIGN=$(SLICE) LAYOUT=$(NDR_FAULT_DIR)/$(SLICE).odb NDR_REPORT=$(NDR_FAULT_DIR)/$(SLICE).tsv \
+	    $(PNR) scripts/ndr_check.tcl > $(NDR_FAULT_DIR)/check.log 2>&1; then \
+	  echo "clock_wire_beside_signal: passed on a bad layout"; exit 1; fi
+	@set -- $$(sed -n 's/^fault: \([^ ]*\) laid beside \([^ ]*\) on \([^ ]*\) .*/\1 \2 \3/p' $(NDR_FAULT_DIR)/fault.log); \
+	if [ $$# -ne 3 ] || ! awk -F'\t' -v net=$$1 -v other=$$2 -v layer=$$3 \
+	    '$$1 == net && $$2 == other && $$4 == layer { found = 1 } END { exit !found }' $(NDR_FAULT_DIR)/$(SLICE).tsv; then \
+	  tail -5 $(NDR_FAULT_DIR)/check.log; echo "clock_wire_beside_signal: no failure at the planted wire"; exit 1; fi
+	@grep -m1 '^fault:' $(NDR_FAULT_DIR)/fault.log
+	@echo "clock_wire_beside_signal: fails as it should ($$(grep -m1 'places under' $(NDR_FAULT_DIR)/check.log | sed 's/^ *//'))"
+
+.PHONY: ndr-check ndr-check-faults
 
 # metal-only ECO stages
 include eco/eco.mk
