@@ -52,6 +52,15 @@ foreach iterm [$clock_net getITerms] {
 }
 puts "SRAM clock pins taken off the tree: [llength $macro_pins]"
 
+# clock wire rule
+# Clock nets keep twice the layer's spacing at the layer's own width. A
+# doubled width is missing from the width tables of M2 to M7, and the router
+# then writes such wire at the least width without the rule's spacing
+# (DRT-9973). The clock nets are routed on M4 and above, and on M2 and M3
+# they have only the stubs into their pins, which the router holds to the
+# layer's own spacing, so the rule doubles the spacing from M4 up.
+create_ndr -name clock_spacing -width *1 -spacing {M1:M3 *1 M4:M9 *2}
+
 # tree
 # A level with a clock script of its own builds its trunk there and leaves
 # only the trees below the trunk to the tree builder.
@@ -62,6 +71,17 @@ if {[file exists $clock_script]} {
   clock_tree_synthesis -buf_list $tree_buffers -root_buf $tree_root_buffer \
     -max_skew $tree_max_skew -apply_ndr $tree_ndr
 }
+
+# The nets that the tree builder gave its own rules to take the clock rule.
+set ruled 0
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [string match CTS_NDR_* [$rule getName]]} {
+    assign_ndr -ndr clock_spacing -net [$net getName]
+    incr ruled
+  }
+}
+puts "tree nets given the clock rule: $ruled"
 
 # leaves for the SRAMs
 # A leaf is a net of the ungated tree that drives registers. Each SRAM gets

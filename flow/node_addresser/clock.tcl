@@ -114,9 +114,8 @@ foreach group {west centre east} side {-1 1 1} {
 detailed_placement
 
 # trunk and branch rule
-create_ndr -name clock_trunk -width *2 -spacing *2
 foreach name $tree_nets {
-  assign_ndr -ndr clock_trunk -net $name
+  assign_ndr -ndr clock_spacing -net $name
 }
 
 # leaf trees
@@ -167,7 +166,7 @@ proc mean_arrival {pins} {
 }
 
 # The arrivals are read on global routes, not on the placement's estimate,
-# which is blind to the double-width trunk rule and to detours: the west
+# which is blind to the trunk rule and to detours: the west
 # group once landed 22 ps earlier after routing than estimated, and a group
 # under the half-stage line got no stage. The layers are those of the
 # routing stage.
@@ -222,7 +221,7 @@ foreach group {west centre east} {
       break
     }
     set net [get_full_name [get_nets -of_objects [get_pins $stage/Y]]]
-    assign_ndr -ndr clock_trunk -net $net
+    assign_ndr -ndr clock_spacing -net $net
     lappend tree_cells $stage
     lappend tree_nets $net
     incr stages
@@ -240,4 +239,4 @@ foreach name $tree_cells {
 }
 set_dont_touch [get_cells $tree_cells]
 set_dont_touch [get_nets $tree_nets]
-puts "trunk and branches: [llength $tree_cells] cells, [llength $tree_nets] nets at double width and spacing"
+puts "trunk and branches: [llength $tree_cells] cells, [llength $tree_nets] nets at double spacing"
