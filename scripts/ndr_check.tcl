@@ -93,11 +93,23 @@ proc patch_boxes {net} {
   return $patches
 }
 
-# distance from a place to the rule net's own pins
-proc pin_distance {id x y} {
-  global pin_boxes
+# distance from a place to a net's pins
+proc pin_boxes {net} {
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $boxes
+}
+
+proc pin_distance {boxes x y} {
   set best ""
-  foreach box $pin_boxes($id) {
+  foreach box $boxes {
     lassign $box x1 y1 x2 y2
     set distance [expr {hypot(max(0, max($x1 - $x, $x - $x2)), max(0, max($y1 - $y, $y - $y2)))}]
     if {$best eq "" || $distance < $best} {
@@ -204,15 +216,7 @@ foreach net $rule_nets {
   set id [$net getId]
   set sizes($id) [rule_sizes $net]
   set net_name($id) [$net getName]
-  set pin_boxes($id) {}
-  foreach iterm [$net getITerms] {
-    set box [$iterm getBBox]
-    lappend pin_boxes($id) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  foreach bterm [$net getBTerms] {
-    set box [$bterm getBBox]
-    lappend pin_boxes($id) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
+  set pin_boxes($id) [pin_boxes $net]
   set patches [patch_boxes $net]
   foreach shape [wire_shapes $net] {
     lassign $shape layer kind x1 y1 x2 y2
@@ -292,14 +296,15 @@ foreach other [$block getNets] {
       if {[dict exists $seen $key]} continue
       dict set seen $key 1
       lappend places [list $net_name($id) [$other getName] $kind $layer [microns $x] [microns $y] \
-        [microns [expr {round($gap)}]] [microns $spacing] [pin_distance $id $x $y]]
+        [microns [expr {round($gap)}]] [microns $spacing] [pin_distance $pin_boxes($id) $x $y] \
+        [pin_distance [pin_boxes $other] $x $y]]
     }
   }
 }
 
 # report
 set channel [open $report_path w]
-puts $channel "net\tother\tother_shape\tlayer\tx_um\ty_um\tgap_um\trule_um\tpin_um"
+puts $channel "net\tother\tother_shape\tlayer\tx_um\ty_um\tgap_um\trule_um\tpin_um\tother_pin_um"
 foreach place $places {
   puts $channel [join $place "\t"]
 }
@@ -325,7 +330,7 @@ foreach {rule count} $rule_counts {
 }
 puts "  places under the rule's spacing: [llength $places] (by layer: [tally $places 3]; by other shape: [tally $places 2])"
 foreach place [lrange [lsort -real -index 6 $places] 0 9] {
-  puts [format "    %s to %s (%s) on %s at (%.3f, %.3f): %.3f um, rule %.3f um, %.3f um from its pin" {*}$place]
+  puts [format "    %s to %s (%s) on %s at (%.3f, %.3f): %.3f um, rule %.3f um, %.3f um from its pin, %.3f um from the other's" {*}$place]
 }
 puts "  segments under the rule's width: [llength $width_misses]"
 foreach miss [lrange $width_misses 0 4] {
