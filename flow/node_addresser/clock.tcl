@@ -138,12 +138,12 @@ clock_tree_synthesis -clk_nets [lmap tap $taps {$tap getName}] -buf_list $tree_b
   -root_buf $tree_root_buffer -max_skew $tree_max_skew -apply_ndr $tree_ndr
 
 # balance against the slices
-# A slice's registers arrive at its pin's arrival plus its own latency,
-# taken as the middle of the shortest and longest clock tree paths of its
-# slow view with the late derate. That lands within about 6 ps of the middle
-# of the slice's own late arrivals. Delay stages go in ahead of each group's
-# tap until the group's mean arrival is within half a stage of the slices'
-# registers or of the latest group.
+# The flat skew runs from the earliest to the latest register of the slices
+# and the top's three groups. A slice's registers arrive at its pin's
+# arrival plus its own clock tree paths, whose shortest and longest the slow
+# view gives, taken with the late derate. The slices span the widest range,
+# so each group is centred on theirs, the middle of its own earliest and
+# latest registers on the middle of the slices' ends.
 set view_name [lindex $block_views 0]
 set view [open $build/$view_name/views/${view_name}_slow.lib]
 set text [read $view]
@@ -155,14 +155,21 @@ foreach kind {min max} {
   }
 }
 set late_derate 1.05
-set slice_latency [expr {$late_derate * ($path(min) + $path(max)) / 2}]
 
-proc mean_arrival {pins} {
-  set sum 0
+proc arrival_ends {pins} {
+  set early 1e30
+  set late -1e30
   foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    set arrival [get_property $pin arrival_max_rise]
+    set early [expr {min($early, $arrival)}]
+    set late [expr {max($late, $arrival)}]
   }
-  expr {$sum / [llength $pins]}
+  list $early $late
+}
+
+proc middle {pins} {
+  lassign [arrival_ends $pins] early late
+  expr {($early + $late) / 2}
 }
 
 # The arrivals are read on global routes, not on the placement's estimate,
@@ -176,8 +183,12 @@ global_route -allow_congestion
 estimate_parasitics -global_routing
 
 set slice_pins [get_pins [lmap inst $slices {format %s/clk [$inst getName]}]]
-set slice_arrival [expr {[mean_arrival $slice_pins] + $slice_latency}]
-set target $slice_arrival
+lassign [arrival_ends $slice_pins] pin_early pin_late
+set slice_early [expr {$pin_early + $late_derate * $path(min)}]
+set slice_late [expr {$pin_late + $late_derate * $path(max)}]
+set target [expr {($slice_early + $slice_late) / 2}]
+puts [format "slice registers from %.1f to %.1f ps on the global routes, middle %.1f ps" \
+  $slice_early $slice_late $target]
 foreach group {west centre east} {
   set registers($group) {}
   foreach pin [get_fanout -from [get_pins clock_tap_$group/Y] -endpoints_only -trace_arcs all] {
@@ -186,16 +197,29 @@ foreach group {west centre east} {
       lappend registers($group) $pin
     }
   }
-  set arrival($group) [mean_arrival $registers($group)]
-  set target [expr {max($target, $arrival($group))}]
-  puts [format "%s group: %d registers at %.1f ps on the global routes" $group \
-    [llength $registers($group)] $arrival($group)]
+  lassign [arrival_ends $registers($group)] early late
+  set arrival($group) [expr {($early + $late) / 2}]
+  puts [format "%s group: %d registers from %.1f to %.1f ps on the global routes" $group \
+    [llength $registers($group)] $early $late]
 }
-puts [format "slice registers at %.1f ps on the global routes" $slice_arrival]
 
-# A stage stays only if it brings the group nearer the target than it was
-# without it. What a stage is worth follows the tap's place and load, so it
-# is measured and not assumed.
+# Delay stages go in ahead of a group's tap while each brings the group
+# nearer the target. What a stage is worth follows the tap's place and load,
+# so it is measured and not assumed. One stage moves a group by some 24 ps,
+# so the tap is then sized for the rest.
+set tap_masters {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+proc size_tap {group master} {
+  global registers
+  global_route -start_incremental
+  replace_cell clock_tap_$group $master
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  middle $registers($group)
+}
+
 foreach group {west centre east} {
   lassign [[$block findInst clock_tap_$group] getLocation] x y
   set stages 0
@@ -206,8 +230,8 @@ foreach group {west centre east} {
     detailed_placement
     global_route -end_incremental
     estimate_parasitics -global_routing
-    set later [mean_arrival $registers($group)]
-    puts [format "%s group: a delay stage moves it from %.1f to %.1f ps, target %.1f ps" $group \
+    set later [middle $registers($group)]
+    puts [format "%s group: a delay stage moves its middle from %.1f to %.1f ps, target %.1f ps" $group \
       $arrival($group) $later $target]
     if {abs($later - $target) >= $target - $arrival($group)} {
       if {[llength [get_cells $stage]] != 1} {
@@ -227,8 +251,22 @@ foreach group {west centre east} {
     incr stages
     set arrival($group) $later
   }
-  puts [format "%s group: %d registers at %.1f ps after %d delay stages, %.1f ps from the target" $group \
-    [llength $registers($group)] $arrival($group) $stages [expr {$target - $arrival($group)}]]
+
+  set best [get_property [get_cells clock_tap_$group] ref_name]
+  set best_miss [expr {abs($arrival($group) - $target)}]
+  foreach master $tap_masters {
+    if {$master eq $best} continue
+    set middle [size_tap $group $master]
+    puts [format "%s group: a %s tap puts its middle at %.1f ps" $group $master $middle]
+    if {abs($middle - $target) < $best_miss} {
+      set best $master
+      set best_miss [expr {abs($middle - $target)}]
+    }
+  }
+  set arrival($group) [size_tap $group $best]
+  lassign [arrival_ends $registers($group)] early late
+  puts [format "%s group: %d delay stages and a %s tap, registers from %.1f to %.1f ps, middle %.1f ps from the target" \
+    $group $stages $best $early $late [expr {$arrival($group) - $target}]]
 }
 
 # Trunk, branches and delay stages keep their places, cells and wires
