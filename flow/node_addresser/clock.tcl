@@ -139,22 +139,40 @@ clock_tree_synthesis -clk_nets [lmap tap $taps {$tap getName}] -buf_list $tree_b
 
 # balance against the slices
 # The flat skew runs from the earliest to the latest register of the slices
-# and the top's three groups. A slice's registers arrive at its pin's
-# arrival plus its own clock tree paths, whose shortest and longest the slow
-# view gives, taken with the late derate. The slices span the widest range,
-# so each group is centred on theirs, the middle of its own earliest and
-# latest registers on the middle of the slices' ends.
+# and the top's three groups, all by their late arrivals. A slice's
+# registers arrive at its pin's arrival plus its own clock tree paths, whose
+# shortest and longest the slow view gives against the slew at the pin. The
+# shortest is an early path, so it is taken back from the early derate to
+# the late one. The slices span the widest range, so each group is centred
+# on theirs, the middle of its own earliest and latest registers on the
+# middle of the slices' ends.
 set view_name [lindex $block_views 0]
 set view [open $build/$view_name/views/${view_name}_slow.lib]
 set text [read $view]
 close $view
 foreach kind {min max} {
-  set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(\w+\) \{\s*values\("([0-9.]+)} $kind]
-  if {![regexp $pattern $text -> path($kind)]} {
+  set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\((\w+)\) \{\s*values\("([0-9.,]+)"} $kind]
+  if {![regexp $pattern $text -> template values]} {
     error "no $kind clock tree path in the view of $view_name"
   }
+  set pattern [format {lu_table_template\(%s\) \{[^\}]*index_1\("([0-9.,]+)"} $template]
+  if {![regexp $pattern $text -> slews]} {
+    error "no slews for the $kind clock tree path in the view of $view_name"
+  }
+  set path($kind) [list [split $slews ,] [split $values ,]]
 }
 set late_derate 1.05
+set early_derate 0.95
+
+proc tree_path {kind slew} {
+  global path
+  lassign $path($kind) slews values
+  set last [expr {[llength $slews] - 2}]
+  for {set i 0} {$i < $last && $slew > [lindex $slews [expr {$i + 1}]]} {incr i} {}
+  lassign [lrange $slews $i [expr {$i + 1}]] from to
+  lassign [lrange $values $i [expr {$i + 1}]] low high
+  expr {$low + ($high - $low) * ($slew - $from) / ($to - $from)}
+}
 
 proc arrival_ends {pins} {
   set early 1e30
@@ -182,10 +200,52 @@ set_global_routing_layer_adjustment M2-$top_signal_layer $route_adjustment
 global_route -allow_congestion
 estimate_parasitics -global_routing
 
-set slice_pins [get_pins [lmap inst $slices {format %s/clk [$inst getName]}]]
-lassign [arrival_ends $slice_pins] pin_early pin_late
-set slice_early [expr {$pin_early + $late_derate * $path(min)}]
-set slice_late [expr {$pin_late + $late_derate * $path(max)}]
+proc resize {name master} {
+  global_route -start_incremental
+  replace_cell $name $master
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
+# slice pins
+# The branches to the slices are matched in length, yet their pins arrive
+# some 7 ps apart. Each repeater is sized for the pin nearest the earliest.
+set repeater_masters {BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+  BUFx24_ASAP7_75t_L}
+set earliest 1e30
+foreach inst $slices {
+  set earliest [expr {min($earliest, [get_property [get_pins [$inst getName]/clk] arrival_max_rise])}]
+}
+foreach inst $slices {
+  set name [string map {u_ {}} [$inst getName]]
+  set pin [get_pins [$inst getName]/clk]
+  set best [get_property [get_cells clock_repeater_$name] ref_name]
+  set best_miss [expr {[get_property $pin arrival_max_rise] - $earliest}]
+  set first $best_miss
+  foreach master $repeater_masters {
+    if {$master eq $best} continue
+    resize clock_repeater_$name $master
+    set miss [expr {[get_property $pin arrival_max_rise] - $earliest}]
+    if {abs($miss) < abs($best_miss)} {
+      set best $master
+      set best_miss $miss
+    }
+  }
+  resize clock_repeater_$name $best
+  puts [format "%s pin: %+.1f ps from the earliest pin, %+.1f ps with a %s repeater" $name $first \
+    [expr {[get_property $pin arrival_max_rise] - $earliest}] $best]
+}
+
+set slice_early 1e30
+set slice_late -1e30
+foreach inst $slices {
+  set pin [get_pins [$inst getName]/clk]
+  set pin_arrival [get_property $pin arrival_max_rise]
+  set slew [get_property $pin slew_max_rise]
+  set slice_early [expr {min($slice_early, $pin_arrival + $late_derate / $early_derate * [tree_path min $slew])}]
+  set slice_late [expr {max($slice_late, $pin_arrival + $late_derate * [tree_path max $slew])}]
+}
 set target [expr {($slice_early + $slice_late) / 2}]
 puts [format "slice registers from %.1f to %.1f ps on the global routes, middle %.1f ps" \
   $slice_early $slice_late $target]
@@ -212,11 +272,7 @@ set tap_masters {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_
 
 proc size_tap {group master} {
   global registers
-  global_route -start_incremental
-  replace_cell clock_tap_$group $master
-  detailed_placement
-  global_route -end_incremental
-  estimate_parasitics -global_routing
+  resize clock_tap_$group $master
   middle $registers($group)
 }
 
