@@ -61,6 +61,7 @@ LAYOUT_INPUTS_$(TOP) := $(BUILD_DIR)/$(TOP)/synth/netlist.v $(filter-out flow/$(
   $(BUILD_DIR)/$(SLICE)/views/$(SLICE).lef $(BUILD_DIR)/$(SLICE)/views/$(SLICE)_slow.lib
 
 STAGE_INPUTS_global_place := flow/spares.tcl
+STAGE_INPUTS_eco := flow/rule_spacing.tcl
 # the top's own trunk, read only from the tree on
 STAGE_INPUTS_$(TOP)_cts := flow/$(TOP)/clock.tcl
 

@@ -174,4 +174,35 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 if {$eco_rounds == 0} {
   save_stage 9_eco
 }
+
+# rule spacing
+# Where a rule net runs through crowded gcells the router tapers it, and nets
+# routed after it may pass at the layer's own spacing. Such a net and those
+# beside it are routed again, the rule nets first, so that the others keep
+# the rule's distance.
+source $flow_dir/rule_spacing.tcl
+set crowded [crowded_rule_nets]
+puts "nets closer to a rule net than its spacing: [llength $crowded]"
+if {[llength $crowded]} {
+  set block [ord::get_db_block]
+  set first {}
+  foreach name $crowded {
+    set net [$block findNet $name]
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      lappend first $name
+    }
+    odb::dbWire_destroy [$net getWire]
+  }
+  detailed_route -bottom_routing_layer M2 -top_routing_layer $top_signal_layer \
+    -output_drc $results/9_eco.drc.rpt -verbose 1 -first_nets $first
+  set report [open $results/9_eco.drc.rpt]
+  set violations [regexp -all {violation type} [read $report]]
+  close $report
+  if {$violations} {
+    error "$violations router violations left in $results/9_eco.drc.rpt"
+  }
+  puts "nets closer to a rule net than its spacing after routing them again: [llength [crowded_rule_nets]]"
+  save_stage 9_eco
+  extract 9_eco
+}
 report_routed 9_eco

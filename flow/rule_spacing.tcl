@@ -1,0 +1,94 @@
+# nets under a non-default rule and the nets whose wire comes nearer to them
+# than the rule's spacing, on M2 and above
+proc metal_boxes {net} {
+  set boxes {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $boxes
+  }
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {![$shape isVia]} {
+      lappend boxes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      continue
+    }
+    lassign [$shape getViaXY] x y
+    set via [$shape getTechVia]
+    if {$via eq "NULL"} {
+      set via [$shape getVia]
+    }
+    foreach box [$via getBoxes] {
+      lappend boxes [list [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+        [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+    }
+  }
+  return $boxes
+}
+
+proc crowded_rule_nets {} {
+  set block [ord::get_db_block]
+  set bin [expr {2 * [$block getDbUnitsPerMicron]}]
+  set coarse [expr {10 * $bin}]
+  set index [dict create]
+  set occupied [dict create]
+  set rule_nets {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL"} continue
+    lappend rule_nets $net
+    set spacing [dict create]
+    foreach layer_rule [$rule getLayerRules] {
+      dict set spacing [$layer_rule getLayer] [$layer_rule getSpacing]
+    }
+    foreach box [metal_boxes $net] {
+      lassign $box layer x1 y1 x2 y2
+      if {[$layer getRoutingLevel] < 2 || ![dict exists $spacing $layer]} continue
+      set reach [dict get $spacing $layer]
+      if {$reach <= [$layer getSpacing]} continue
+      for {set i [expr {($x1 - $reach) / $bin}]} {$i <= ($x2 + $reach) / $bin} {incr i} {
+        for {set j [expr {($y1 - $reach) / $bin}]} {$j <= ($y2 + $reach) / $bin} {incr j} {
+          dict lappend index $layer,$i,$j [list $net $reach $x1 $y1 $x2 $y2]
+          dict set occupied [expr {$i / 10}],[expr {$j / 10}] 1
+        }
+      }
+    }
+  }
+
+  set crowded {}
+  foreach other [$block getNets] {
+    set wire [$other getWire]
+    if {[$other isSpecial] || $wire eq "NULL"} continue
+    set extent [$wire getBBox]
+    set near 0
+    for {set i [expr {[$extent xMin] / $coarse}]} {!$near && $i <= [$extent xMax] / $coarse} {incr i} {
+      for {set j [expr {[$extent yMin] / $coarse}]} {$j <= [$extent yMax] / $coarse} {incr j} {
+        if {[dict exists $occupied $i,$j]} {
+          set near 1
+          break
+        }
+      }
+    }
+    if {!$near} continue
+    foreach box [metal_boxes $other] {
+      lassign $box layer u1 v1 u2 v2
+      for {set i [expr {$u1 / $bin}]} {$i <= $u2 / $bin} {incr i} {
+        for {set j [expr {$v1 / $bin}]} {$j <= $v2 / $bin} {incr j} {
+          if {![dict exists $index $layer,$i,$j]} continue
+          foreach entry [dict get $index $layer,$i,$j] {
+            lassign $entry net reach x1 y1 x2 y2
+            if {$net eq $other} continue
+            set dx [expr {max(0, max($x1, $u1) - min($x2, $u2))}]
+            set dy [expr {max(0, max($y1, $v1) - min($y2, $v2))}]
+            if {hypot($dx, $dy) < $reach} {
+              dict set crowded [$net getName] 1
+              dict set crowded [$other getName] 1
+            }
+          }
+        }
+      }
+    }
+  }
+  dict keys $crowded
+}
