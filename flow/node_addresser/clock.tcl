@@ -208,35 +208,6 @@ proc resize {name master} {
   estimate_parasitics -global_routing
 }
 
-# slice pins
-# The branches to the slices are matched in length, yet their pins arrive
-# some 7 ps apart. Each repeater is sized for the pin nearest the earliest.
-set repeater_masters {BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-  BUFx24_ASAP7_75t_L}
-set earliest 1e30
-foreach inst $slices {
-  set earliest [expr {min($earliest, [get_property [get_pins [$inst getName]/clk] arrival_max_rise])}]
-}
-foreach inst $slices {
-  set name [string map {u_ {}} [$inst getName]]
-  set pin [get_pins [$inst getName]/clk]
-  set best [get_property [get_cells clock_repeater_$name] ref_name]
-  set best_miss [expr {[get_property $pin arrival_max_rise] - $earliest}]
-  set first $best_miss
-  foreach master $repeater_masters {
-    if {$master eq $best} continue
-    resize clock_repeater_$name $master
-    set miss [expr {[get_property $pin arrival_max_rise] - $earliest}]
-    if {abs($miss) < abs($best_miss)} {
-      set best $master
-      set best_miss $miss
-    }
-  }
-  resize clock_repeater_$name $best
-  puts [format "%s pin: %+.1f ps from the earliest pin, %+.1f ps with a %s repeater" $name $first \
-    [expr {[get_property $pin arrival_max_rise] - $earliest}] $best]
-}
-
 set slice_early 1e30
 set slice_late -1e30
 foreach inst $slices {

@@ -216,7 +216,8 @@ and the own checks (`ci-12`); alone it took 12 min 36 s at Release 1.2
 at the top, builds the top and signs it off, and then runs the project's
 own checks on both final layouts (`four-state`, `four-state-netlist`,
 `scan-flush`, `scan-capture`, `flat-timing`, `flat-skew`, `vt-share`,
-`flat-ir-power`, `flat-ir`, `targets-final`, each with its fault inputs)
+`flat-ir-power`, `flat-ir`, `targets-final`, `ndr-check`, each with its
+fault inputs)
 with `bench-faults` beside them. It runs outside CI; `SIGNOFF_FLAGS=--record`
 renews `runs/signoff.csv`, and `signoff run CONFIG --release` then makes a
 release run against that record. A clean run took 2 h 55 min on 15 cores
