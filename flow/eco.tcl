@@ -179,12 +179,15 @@ if {$eco_rounds == 0} {
 # Where a rule net runs through crowded gcells the router tapers it, and nets
 # routed after it may pass at the layer's own spacing. Such a net and those
 # beside it are routed again, the rule nets first, so that the others keep
-# the rule's distance.
+# the rule's distance. A rule net beside a supply strap is routed again on
+# its own. A pass can crowd another rule net, so up to three are made.
 source $flow_dir/rule_spacing.tcl
-set crowded [crowded_rule_nets]
-puts "nets closer to a rule net than its spacing: [llength $crowded]"
-if {[llength $crowded]} {
-  set block [ord::get_db_block]
+set block [ord::get_db_block]
+set rerouted 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set crowded [crowded_rule_nets]
+  puts "rule spacing pass $pass: [llength $crowded] nets closer to a rule net than its spacing"
+  if {![llength $crowded]} break
   set first {}
   foreach name $crowded {
     set net [$block findNet $name]
@@ -201,7 +204,9 @@ if {[llength $crowded]} {
   if {$violations} {
     error "$violations router violations left in $results/9_eco.drc.rpt"
   }
-  puts "nets closer to a rule net than its spacing after routing them again: [llength [crowded_rule_nets]]"
+  set rerouted 1
+}
+if {$rerouted} {
   save_stage 9_eco
   extract 9_eco
 }

@@ -58,8 +58,37 @@ proc crowded_rule_nets {} {
 
   set crowded {}
   foreach other [$block getNets] {
+    if {[$other isSpecial]} {
+      foreach swire [$other getSWires] {
+        foreach box [$swire getWires] {
+          set parts [expr {[$box isVia] ? [$box getViaBoxes] : [list $box]}]
+          foreach part $parts {
+            set layer [$part getTechLayer]
+            if {$layer eq "NULL"} continue
+            set u1 [$part xMin]
+            set v1 [$part yMin]
+            set u2 [$part xMax]
+            set v2 [$part yMax]
+            for {set i [expr {$u1 / $bin}]} {$i <= $u2 / $bin} {incr i} {
+              for {set j [expr {$v1 / $bin}]} {$j <= $v2 / $bin} {incr j} {
+                if {![dict exists $index $layer,$i,$j]} continue
+                foreach entry [dict get $index $layer,$i,$j] {
+                  lassign $entry net reach x1 y1 x2 y2
+                  set dx [expr {max(0, max($x1, $u1) - min($x2, $u2))}]
+                  set dy [expr {max(0, max($y1, $v1) - min($y2, $v2))}]
+                  if {hypot($dx, $dy) < $reach} {
+                    dict set crowded [$net getName] 1
+                  }
+                }
+              }
+            }
+          }
+        }
+      }
+      continue
+    }
     set wire [$other getWire]
-    if {[$other isSpecial] || $wire eq "NULL"} continue
+    if {$wire eq "NULL"} continue
     set extent [$wire getBBox]
     set near 0
     for {set i [expr {[$extent xMin] / $coarse}]} {!$near && $i <= [$extent xMax] / $coarse} {incr i} {
