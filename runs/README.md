@@ -82,3 +82,6 @@ slices counted as macros at the top, or the die where the row says so.
 | `release-7` | `988b2f2` layouts, record of `signoff-9` | slice | `signoff run --release`: SIGNOFF PASS, 29 passed, lock and record (32 of 32) compared | +48.1 | 0 | +10.0 | | 0 | | [release-1.3.rst](release-1.3.rst) |
 | `ci-12` | `3bed114` | both | `.ci/run` from a clean clone with an empty HOME: 5 passed, 0 failed in 22 min 35 s, beside `release-7` and the own checks of `signoff-9` | | | | | | | [release-1.3.rst](release-1.3.rst) |
 | `release-8` | `988b2f2` layouts, record of `signoff-9` | top | `signoff run --release`: SIGNOFF PASS, 31 passed, lock and record (32 of 32) compared | +61.4 | 0 | +13.3 | | 0 | | [release-1.3.rst](release-1.3.rst) |
+| `clock-base` | `d6f3871` | both | the 1.000 ns grade from synthesis: 8 and 4,616 places under a clock rule, flat skew 66.5 and 49.6 ps (SS, FF) | +25.9 (flat) | 0 | +13.5 (flat, FF) | | 0 (router) | | [clock-1g.rst](clock-1g.rst) |
+| `clock-ndr` | `963904f` | both | clock rule at the layer's own width: 0 and 55 places | +14.8 (flat) | 0 | +13.6 (flat, FF) | | 0 (router) | | [clock-1g.rst](clock-1g.rst) |
+| `clock-skew-1` to `-3` | `7f60724` to `8ab6a12` | top | groups centred on the slices' ends, rule spacing repaired in the ECO stage: 0 and 6 places, flat skew 56.7 and 37.0 ps | +37.5 (flat) | 0 | +5.4 (flat, FF) | | 0 (router) | | [clock-1g.rst](clock-1g.rst) |
