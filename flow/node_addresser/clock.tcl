@@ -114,9 +114,8 @@ foreach group {west centre east} side {-1 1 1} {
 detailed_placement
 
 # trunk and branch rule
-create_ndr -name clock_trunk -width *2 -spacing *2
 foreach name $tree_nets {
-  assign_ndr -ndr clock_trunk -net $name
+  assign_ndr -ndr clock_spacing -net $name
 }
 
 # leaf trees
@@ -139,35 +138,60 @@ clock_tree_synthesis -clk_nets [lmap tap $taps {$tap getName}] -buf_list $tree_b
   -root_buf $tree_root_buffer -max_skew $tree_max_skew -apply_ndr $tree_ndr
 
 # balance against the slices
-# A slice's registers arrive at its pin's arrival plus its own latency,
-# taken as the middle of the shortest and longest clock tree paths of its
-# slow view with the late derate. That lands within about 6 ps of the middle
-# of the slice's own late arrivals. Delay stages go in ahead of each group's
-# tap until the group's mean arrival is within half a stage of the slices'
-# registers or of the latest group.
+# The flat skew runs from the earliest to the latest register of the slices
+# and the top's three groups, all by their late arrivals. A slice's
+# registers arrive at its pin's arrival plus its own clock tree paths, whose
+# shortest and longest the slow view gives against the slew at the pin. The
+# shortest is an early path, so it is taken back from the early derate to
+# the late one. The slices span the widest range, so each group is centred
+# on theirs, the middle of its own earliest and latest registers on the
+# middle of the slices' ends.
 set view_name [lindex $block_views 0]
 set view [open $build/$view_name/views/${view_name}_slow.lib]
 set text [read $view]
 close $view
 foreach kind {min max} {
-  set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(\w+\) \{\s*values\("([0-9.]+)} $kind]
-  if {![regexp $pattern $text -> path($kind)]} {
+  set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\((\w+)\) \{\s*values\("([0-9.,]+)"} $kind]
+  if {![regexp $pattern $text -> template values]} {
     error "no $kind clock tree path in the view of $view_name"
   }
+  set pattern [format {lu_table_template\(%s\) \{[^\}]*index_1\("([0-9.,]+)"} $template]
+  if {![regexp $pattern $text -> slews]} {
+    error "no slews for the $kind clock tree path in the view of $view_name"
+  }
+  set path($kind) [list [split $slews ,] [split $values ,]]
 }
 set late_derate 1.05
-set slice_latency [expr {$late_derate * ($path(min) + $path(max)) / 2}]
+set early_derate 0.95
 
-proc mean_arrival {pins} {
-  set sum 0
+proc tree_path {kind slew} {
+  global path
+  lassign $path($kind) slews values
+  set last [expr {[llength $slews] - 2}]
+  for {set i 0} {$i < $last && $slew > [lindex $slews [expr {$i + 1}]]} {incr i} {}
+  lassign [lrange $slews $i [expr {$i + 1}]] from to
+  lassign [lrange $values $i [expr {$i + 1}]] low high
+  expr {$low + ($high - $low) * ($slew - $from) / ($to - $from)}
+}
+
+proc arrival_ends {pins} {
+  set early 1e30
+  set late -1e30
   foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    set arrival [get_property $pin arrival_max_rise]
+    set early [expr {min($early, $arrival)}]
+    set late [expr {max($late, $arrival)}]
   }
-  expr {$sum / [llength $pins]}
+  list $early $late
+}
+
+proc middle {pins} {
+  lassign [arrival_ends $pins] early late
+  expr {($early + $late) / 2}
 }
 
 # The arrivals are read on global routes, not on the placement's estimate,
-# which is blind to the double-width trunk rule and to detours: the west
+# which is blind to the trunk rule and to detours: the west
 # group once landed 22 ps earlier after routing than estimated, and a group
 # under the half-stage line got no stage. The layers are those of the
 # routing stage.
@@ -176,9 +200,26 @@ set_global_routing_layer_adjustment M2-$top_signal_layer $route_adjustment
 global_route -allow_congestion
 estimate_parasitics -global_routing
 
-set slice_pins [get_pins [lmap inst $slices {format %s/clk [$inst getName]}]]
-set slice_arrival [expr {[mean_arrival $slice_pins] + $slice_latency}]
-set target $slice_arrival
+proc resize {name master} {
+  global_route -start_incremental
+  replace_cell $name $master
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
+set slice_early 1e30
+set slice_late -1e30
+foreach inst $slices {
+  set pin [get_pins [$inst getName]/clk]
+  set pin_arrival [get_property $pin arrival_max_rise]
+  set slew [get_property $pin slew_max_rise]
+  set slice_early [expr {min($slice_early, $pin_arrival + $late_derate / $early_derate * [tree_path min $slew])}]
+  set slice_late [expr {max($slice_late, $pin_arrival + $late_derate * [tree_path max $slew])}]
+}
+set target [expr {($slice_early + $slice_late) / 2}]
+puts [format "slice registers from %.1f to %.1f ps on the global routes, middle %.1f ps" \
+  $slice_early $slice_late $target]
 foreach group {west centre east} {
   set registers($group) {}
   foreach pin [get_fanout -from [get_pins clock_tap_$group/Y] -endpoints_only -trace_arcs all] {
@@ -187,16 +228,25 @@ foreach group {west centre east} {
       lappend registers($group) $pin
     }
   }
-  set arrival($group) [mean_arrival $registers($group)]
-  set target [expr {max($target, $arrival($group))}]
-  puts [format "%s group: %d registers at %.1f ps on the global routes" $group \
-    [llength $registers($group)] $arrival($group)]
+  lassign [arrival_ends $registers($group)] early late
+  set arrival($group) [expr {($early + $late) / 2}]
+  puts [format "%s group: %d registers from %.1f to %.1f ps on the global routes" $group \
+    [llength $registers($group)] $early $late]
 }
-puts [format "slice registers at %.1f ps on the global routes" $slice_arrival]
 
-# A stage stays only if it brings the group nearer the target than it was
-# without it. What a stage is worth follows the tap's place and load, so it
-# is measured and not assumed.
+# Delay stages go in ahead of a group's tap while each brings the group
+# nearer the target. What a stage is worth follows the tap's place and load,
+# so it is measured and not assumed. One stage moves a group by some 24 ps,
+# so the tap is then sized for the rest.
+set tap_masters {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+proc size_tap {group master} {
+  global registers
+  resize clock_tap_$group $master
+  middle $registers($group)
+}
+
 foreach group {west centre east} {
   lassign [[$block findInst clock_tap_$group] getLocation] x y
   set stages 0
@@ -207,8 +257,8 @@ foreach group {west centre east} {
     detailed_placement
     global_route -end_incremental
     estimate_parasitics -global_routing
-    set later [mean_arrival $registers($group)]
-    puts [format "%s group: a delay stage moves it from %.1f to %.1f ps, target %.1f ps" $group \
+    set later [middle $registers($group)]
+    puts [format "%s group: a delay stage moves its middle from %.1f to %.1f ps, target %.1f ps" $group \
       $arrival($group) $later $target]
     if {abs($later - $target) >= $target - $arrival($group)} {
       if {[llength [get_cells $stage]] != 1} {
@@ -222,14 +272,28 @@ foreach group {west centre east} {
       break
     }
     set net [get_full_name [get_nets -of_objects [get_pins $stage/Y]]]
-    assign_ndr -ndr clock_trunk -net $net
+    assign_ndr -ndr clock_spacing -net $net
     lappend tree_cells $stage
     lappend tree_nets $net
     incr stages
     set arrival($group) $later
   }
-  puts [format "%s group: %d registers at %.1f ps after %d delay stages, %.1f ps from the target" $group \
-    [llength $registers($group)] $arrival($group) $stages [expr {$target - $arrival($group)}]]
+
+  set best [get_property [get_cells clock_tap_$group] ref_name]
+  set best_miss [expr {abs($arrival($group) - $target)}]
+  foreach master $tap_masters {
+    if {$master eq $best} continue
+    set middle [size_tap $group $master]
+    puts [format "%s group: a %s tap puts its middle at %.1f ps" $group $master $middle]
+    if {abs($middle - $target) < $best_miss} {
+      set best $master
+      set best_miss [expr {abs($middle - $target)}]
+    }
+  }
+  set arrival($group) [size_tap $group $best]
+  lassign [arrival_ends $registers($group)] early late
+  puts [format "%s group: %d delay stages and a %s tap, registers from %.1f to %.1f ps, middle %.1f ps from the target" \
+    $group $stages $best $early $late [expr {$arrival($group) - $target}]]
 }
 
 # Trunk, branches and delay stages keep their places, cells and wires
@@ -240,4 +304,4 @@ foreach name $tree_cells {
 }
 set_dont_touch [get_cells $tree_cells]
 set_dont_touch [get_nets $tree_nets]
-puts "trunk and branches: [llength $tree_cells] cells, [llength $tree_nets] nets at double width and spacing"
+puts "trunk and branches: [llength $tree_cells] cells, [llength $tree_nets] nets at double spacing"
