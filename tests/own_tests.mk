@@ -1,0 +1,62 @@
+# unit testbenches of the leaf queue, the miss CAM with the fill table and
+# the delivery lookup
+# Each bench prints a FAIL line for every failed check and ends with
+# "<NAME> PASS" or "<NAME> FAIL". A fault copy is the RTL file edited by a sed
+# script from tests/cases/faults, and must fail with the line given for it.
+OWN_TESTS_DIR = $(BUILD_DIR)/own_tests
+
+LEAF_QUEUE_RTL = rtl/slice_leaf_queue.v rtl/slice_pick.v rtl/slice_lowest.v rtl/clock_gate.v \
+  tb/models/ICGx1_ASAP7_75t_R.v
+MISS_CAM_RTL = rtl/top_miss_cam.v rtl/top_fill_table.v rtl/top_round_robin.v rtl/top_encode.v \
+  rtl/top_lowest_one.v rtl/clock_gate.v tb/models/ICGx1_ASAP7_75t_R.v
+DELIVERY_RTL = rtl/slice_return.v rtl/slice_first.v rtl/clock_gate.v tb/models/ICGx1_ASAP7_75t_R.v
+
+# run a bench in the simulator: bench, run name, sources
+define own_test_run
+	@mkdir -p $(OWN_TESTS_DIR)/$(1)
+	@timeout 120 $(SIM) $(SIM_TOP) $(1)_tb +incdir+rtl tests/$(1)_tb.sv $(3) > $(OWN_TESTS_DIR)/$(1)/$(2).out 2>&1; true
+endef
+
+# a bench on the design must end in its PASS line, with no FAIL line
+define own_test_pass
+	@grep -v 'warning:' $(OWN_TESTS_DIR)/$(1)/design.out | tail -40
+	@! grep -q '^FAIL' $(OWN_TESTS_DIR)/$(1)/design.out
+	@grep -qx '$(2) PASS' $(OWN_TESTS_DIR)/$(1)/design.out
+endef
+
+# a fault copy: bench, fault, RTL file, sources, expected FAIL text
+define own_fault
+	@mkdir -p $(OWN_TESTS_DIR)/$(1)/$(2).rtl
+	@sed -f tests/cases/faults/$(2).sed $(3) > $(OWN_TESTS_DIR)/$(1)/$(2).rtl/$(notdir $(3))
+	@! cmp -s $(3) $(OWN_TESTS_DIR)/$(1)/$(2).rtl/$(notdir $(3)) \
+	  || { echo "$(1): $(2).sed changes nothing in $(3)"; exit 1; }
+	$(call own_test_run,$(1),$(2),$(filter-out $(3),$(4)) $(OWN_TESTS_DIR)/$(1)/$(2).rtl/$(notdir $(3)))
+	@grep -q '^FAIL.*$(5)' $(OWN_TESTS_DIR)/$(1)/$(2).out \
+	  || { tail -5 $(OWN_TESTS_DIR)/$(1)/$(2).out; echo "$(1): the $(2) copy did not fail with '$(5)'"; exit 1; }
+	@echo "$(1): the $(2) copy fails as it should: $$(grep -m 1 '^FAIL.*$(5)' $(OWN_TESTS_DIR)/$(1)/$(2).out)"
+endef
+
+own-test-leaf-queue:
+	$(call own_test_run,leaf_queue,design,$(LEAF_QUEUE_RTL))
+	$(call own_test_pass,leaf_queue,LEAF QUEUE)
+
+own-test-miss-cam:
+	$(call own_test_run,miss_cam,design,$(MISS_CAM_RTL))
+	$(call own_test_pass,miss_cam,MISS CAM)
+
+own-test-delivery:
+	$(call own_test_run,delivery,design,$(DELIVERY_RTL))
+	$(call own_test_pass,delivery,DELIVERY)
+
+own-faults-leaf-queue:
+	$(call own_fault,leaf_queue,leaf_offset,rtl/slice_leaf_queue.v,$(LEAF_QUEUE_RTL),expected ray)
+
+own-faults-miss-cam:
+
+own-faults-delivery:
+
+own-tests: own-test-leaf-queue own-test-miss-cam own-test-delivery
+own-tests-faults: own-faults-leaf-queue own-faults-miss-cam own-faults-delivery
+
+.PHONY: own-tests own-tests-faults own-test-leaf-queue own-test-miss-cam own-test-delivery \
+  own-faults-leaf-queue own-faults-miss-cam own-faults-delivery
