@@ -311,7 +311,7 @@ module miss_cam_tb;
           joins++;
           miss_entry[id] = e;
           if (!entry_valid[e])
-            fail($sformatf("miss %0d on line %h joins entry %0d, which is free", id, miss_line[id], e));
+            fail($sformatf("miss %0d on line %h joins free entry %0d", id, miss_line[id], e));
           else if (line_of(e) !== miss_line[id])
             fail($sformatf("miss %0d on line %h joins entry %0d of line %h", id, miss_line[id], e, line_of(e)));
           else if (valid_before[e] && failed_before[e])

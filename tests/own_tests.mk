@@ -11,10 +11,11 @@ MISS_CAM_RTL = rtl/top_miss_cam.v rtl/top_fill_table.v rtl/top_round_robin.v rtl
   rtl/top_lowest_one.v rtl/clock_gate.v tb/models/ICGx1_ASAP7_75t_R.v
 DELIVERY_RTL = rtl/slice_return.v rtl/slice_first.v rtl/clock_gate.v tb/models/ICGx1_ASAP7_75t_R.v
 
-# run a bench in the simulator: bench, run name, sources
+# run a bench in the simulator: bench, run name, sources, plusargs
 define own_test_run
 	@mkdir -p $(OWN_TESTS_DIR)/$(1)
-	@timeout 120 $(SIM) $(SIM_TOP) $(1)_tb +incdir+rtl tests/$(1)_tb.sv $(3) > $(OWN_TESTS_DIR)/$(1)/$(2).out 2>&1; true
+	@timeout 120 $(SIM) $(SIM_TOP) $(1)_tb +incdir+rtl tests/$(1)_tb.sv $(3) $(4) \
+	  > $(OWN_TESTS_DIR)/$(1)/$(2).out 2>&1; true
 endef
 
 # a bench on the design must end in its PASS line, with no FAIL line
@@ -50,10 +51,20 @@ own-test-delivery:
 
 own-faults-leaf-queue:
 	$(call own_fault,leaf_queue,leaf_offset,rtl/slice_leaf_queue.v,$(LEAF_QUEUE_RTL),expected ray)
+	$(call own_fault,leaf_queue,leaf_front_late,rtl/slice_leaf_queue.v,$(LEAF_QUEUE_RTL),first leaf in cycle)
 
 own-faults-miss-cam:
+	$(call own_fault,miss_cam,cam_bypass,rtl/top_miss_cam.v,$(MISS_CAM_RTL),allocates entry [0-9]* while entry)
+	$(call own_fault,miss_cam,cam_hold,rtl/top_miss_cam.v,$(MISS_CAM_RTL),joins free entry)
 
+# The order of a wait answer before its dlv_valid is asserted on the
+# stimulus, so the run that breaks it once must trip the assertion.
 own-faults-delivery:
+	$(call own_fault,delivery,delivery_previous,rtl/slice_return.v,$(DELIVERY_RTL),second delivery to slot)
+	$(call own_test_run,delivery,early_wait,$(DELIVERY_RTL),+early_wait)
+	@grep -q '^FAIL.*stimulus: dlv_valid' $(OWN_TESTS_DIR)/delivery/early_wait.out \
+	  || { tail -5 $(OWN_TESTS_DIR)/delivery/early_wait.out; echo "delivery: the early wait did not trip the assertion"; exit 1; }
+	@echo "delivery: the early wait trips the assertion: $$(grep -m 1 '^FAIL.*stimulus' $(OWN_TESTS_DIR)/delivery/early_wait.out)"
 
 own-tests: own-test-leaf-queue own-test-miss-cam own-test-delivery
 own-tests-faults: own-faults-leaf-queue own-faults-miss-cam own-faults-delivery
