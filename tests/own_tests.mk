@@ -9,7 +9,7 @@ LEAF_QUEUE_RTL = rtl/slice_leaf_queue.v rtl/slice_pick.v rtl/slice_lowest.v rtl/
   tb/models/ICGx1_ASAP7_75t_R.v
 MISS_CAM_RTL = rtl/top_miss_cam.v rtl/top_fill_table.v rtl/top_round_robin.v rtl/top_encode.v \
   rtl/top_lowest_one.v rtl/clock_gate.v tb/models/ICGx1_ASAP7_75t_R.v
-DELIVERY_RTL = rtl/slice_return.v rtl/slice_first.v rtl/clock_gate.v tb/models/ICGx1_ASAP7_75t_R.v
+DELIVERY_RTL = rtl/slice_return.v rtl/slice_first.v rtl/slice_lowest.v rtl/clock_gate.v tb/models/ICGx1_ASAP7_75t_R.v
 
 # run a bench in the simulator: bench, run name, sources, plusargs
 define own_test_run

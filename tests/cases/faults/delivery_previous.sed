@@ -1,0 +1,1 @@
+s/assign candidates = matched & ~taken;/assign candidates = matched;/
