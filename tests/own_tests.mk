@@ -55,6 +55,7 @@ own-faults-leaf-queue:
 
 own-faults-miss-cam:
 	$(call own_fault,miss_cam,cam_bypass,rtl/top_miss_cam.v,$(MISS_CAM_RTL),allocates entry [0-9]* while entry)
+	$(call own_fault,miss_cam,cam_bypass_last,rtl/top_miss_cam.v,$(MISS_CAM_RTL),allocates entry [0-9]* while entry)
 	$(call own_fault,miss_cam,cam_hold,rtl/top_miss_cam.v,$(MISS_CAM_RTL),joins free entry)
 
 # The order of a wait answer before its dlv_valid is asserted on the

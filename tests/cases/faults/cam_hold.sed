@@ -1,0 +1,1 @@
+s/assign held = .*;/assign held = 64'd0;/
