@@ -7,7 +7,7 @@
 module leaf_queue_tb;
 
   // first leaf of a group added behind an idle queue, in cycles after the add
-  localparam int IDLE_LATENCY = 4;
+  localparam int IDLE_LATENCY = 3;
   localparam int MAX_GROUPS = 4096;
   localparam int CREDIT_CAP = 40;
 

@@ -1,1 +1,1 @@
-s/offset = 5'd0;/offset = 5'd1;/
+s/assign below\[5\] = below\[4\] + {3'd0, lines\[4\]};/assign below[5] = below[4] + {3'd0, lines[4]} + 5'd1;/
