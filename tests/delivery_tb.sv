@@ -1,17 +1,6 @@
 `timescale 1ns/1ps
 `include "rays.vh"
 
-// The return port of a slice, with the slots' waiting flags and entries kept
-// by the testbench as the slots keep them: a wait answer sets the flag and
-// the entry at the end of its cycle, and deliver clears the flag. The top is
-// played by the testbench too, and announces a delivery on dlv_valid one
-// cycle before its line.
-//
-// Whether a slot waits in time for a delivery is a matter of the stimulus
-// here, so it is asserted on the stimulus: in the cycle of every dlv_valid,
-// a slot must wait on the entry with its flag and entry already set, and not
-// be taken by the delivery of that same cycle. With +early_wait the
-// testbench breaks that order once, and the assertion must fire.
 module delivery_tb;
 
   localparam int RAYS = `RAYS;
@@ -70,7 +59,8 @@ module delivery_tb;
 
   always #5 clk = ~clk;
 
-  // slots as the slice holds them
+  // slots as the slice holds them: a wait answer sets the flag and the entry
+  // at the end of its cycle, and deliver clears the flag
   bit flag [RAYS];
   int slot_entry [RAYS];
 
@@ -198,6 +188,11 @@ module delivery_tb;
     end
 
     // announcement of the next line
+    // Whether a slot waits in time is a matter of the stimulus here, so the
+    // order is asserted on it: in the cycle of every dlv_valid a slot must
+    // wait on the entry with its flag and entry already set, and not be taken
+    // by this cycle's line. +early_wait breaks the order once to show that
+    // the assertion fires.
     if (force_entry >= 0) begin
       announce = force_entry;
       force_entry = -1;

@@ -1,9 +1,6 @@
 `timescale 1ns/1ps
 `include "rays.vh"
 
-// Inputs are driven and outputs sampled at the falling edge, so cycle n is
-// the one that follows rising edge n. A group added in cycle n is written at
-// rising edge n + 1.
 module leaf_queue_tb;
 
   // first leaf of a group added behind an idle queue, in cycles after the add
@@ -66,7 +63,6 @@ module leaf_queue_tb;
   int group_added [MAX_GROUPS];
   int group_leaves [MAX_GROUPS];
   bit group_timed [MAX_GROUPS];
-  int group_first [MAX_GROUPS];
   int group_end [MAX_GROUPS];
   int groups = 0;
 
@@ -235,7 +231,6 @@ module leaf_queue_tb;
 
         // timing, while credits never run out
         if (leaf.index == 0) begin
-          group_first[group] = cycle;
           if (group_timed[group] && (group == 0 || group_timed[group - 1])) begin
             int due;
             int previous_end = (group == 0) ? -100 : group_end[group - 1];
@@ -330,6 +325,9 @@ module leaf_queue_tb;
       granted++;
   endtask
 
+  // Outputs are sampled and inputs driven at the falling edge, so cycle n is
+  // the one after rising edge n, and a group added in cycle n is written at
+  // rising edge n + 1.
   task automatic step(bit want_add, int shape = 0);
     @(negedge clk);
     cycle++;

@@ -1,9 +1,5 @@
 `timescale 1ns/1ps
 
-// The miss CAM and the fill table, with the per-bank miss queues and the
-// fill side (R beats, installs, served waiters) played by the testbench.
-// Inputs are driven at the falling edge and outputs sampled just after, so
-// cycle n is the one that follows rising edge n.
 module miss_cam_tb;
 
   localparam int MAX_MISSES = 8192;
@@ -192,7 +188,9 @@ module miss_cam_tb;
     return misses - 1;
   endfunction
 
-  // drive one cycle's inputs
+  // The testbench plays the per-bank miss queues and the fill side (R beats,
+  // installs, served waiters). Inputs are driven at the falling edge and
+  // outputs sampled just after, so cycle n is the one after rising edge n.
   task automatic drive();
     for (int b = 0; b < 4; b++) begin
       head_valid[b] = bank_queue[b].size() != 0;

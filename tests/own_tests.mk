@@ -1,8 +1,4 @@
-# unit testbenches of the leaf queue, the miss CAM with the fill table and
-# the delivery lookup
-# Each bench prints a FAIL line for every failed check and ends with
-# "<NAME> PASS" or "<NAME> FAIL". A fault copy is the RTL file edited by a sed
-# script from tests/cases/faults, and must fail with the line given for it.
+# unit testbenches
 OWN_TESTS_DIR = $(BUILD_DIR)/own_tests
 
 LEAF_QUEUE_RTL = rtl/slice_leaf_queue.v rtl/slice_pick.v rtl/slice_lowest.v rtl/clock_gate.v \
@@ -26,6 +22,8 @@ define own_test_pass
 endef
 
 # a fault copy: bench, fault, RTL file, sources, expected FAIL text
+# The copy is the RTL file edited by tests/cases/faults/<fault>.sed, and it
+# must fail with a FAIL line that contains the expected text.
 define own_fault
 	@mkdir -p $(OWN_TESTS_DIR)/$(1)/$(2).rtl
 	@sed -f tests/cases/faults/$(2).sed $(3) > $(OWN_TESTS_DIR)/$(1)/$(2).rtl/$(notdir $(3))
