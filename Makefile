@@ -369,7 +369,7 @@ test-clock-gate: tests/clock_gate_tb.sv rtl/clock_gate.v tests/cases/faults/cloc
 CI_CHECKS := lock,design,bench,coverage,mutants
 ci:
 	$(MAKE) -j 2 $(LEVELS:%=ci-function-%)
-	$(MAKE) four-state test-clock-gate leaf-tag start-gate
+	$(MAKE) four-state test-clock-gate leaf-tag start-gate own-tests own-tests-faults
 	$(MAKE) ci-flow
 	$(MAKE) early check-flow-faults check-targets-faults check-equivalence-faults VIEW_STAGE=5_detail_place
 	@echo "ci: 5 passed, 0 failed"
@@ -916,6 +916,9 @@ ndr-check-faults: scripts/ndr_check.tcl scripts/ndr_fault.tcl
 	@echo "clock_wire_beside_signal: fails as it should ($$(grep -m1 'places under' $(NDR_FAULT_DIR)/check.log | sed 's/^ *//'))"
 
 .PHONY: ndr-check ndr-check-faults
+
+# own testbenches of the units that the 1.0 GHz grade changed
+include tests/own_tests.mk
 
 # metal-only ECO stages
 include eco/eco.mk
