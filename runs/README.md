@@ -85,3 +85,7 @@ slices counted as macros at the top, or the die where the row says so.
 | `clock-base` | `d6f3871` | both | the 1.000 ns grade from synthesis: 8 and 4,616 places under a clock rule, flat skew 66.5 and 49.6 ps (SS, FF) | +25.9 (flat) | 0 | +13.5 (flat, FF) | | 0 (router) | | [clock-1g.rst](clock-1g.rst) |
 | `clock-ndr` | `963904f` | both | clock rule at the layer's own width: 0 and 55 places | +14.8 (flat) | 0 | +13.6 (flat, FF) | | 0 (router) | | [clock-1g.rst](clock-1g.rst) |
 | `clock-skew-1` to `-3` | `7f60724` to `8ab6a12` | top | groups centred on the slices' ends, rule spacing repaired in the ECO stage: 0 and 6 places, flat skew 56.7 and 37.0 ps | +37.5 (flat) | 0 | +5.4 (flat, FF) | | 0 (router) | | [clock-1g.rst](clock-1g.rst) |
+| `grade-trial-1` | `9fbb13b` | both | Release 1.3's RTL under the 1.000 ns constraints, routed | +39.9 (slice), +25.9 (top), +25.9 (flat) | 0 | +12.6 (slice), +13.5 (top, flat) | | 0 (router) | 13,905; 122,726 | [grade-trial.rst](grade-trial.rst) |
+| `grade-trial-2` | `705f594` | both | the grade's three register stages, placed | +37.3 (slice), -7.1 (top) | -18.9 (top) | | | | 13,137; 121,698 | [grade-trial.rst](grade-trial.rst) |
+| `grade-trial-3` | `284b009` | both | slice budgets from `grade-trial-2`, routed | +7.1 (slice), +24.8 (top) | 0 | +6.6 (slice), +7.5 (top) | | 0 (router) | | [grade-trial.rst](grade-trial.rst) |
+| `grade-trial-4` | `9fb4e39` | both | west-end slice inputs at 73%, routed; profile: no failing endpoint in any view | +19.8 (slice), +30.4 (top), +5.8 (flat) | 0 | +13.5 (slice), +13.8 (top, flat) | | 0 (router) | 13,961; 122,730 | [grade-trial.rst](grade-trial.rst) |
