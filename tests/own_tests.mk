@@ -60,6 +60,7 @@ own-faults-miss-cam:
 # stimulus, so the run that breaks it once must trip the assertion.
 own-faults-delivery:
 	$(call own_fault,delivery,delivery_previous,rtl/slice_return.v,$(DELIVERY_RTL),second delivery to slot)
+	$(call own_fault,delivery,delivery_unqualified,rtl/slice_return.v,$(DELIVERY_RTL),with no hit or delivery)
 	$(call own_test_run,delivery,early_wait,$(DELIVERY_RTL),+early_wait)
 	@grep -q '^FAIL.*stimulus: dlv_valid' $(OWN_TESTS_DIR)/delivery/early_wait.out \
 	  || { tail -5 $(OWN_TESTS_DIR)/delivery/early_wait.out; echo "delivery: the early wait did not trip the assertion"; exit 1; }

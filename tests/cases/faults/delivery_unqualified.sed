@@ -1,0 +1,1 @@
+s/assign delivered = delivery & first_found;/assign delivered = first_found;/
