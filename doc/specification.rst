@@ -948,7 +948,10 @@ cycles after every ray has sent its first line, and ``virus_from_ns`` and
 The bank duty is measured at the pins, so it holds on a netlist as well. A
 node line marks a read of its line's bank 4 cycles before it leaves, and an AR
 a read 5 cycles before it is accepted. A delivered line thus stands for its
-install's tag read and an AR for the lookup that missed.
+install's tag read and an AR for the lookup that missed. With the third CAM
+cycle of Release 2.0 the lookup lies 6 cycles before its AR, so the fill
+runs' bank duty is one cycle off at the AR's marks (section Speed grade:
+1.0 GHz). The virus has no miss in its window.
 
 Mix of hits and misses
 ~~~~~~~~~~~~~~~~~~~~~~
