@@ -169,7 +169,12 @@ Open
   neighbouring cells' stubs.
 - The hold at FF fell from 13.5 to 5.4 ps, within the 5 ps that the flow
   aims at.
-- No sign-off run was made, so the figures come from the flow's extraction,
-  not sign-off's parasitics. ``flat-timing`` ran in func mode only.
+- No whole sign-off run was made, so the figures come from the flow's
+  extraction, not sign-off's parasitics. ``flat-timing`` ran in func mode
+  only. ``signoff run signoff/node_addresser.toml --only clocks,slack`` on
+  the ``clock-skew-3`` top passed slack (54 of 54 items, setup +31.1 ps at
+  SS, hold +4.5 ps at FF, the slices by their views); its clocks check did
+  not end within 25 minutes, nor alone within 35, beside other work on the
+  machine, so port registers were judged by ``flat-timing`` only.
 - The flat skew now equals the slices' own spread (56.4 ps at SS). Going
   lower needs a tighter tree inside the slice.
