@@ -197,7 +197,7 @@ Clock
 ``clk`` enters on the west edge at y = 222.78 um on M4. The top's tree runs a
 trunk from the pin to the die centre and branches of matched length to the four
 slice clock pins and to the spine's west, centre and east sink groups, on wires
-of double width and spacing. The port budgets count from the mean clock arrival
+at twice the layer's spacing from M4 up. The port budgets count from the mean clock arrival
 at the top's own registers. A partner's port registers must therefore be
 clocked at that mean, which is the ray core's arrival at ``clk`` plus the
 block's mean insertion at the same corner.

@@ -651,8 +651,10 @@ One clock, ``clk``, enters on the west edge on the spine's centre line. The
 top's tree runs a trunk along the spine to the die centre and branches, with
 matched wire lengths, to the four slice clock pins (each in the middle of its
 slice's spine edge) and to the top's west, centre and east sink groups. Leaves
-are balanced by wire more than by buffers, and the trunk and branches use a
-double-width, double-spacing rule. ASAP7 has one RC set while cell delay falls
+are balanced by wire more than by buffers, and every clock net keeps twice the
+layer's spacing from M4 up (rule ``clock_spacing``, at the layer's own width,
+because the doubled widths are not in the layers' width tables and the router
+drew them as taper without the spacing). ASAP7 has one RC set while cell delay falls
 to about 0.55 times at FF, so a tree balanced with buffers at SS splits at FF.
 The target is at most 595 ps from the block pin to any flop or SRAM, flat,
 with about 250 ps in the top and 300 ps in a slice, and skew within 100 ps at
@@ -696,8 +698,11 @@ pin at (89.05, 273.82) um, the same for every copy by the mirrored
 placement). The centre group's branch runs out to its repeater and back to
 match. Above the branch ends every path from the port passes the same four
 cells and the same 314.8 um of wire, so the balance holds at every corner.
-The trunk and branch nets have the double-width, double-spacing rule, and
-their cells and nets are fixed against repair.
+The trunk and branch nets have the clock rule, and their cells and nets are
+fixed against repair. Each group's earliest and latest registers are centred
+on the slices' range, read from the slice's view at the slew of each slice
+pin, with whole delay stages first and the tap sized for the rest (run record
+Clock rules and flat skew at the 1.000 ns grade).
 
 The top's sinks, the SRAM clock pins aside, are sorted along the spine and
 split into three groups of equal register count, a clock gate counting with
