@@ -709,12 +709,14 @@ split into three groups of equal register count, a clock gate counting with
 the registers behind it. The leaf trees behind the clock gates are built
 first and the tap trees after them, so that gated and free registers of a
 group stay within about 30 ps. A slice's registers are clocked at the arrival
-at its clock pin plus its own latency, which the top takes from the slice's
-slow view as the middle of its shortest and longest tree paths with the 1.05
-late derate. Delay stages go in ahead of a group's tap until its mean late
-arrival at SS is within half a stage (about 15 ps) of the later of that
-latency and the latest group, so the top's registers sit in the middle of the
-slices' window rather than behind its end.
+at its clock pin plus its own latency, which the top reads from the slice's
+slow view at the slew that each slice pin sees, its shortest path taken from
+the early derate to the late one, so the slices' earliest and latest
+registers are known on the global routes. Whole delay stages (about 24 ps
+each) go in ahead of a group's tap while they bring the middle of the group's
+earliest and latest registers nearer the middle of the slices' range, and
+the tap is then sized (``BUFx6f`` to ``BUFx24``) for the rest, so the top's
+registers sit inside the slices' window.
 
 .. list-table:: Insertion budget at SS (ps)
    :header-rows: 1
