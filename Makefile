@@ -117,6 +117,15 @@ picture-%: $(BUILD_DIR)/%/layout/5_detail_place.odb
 	DESIGN=$* STAGE=5_detail_place IMAGE=$(BUILD_DIR)/$*/placed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl > $(BUILD_DIR)/$*/picture.log 2>&1
 
+# the small placed pictures in runs/: cells vanish at a coarse resolution, so
+# the level is drawn at 0.2 um a pixel and scaled down (ImageMagick)
+PLACED_PICTURE_WIDTH_$(SLICE) := 400
+PLACED_PICTURE_WIDTH_$(TOP) := 526
+placed-picture-%: $(BUILD_DIR)/%/layout/5_detail_place.odb flow/picture.tcl
+	DESIGN=$* STAGE=5_detail_place RESOLUTION=0.2 IMAGE=$(BUILD_DIR)/$*/placed_full.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > $(BUILD_DIR)/$*/picture.log 2>&1
+	convert $(BUILD_DIR)/$*/placed_full.png -resize $(PLACED_PICTURE_WIDTH_$*)x $(BUILD_DIR)/$*/placed_small.png
+
 # the small pictures of the routed levels in runs/, without the supply meshes
 PICTURE_RESOLUTION_$(SLICE) := 0.45
 PICTURE_RESOLUTION_$(TOP) := 0.74
