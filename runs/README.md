@@ -89,3 +89,8 @@ slices counted as macros at the top, or the die where the row says so.
 | `grade-trial-2` | `705f594` | both | the grade's three register stages, placed | +37.3 (slice), -7.1 (top) | -18.9 (top) | | | | 13,137; 121,698 | [grade-trial.rst](grade-trial.rst) |
 | `grade-trial-3` | `284b009` | both | slice budgets from `grade-trial-2`, routed | +7.1 (slice), +24.8 (top) | 0 | +6.6 (slice), +7.5 (top) | | 0 (router) | | [grade-trial.rst](grade-trial.rst) |
 | `grade-trial-4` | `9fb4e39` | both | west-end slice inputs at 73%, routed; profile: no failing endpoint in any view | +19.8 (slice), +30.4 (top), +5.8 (flat) | 0 | +13.5 (slice), +13.8 (top, flat) | | 0 (router) | 13,961; 122,730 | [grade-trial.rst](grade-trial.rst) |
+| `first-pass-1` | `4579db4` | both | `make signoff SIGNOFF_FLAGS="--record -j 12"` from a clean clone: SIGNOFF PASS at both levels; build lost with its machine before its records were written, figures repeated by `first-pass-2` | +27.0 (slice), +11.8 (top), +7.1 (flat) | 0 | +11.7 (slice), +12.9 (top), +13.0 (flat, FF) | | 0 | 27,537 and 157,931 (die) | [first-pass.rst](first-pass.rst) |
+| `first-pass-2` | `04fa2ac` | both | first full pass at 1.000 ns, the steps of `make signoff` with `--record` in a clean clone: SIGNOFF PASS for `traversal_slice` (28 passed) and `node_addresser` (30 passed, frozen 4 of 4); every own check passes but `ndr-check` at the top (2 places); flat skew 43.0 ps (SS), 50.2 ps (FF) | +27.0 (slice), +11.8 (top), +7.1 (flat) | 0 | +11.7 (slice), +12.9 (top), +13.0 (flat, FF) | | 0 | 27,537 and 157,931 (die) | [first-pass.rst](first-pass.rst) |
+| `timing-profile-2` | `04fa2ac` on the `first-pass-2` layouts | slice, top, flat | `make timing-profile TIMING_PROFILE_RUN=first-pass-2`: no failing endpoint in any view or mode at SS, no hold miss at FF | +14.7 (slice), +13.3 (top), +7.1 (flat), layout tool's timer | 0 | +11.9 (slice), +13.0 (top, flat) | | | | [first-pass-profile.rst](first-pass-profile.rst) |
+| `ci-13` | `6a47e1e` | both | `.ci/run` from a clean clone with an empty HOME, beside `first-pass-2`: failed in `check-targets-faults`, whose two long-chain copies expected Release 1.3's chain lengths | | | | | | | [first-pass.rst](first-pass.rst) |
+| `ci-14` | `5d8524b` | both | `.ci/run` from a clean clone with an empty HOME, alone: 5 passed, 0 failed in 13 min 40 s | | | | | | | |
