@@ -92,5 +92,5 @@ slices counted as macros at the top, or the die where the row says so.
 | `first-pass-1` | `4579db4` | both | `make signoff SIGNOFF_FLAGS="--record -j 12"` from a clean clone: SIGNOFF PASS at both levels; build lost with its machine before its records were written, figures repeated by `first-pass-2` | +27.0 (slice), +11.8 (top), +7.1 (flat) | 0 | +11.7 (slice), +12.9 (top), +13.0 (flat, FF) | | 0 | 27,537 and 157,931 (die) | [first-pass.rst](first-pass.rst) |
 | `first-pass-2` | `04fa2ac` | both | first full pass at 1.000 ns, the steps of `make signoff` with `--record` in a clean clone: SIGNOFF PASS for `traversal_slice` (28 passed) and `node_addresser` (30 passed, frozen 4 of 4); every own check passes but `ndr-check` at the top (2 places); flat skew 43.0 ps (SS), 50.2 ps (FF) | +27.0 (slice), +11.8 (top), +7.1 (flat) | 0 | +11.7 (slice), +12.9 (top), +13.0 (flat, FF) | | 0 | 27,537 and 157,931 (die) | [first-pass.rst](first-pass.rst) |
 | `timing-profile-2` | `04fa2ac` on the `first-pass-2` layouts | slice, top, flat | `make timing-profile TIMING_PROFILE_RUN=first-pass-2`: no failing endpoint in any view or mode at SS, no hold miss at FF | +14.7 (slice), +13.3 (top), +7.1 (flat), layout tool's timer | 0 | +11.9 (slice), +13.0 (top, flat) | | | | [first-pass-profile.rst](first-pass-profile.rst) |
-| `ci-13` | `6a47e1e` | both | `.ci/run` from a clean clone with an empty HOME, beside `first-pass-2`: failed in `check-targets-faults`, whose two long-chain copies expected Release 1.3's chain lengths | | | | | | | [first-pass.rst](first-pass.rst) |
+| `ci-13` | `6a47e1e` | both | `.ci/run` from a clean clone with an empty HOME, beside `first-pass-2`: failed in `check-targets-faults`, whose two long-chain copies expected Release 1.3's chain lengths | | | | | | | |
 | `ci-14` | `5d8524b` | both | `.ci/run` from a clean clone with an empty HOME, alone: 5 passed, 0 failed in 13 min 40 s | | | | | | | |
