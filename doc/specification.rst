@@ -1596,6 +1596,22 @@ Release 1.2, with the same function, pins and outline. The only other RTL
 change is the ``REVISION`` value, which is set for each release as the
 Integration document, section Revision, states.
 
+The 1.0 GHz grade (Release 2.0) froze its RTL again at its first full pass.
+Its RTL changes are those of section Speed grade: 1.0 GHz: ``REVISION``
+0x0000_0200, the leaf queue's front register, the miss CAM's third stage
+and the delivery lookup with the fill entry sent a cycle ahead of its line
+(``dlv_valid``, ``dlv_entry``). The last of them is the merge of the leaf
+queue's front register, ``705f594``, and no file under ``rtl/`` changed
+after it. Both levels were routed to GDS and signed off whole from that RTL
+at ``04fa2ac`` (run ``first-pass-2``, which repeats ``first-pass-1`` at
+``4579db4``; run record First full pass of the 1.0 GHz grade). That pass
+called for no RTL change: its failing and weak figures are the top's ndr
+check, its setup margin and the flat skew at FF, all in the layout, and the
+one surviving mutant in new logic, which has its test in an own bench. The
+freeze is declared in the commit that adds this paragraph. From here on an
+RTL change of the grade needs a reason from a report, a review or a failing
+test, stated in its commit.
+
 Verification
 ------------
 
