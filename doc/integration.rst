@@ -212,20 +212,33 @@ block's mean insertion at the same corner.
      - Run
    * - insertion, ``clk`` pin to any flop or SRAM, flat
      - at most 595 ps
-     - 501.9 ps at SS, 313.8 ps at FF
-     - ``signoff-9``
+     - 490.2 ps at SS, 322.9 ps at FF
+     - ``first-pass-2``
+   * - mean insertion over the flops and SRAMs, flat
+     - near Release 1.3's 476.1 ps at SS
+     - 470.9 ps at SS
+     - ``first-pass-2``
+   * - mean arrival at the top's port registers, the budgets' reference
+     - reported
+     - 434.3 ps at SS, 270.7 ps at FF
+     - ``first-pass-2``
    * - skew, flat
      - within 100 ps
-     - 66.6 ps at SS, 45.7 ps at FF
-     - ``signoff-9``
+     - 43.0 ps at SS, 50.2 ps at FF
+     - ``first-pass-2``
    * - top's port registers from the top's mean
-     - within 55 ps
-     - 24.0 ps at SS, 17.9 ps at FF
-     - ``signoff-9``
+     - within 50 ps
+     - 23.6 ps at SS, 32.6 ps at FF
+     - ``first-pass-2``
    * - a slice's port registers from the slice's mean
-     - within 55 ps
-     - 16.1 ps at SS, 12.4 ps at FF
-     - ``signoff-9``
+     - within 50 ps
+     - 17.3 ps at SS, 11.4 ps at FF
+     - ``first-pass-2``
+
+These are the 1.0 GHz grade's figures from its first full pass, not yet a
+release. Release 1.3 (0.9 GHz) gave 501.9 ps and 313.8 ps of insertion, 66.6
+and 45.7 ps of skew and port registers within 24.0 and 16.1 ps at SS
+(``signoff-9``).
 
 Reset and credits
 -----------------
