@@ -56,14 +56,18 @@ synth: $(LEVELS:%=$(BUILD_DIR)/%/synth/netlist.v)
 # Each stage reads the database of the one before it and saves its own.
 FLOW_COMMON := flow/common.tcl $(CONSTRAINTS)
 LAYOUT_INPUTS_$(SLICE) := $(BUILD_DIR)/$(SLICE)/synth/netlist.v $(wildcard flow/$(SLICE)/*.tcl) constraints/$(SLICE).sdc
-LAYOUT_INPUTS_$(TOP) := $(BUILD_DIR)/$(TOP)/synth/netlist.v $(filter-out flow/$(TOP)/clock.tcl,$(wildcard flow/$(TOP)/*.tcl)) \
+TOP_STAGE_SCRIPTS := flow/$(TOP)/clock.tcl flow/$(TOP)/global_place.tcl flow/$(TOP)/eco.tcl
+LAYOUT_INPUTS_$(TOP) := $(BUILD_DIR)/$(TOP)/synth/netlist.v $(filter-out $(TOP_STAGE_SCRIPTS),$(wildcard flow/$(TOP)/*.tcl)) \
   flow/$(TOP)/release-1.2.pins.def constraints/$(TOP).sdc \
   $(BUILD_DIR)/$(SLICE)/views/$(SLICE).lef $(BUILD_DIR)/$(SLICE)/views/$(SLICE)_slow.lib
 
 STAGE_INPUTS_global_place := flow/spares.tcl
 STAGE_INPUTS_eco := flow/rule_spacing.tcl
-# the top's own trunk, read only from the tree on
+# the top's own steps, each read only from its stage on: the trunk, the AXI
+# read registers beside their pins, and the hold buffer trim
 STAGE_INPUTS_$(TOP)_cts := flow/$(TOP)/clock.tcl
+STAGE_INPUTS_$(TOP)_global_place := flow/$(TOP)/global_place.tcl
+STAGE_INPUTS_$(TOP)_eco := flow/$(TOP)/eco.tcl
 
 # stage LEVEL NUMBER_NAME SCRIPT PREVIOUS
 define layout_stage

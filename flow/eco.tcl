@@ -175,12 +175,19 @@ if {$eco_rounds == 0} {
   save_stage 9_eco
 }
 
+# A level's own steps on the extracted wires, ahead of the rule spacing
+set level_eco $flow_dir/$design/eco.tcl
+if {[file exists $level_eco]} {
+  source $level_eco
+}
+
 # rule spacing
 # Where a rule net runs through crowded gcells the router tapers it, and nets
 # routed after it may pass at the layer's own spacing. Such a net and those
 # beside it are routed again, the rule nets first, so that the others keep
-# the rule's distance. A rule net beside a supply strap is routed again on
-# its own. A pass can crowd another rule net, so up to three are made.
+# the rule's distance. A rule net beside a supply shape is routed again with
+# a keep-out along that shape, and with the nets beside the keep-out. A pass
+# can crowd another rule net, so up to three are made.
 source $flow_dir/rule_spacing.tcl
 set block [ord::get_db_block]
 set rerouted 0
@@ -188,6 +195,11 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   set crowded [crowded_rule_nets]
   puts "rule spacing pass $pass: [llength $crowded] nets closer to a rule net than its spacing"
   if {![llength $crowded]} break
+  set obstructions {}
+  if {[dict size $::strap_keepouts]} {
+    lassign [add_strap_keepouts] obstructions near
+    set crowded [lsort -unique [concat $crowded $near]]
+  }
   set first {}
   foreach name $crowded {
     set net [$block findNet $name]
@@ -198,6 +210,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   }
   detailed_route -bottom_routing_layer M2 -top_routing_layer $top_signal_layer \
     -output_drc $results/9_eco.drc.rpt -verbose 1 -first_nets $first
+  remove_strap_keepouts $obstructions
   set report [open $results/9_eco.drc.rpt]
   set violations [regexp -all {violation type} [read $report]]
   close $report

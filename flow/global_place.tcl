@@ -3,6 +3,12 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage 2_scan_swap
 
 global_placement -timing_driven -routability_driven -density $place_density
+
+# A level's own steps on the global placement
+set level_place $flow_dir/$design/global_place.tcl
+if {[file exists $level_place]} {
+  source $level_place
+}
 source $flow_dir/spares.tcl
 
 # electrical repair

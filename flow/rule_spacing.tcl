@@ -27,7 +27,10 @@ proc metal_boxes {net} {
   return $boxes
 }
 
+# The supply shapes that a rule net comes nearer than its spacing are kept in
+# strap_keepouts, each with the rule's spacing, for the keep-outs below.
 proc crowded_rule_nets {} {
+  set ::strap_keepouts [dict create]
   set block [ord::get_db_block]
   set bin [expr {2 * [$block getDbUnitsPerMicron]}]
   set coarse [expr {10 * $bin}]
@@ -78,6 +81,7 @@ proc crowded_rule_nets {} {
                   set dy [expr {max(0, max($y1, $v1) - min($y2, $v2))}]
                   if {hypot($dx, $dy) < $reach} {
                     dict set crowded [$net getName] 1
+                    dict set ::strap_keepouts [list $layer $u1 $v1 $u2 $v2] $reach
                   }
                 }
               }
@@ -120,4 +124,62 @@ proc crowded_rule_nets {} {
     }
   }
   dict keys $crowded
+}
+
+# strap keep-outs
+# The router keeps a rule's spacing to the wires of other signal nets but
+# only the layer's own spacing to supply shapes, so a rule net routed again
+# beside a strap or a supply via lands where it was. While the crowded rule
+# nets are routed again, each such supply shape gets a routing obstruction
+# on its layer, widened by the rule's spacing less the layer's own, so that
+# the router's own spacing to the obstruction gives the rule's to the
+# strap. The nets of other wires within reach of an obstruction are routed
+# again as well, since the obstruction would crowd them.
+proc add_strap_keepouts {} {
+  set block [ord::get_db_block]
+  set obstructions {}
+  set boxes {}
+  dict for {shape reach} $::strap_keepouts {
+    lassign $shape layer x1 y1 x2 y2
+    set extra [expr {$reach - [$layer getSpacing]}]
+    set box [list [expr {$x1 - $extra}] [expr {$y1 - $extra}] [expr {$x2 + $extra}] [expr {$y2 + $extra}]]
+    lappend obstructions [odb::dbObstruction_create $block $layer {*}$box]
+    lappend boxes [list $layer {*}$box]
+  }
+  set near {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set extent [[$net getWire] getBBox]
+    set close 0
+    foreach entry $boxes {
+      lassign $entry layer x1 y1 x2 y2
+      set reach [$layer getSpacing]
+      if {[$extent xMin] <= $x2 + $reach && [$extent xMax] >= $x1 - $reach
+          && [$extent yMin] <= $y2 + $reach && [$extent yMax] >= $y1 - $reach} {
+        set close 1
+        break
+      }
+    }
+    if {!$close} continue
+    foreach box [metal_boxes $net] {
+      lassign $box layer u1 v1 u2 v2
+      foreach entry $boxes {
+        lassign $entry keep x1 y1 x2 y2
+        if {$keep ne $layer} continue
+        set dx [expr {max(0, max($x1, $u1) - min($x2, $u2))}]
+        set dy [expr {max(0, max($y1, $v1) - min($y2, $v2))}]
+        if {hypot($dx, $dy) < [$layer getSpacing]} {
+          dict set near [$net getName] 1
+        }
+      }
+    }
+  }
+  puts "strap keep-outs: [llength $obstructions] obstructions, [dict size $near] nets within reach of them"
+  list $obstructions [dict keys $near]
+}
+
+proc remove_strap_keepouts {obstructions} {
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
 }
