@@ -658,7 +658,9 @@ timing-profile: scripts/timing_profile.tcl scripts/timing_profile.py constraints
 
 # sign-off of every level from a clean checkout, outside CI
 # The slice is built to GDS and signed off whole first, because the top
-# reads its views and its run. The top follows, signed off whole, and then
+# reads its views and its run. Each level's hand-off views are written
+# ahead of its run, which compares them with those committed in views/.
+# The top follows, signed off whole, and then
 # the project's own checks of both final layouts. SIGNOFF_FLAGS passes
 # options to every run, such as --release, or --record to renew
 # runs/signoff.csv after a change that moves the figures.
@@ -668,10 +670,10 @@ OWN_CHECKS := four-state four-state-netlist four-state-netlist-faults scan-flush
   ndr-check ndr-check-faults
 
 signoff:
-	$(MAKE) gds-$(SLICE) $(BUILD_DIR)/$(SLICE)/views/$(SLICE)_slow.lib
+	$(MAKE) gds-$(SLICE) $(BUILD_DIR)/$(SLICE)/views/$(SLICE)_slow.lib $(call handoff_files,$(SLICE))
 	signoff run signoff/$(SLICE).toml $(SIGNOFF_FLAGS)
 	$(MAKE) slice-power slice-power-faults
-	$(MAKE) gds-$(TOP)
+	$(MAKE) gds-$(TOP) $(call handoff_files,$(TOP))
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS)
 	$(MAKE) signoff-checks
 

@@ -17,18 +17,18 @@ node_addresser,bench_virus_from_ns,725
 node_addresser,bench_virus_line_toggle,1
 node_addresser,bench_virus_r_duty,0
 node_addresser,bench_virus_to_ns,3725
-node_addresser,cell_area_um2,9159.94
+node_addresser,cell_area_um2,9012.06
 node_addresser,core_area_um2,155614
 node_addresser,die_area_um2,157931
 node_addresser,excepted_endpoints,0
 node_addresser,exceptions,5
-node_addresser,hold_slack_ns,0.012931
+node_addresser,hold_slack_ns,0.010354
 node_addresser,period_ns,1
-node_addresser,power_mw,323.323
-node_addresser,setup_slack_ns,0.011824
+node_addresser,power_mw,323.487
+node_addresser,setup_slack_ns,0.05248
 node_addresser,synth_cells,37762
 node_addresser,timed_endpoints,95215
-node_addresser,wire_length_um,1.06251e+06
+node_addresser,wire_length_um,1.12273e+06
 traversal_slice,bench_cycles,4707
 traversal_slice,bench_fill_virus_bank_duty,0.147
 traversal_slice,bench_fill_virus_from_ns,1349

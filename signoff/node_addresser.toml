@@ -12,3 +12,16 @@ gds = "build/node_addresser/layout/final.gds"
 [frozen]
 start = "flow/node_addresser/release-1.2.pins.def"
 keep = ["ports", "pins", "pin_order", "outline"]
+
+# the hand-off views of the release, as make handoff writes them
+[[rebuilt]]
+committed = "views/node_addresser/*.lef"
+built = "build/handoff/node_addresser/*.lef"
+
+[[rebuilt]]
+committed = "views/node_addresser/*.lib"
+built = "build/handoff/node_addresser/*.lib"
+
+[[rebuilt]]
+committed = "views/node_addresser/*.sdc"
+built = "build/handoff/node_addresser/*.sdc"

@@ -155,3 +155,16 @@ workload = "test=$workload"
 # the steady window of the workload, after the rays have filled every slot
 from_ns = "${workload}_from_ns"
 to_ns = "${workload}_to_ns"
+
+# the hand-off views of the release, as make handoff writes them
+[[rebuilt]]
+committed = "views/traversal_slice/*.lef"
+built = "build/handoff/traversal_slice/*.lef"
+
+[[rebuilt]]
+committed = "views/traversal_slice/*.lib"
+built = "build/handoff/traversal_slice/*.lib"
+
+[[rebuilt]]
+committed = "views/traversal_slice/*.sdc"
+built = "build/handoff/traversal_slice/*.sdc"
