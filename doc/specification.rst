@@ -718,6 +718,14 @@ earliest and latest registers nearer the middle of the slices' range, and
 the tap is then sized (``BUFx6f`` to ``BUFx24``) for the rest, so the top's
 registers sit inside the slices' window.
 
+The global routes do not predict every group's arrival. In the first
+closure layout the east group, which holds the AXI read registers, came out
+18 ps ahead of the slices' middle at SS on the extracted wires against 6 ps
+on the global routes, and its earliest registers set the flat skew at SS.
+The top's ECO step therefore measures each group again on the extracted
+wires and adds a delay stage ahead of a group's tap by the same rule (run
+record Release 2.0, section Closure).
+
 .. list-table:: Insertion budget at SS (ps)
    :header-rows: 1
 
@@ -1411,8 +1419,9 @@ of its inputs has changed.
      - ``floorplan.tcl``, ``LEVEL/floorplan.tcl``, ``LEVEL/power.tcl``
    * - scan flop swap
      - ``scan_swap.tcl``
-   * - global placement, spare cells, electrical repair
-     - ``global_place.tcl``, ``spares.tcl``
+   * - global placement, the top's AXI read registers beside their pins,
+       spare cells, electrical repair
+     - ``global_place.tcl``, ``node_addresser/global_place.tcl``, ``spares.tcl``
    * - scan stitching by location
      - ``scan_stitch.tcl``
    * - port buffers, repair, detailed placement
@@ -1425,8 +1434,10 @@ of its inputs has changed.
      - ``global_route.tcl``
    * - detailed route
      - ``detail_route.tcl``
-   * - ECO on the extracted wires
-     - ``eco.tcl``
+   * - ECO on the extracted wires, the top's group balance and hold buffer
+       trim, rule spacing
+     - ``eco.tcl``, ``node_addresser/eco.tcl``, ``node_addresser/clock_groups.tcl``,
+       ``rule_spacing.tcl``
    * - fillers, placement check, final database and netlist
      - ``finish.tcl``
    * - timing model and abstract, one corner a session
@@ -1441,6 +1452,31 @@ cost more than it mended. Instead it takes out the hold buffers that the
 repair on the global routes left on paths with under 30 ps of setup slack
 where the hold slack behind them exceeds 60 ps, sizes gates for 25 ps of
 setup, and then mends hold with that setup margin kept.
+
+That hold repair leaves chains of hold buffers with slack to spare on the
+extracted wires. The top's own ECO step then balances its
+sink groups against the slices (section Clock tree) and trims the hold
+buffer chains on paths with under 50 ps of setup slack, one chain at a time
+and the slowest buffer at FF first, while 15 ps of hold slack remains at
+every corner. A buffer whose driver would then reach over 10 um stays,
+because it also serves as a repeater. The step sizes gates for 50 ps of
+setup without new buffers, routes and extracts again, and mends hold only
+if a miss is left.
+
+The registers that the AXI read channel's inputs drive share one clock
+gate. At the top they are placed 60 um inside their east pins after global
+placement and legalized there, so that the gate's tree stays compact. The
+placer had left the ID, valid and response registers 230 um from their
+pins beside their readers, and the tree that spanned both was late at FF,
+early at SS and needed eight hold buffers on each data input.
+
+A rule net may run beside a supply strap or via closer than its rule's
+spacing, because the router keeps the rule to other signal wires only. The
+ECO's rule-spacing passes route each crowded rule net again, and for a net
+beside a supply shape they put a routing obstruction over that shape,
+widened by the rule's spacing less the layer's own, together with the
+signal nets within reach of it. The obstructions are taken out after the
+route.
 
 The flow's own constraints leave ``scan_en`` and ``test_mode`` free, so that
 placement and repair see both the functional and the shift paths, and give
@@ -1611,6 +1647,12 @@ one surviving mutant in new logic, which has its test in an own bench. The
 freeze is declared in the commit that adds this paragraph. From here on an
 RTL change of the grade needs a reason from a report, a review or a failing
 test, stated in its commit.
+
+The closure of Release 2.0 changed the layout alone. The top's global-place
+step places the AXI read registers beside their pins, its ECO step balances
+the sink groups and trims hold buffers on the extracted wires, and the rule
+spacing passes keep rule nets off supply shapes (section Layout flow). No
+file under ``rtl/`` changed, and the slice's layout stayed as it was.
 
 Verification
 ------------
