@@ -2,15 +2,95 @@ Integration
 ===========
 
 The node addresser is placed in the ray core as one hard macro,
-``node_addresser``, built in ASAP7 for 0.9 GHz. It holds four copies of the
+``node_addresser``, built in ASAP7 for 1.0 GHz. It holds four copies of the
 traversal slice around a spine of top logic, takes its supply from the bump
 array over it, and registers every port in the first or last flop behind the
 pin. Its ports and their protocols are specified in the Interface document.
 
-Release 1.3 is an all-layer build of Release 1.2 with the same function, pins
-and outline. Every figure below names the run that gave it. The figures come
-from run ``signoff-9``, which signed off Release 1.3 (commit ``988b2f2``) with
-both levels laid out again.
+Release 2.0 is the block's 1.0 GHz grade. Every figure below names the run
+that gave it, and most come from run ``signoff-10``, which signed off both
+levels of Release 2.0, laid out anew from commit ``c9c4899``. Release 1.3,
+the 0.9 GHz grade, still builds from commit ``649a56e``, and the Integration
+document of that commit gives its figures.
+
+Changes from Release 1.3
+------------------------
+
+Release 2.0 is built on every layer. It keeps the function, ports, pins,
+outline, layers, bumps and supply grid of Release 1.3, which are those of
+Release 1.2, and the sign-off finds the top's ports, pins, pin order and
+outline equal to Release 1.2's (run ``signoff-10``). The ray core places it
+as it places Release 1.3 and takes its new views (section Views). The new port
+between the top and each slice (``dlv_valid`` with ``dlv_entry``) is internal
+and adds no pin.
+
+.. list-table:: Changes at the pins
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 1.3
+     - Release 2.0
+   * - ``clk`` period in function and capture
+     - 1.111 ns
+     - 1.000 ns
+   * - capture pulse
+     - 1.111 ns, high for 0.5555 ns
+     - 1.000 ns, high for 0.5 ns
+   * - box-test budget (40%)
+     - 445 ps
+     - 400 ps
+   * - dispatcher and primitive unit budget (45%)
+     - 500 ps
+     - 450 ps
+   * - register port and reset budget (50%)
+     - 555 ps
+     - 500 ps
+   * - AXI budget (55%)
+     - 610 ps
+     - 550 ps
+   * - scan port budget in function and capture (40%)
+     - 444 ps
+     - 400 ps
+   * - mean clock insertion over the flops and SRAMs, flat
+     - 476.1 ps at SS (``signoff-9``)
+     - 471.9 ps at SS, 292.5 ps at FF (``signoff-10``)
+   * - ``REVISION`` (0x008)
+     - 0x0000_0103
+     - 0x0000_0200
+   * - ``axi_arvalid`` of a miss with no miss ahead of it, counted from the
+       edge that launches its hit result
+     - edge 11
+     - edge 12
+   * - node lines a second on hits, each slice on its own bank
+     - 3.6 x 10^9 (``signoff-9``)
+     - 4.0 x 10^9 (``signoff-10``)
+
+The budgets keep their shares of the period and still count from the mean
+clock arrival at the top's port registers, so the time left in the block
+falls with the period (section Port budgets). Scan shift stays at 10 ns, with
+4 ns for every port. A partner's port registers must follow the block's new
+clock arrival, which section Clock gives.
+
+The hit path keeps its cycles. A node line still leaves 10 cycles after its
+hit result, and a slice still sends one line a cycle on hits (bench run
+``hits``, ``signoff-10``). The leaf queue now picks from a front register,
+but a leaf request leaves in the same cycle as before, and groups follow one
+another without an idle cycle. A fill delivery leaves the same number of
+cycles after its R beat, because its fill entry now reaches the slice a cycle
+ahead of the line.
+
+Only a miss moves. The miss CAM looks a miss up in three cycles instead of
+two, so its AR leaves one cycle later, and for the same L1 latency the missed
+line's node line comes one cycle later too. ``MERGES``, ``PARKS`` and the
+fill entries and parked misses that ``STATUS`` shows change a cycle later,
+within the cycles that the Interface document, section Register port, leaves
+free. Every outcome and order given in the Interface document, section Where
+requests meet, holds as stated.
+
+Reset and credits keep their cycles. A ray core that times ``rst_n``, the
+reset sweep or the first credits in nanoseconds must count them again at
+1.000 ns (section Reset and credits).
 
 Outline and pins
 ----------------
@@ -172,24 +252,24 @@ are.
    * - flat, 1.25 times the power virus (the worse of the virus and the
        fill mix at each cell)
      - 3%
-     - 1.06% VDD, 1.16% VSS
-     - ``signoff-9``
+     - 1.06% VDD, 1.28% VSS
+     - ``signoff-10``
    * - top share, virus load
      - 1.8%
-     - 1.083% VDD, 0.970% VSS
-     - ``signoff-9``
+     - 1.209% VDD, 1.080% VSS
+     - ``signoff-10``
    * - top share, fill mix
      - 1.8%
-     - 1.068% VDD, 0.884% VSS
-     - ``signoff-9``
+     - 1.193% VDD, 0.988% VSS
+     - ``signoff-10``
    * - slice share, virus load
      - 0.6%
-     - 0.367% VDD, 0.377% VSS
-     - ``signoff-9``
+     - 0.378% VDD, 0.351% VSS
+     - ``signoff-10``
    * - slice share, fill mix
      - 0.6%
-     - 0.266% VDD, 0.263% VSS
-     - ``signoff-9``
+     - 0.300% VDD, 0.291% VSS
+     - ``signoff-10``
 
 Clock
 -----
@@ -197,10 +277,10 @@ Clock
 ``clk`` enters on the west edge at y = 222.78 um on M4. The top's tree runs a
 trunk from the pin to the die centre and branches of matched length to the four
 slice clock pins and to the spine's west, centre and east sink groups, on wires
-at twice the layer's spacing from M4 up. The port budgets count from the mean clock arrival
-at the top's own registers. A partner's port registers must therefore be
-clocked at that mean, which is the ray core's arrival at ``clk`` plus the
-block's mean insertion at the same corner.
+at twice the layer's spacing from M4 up. The port budgets count from the mean
+clock arrival at the top's own port registers. A partner's port registers must
+therefore be clocked at that mean, which is the ray core's arrival at ``clk``
+plus the block's mean arrival at those registers (below) at the same corner.
 
 .. list-table:: Clock figures
    :header-rows: 1
@@ -212,33 +292,28 @@ block's mean insertion at the same corner.
      - Run
    * - insertion, ``clk`` pin to any flop or SRAM, flat
      - at most 595 ps
-     - 490.2 ps at SS, 322.9 ps at FF
-     - ``first-pass-2``
+     - 490.3 ps at SS, 308.1 ps at FF
+     - ``signoff-10``
    * - mean insertion over the flops and SRAMs, flat
      - near Release 1.3's 476.1 ps at SS
-     - 470.9 ps at SS
-     - ``first-pass-2``
+     - 471.9 ps at SS, 292.5 ps at FF
+     - ``signoff-10``
    * - mean arrival at the top's port registers, the budgets' reference
      - reported
-     - 434.3 ps at SS, 270.7 ps at FF
-     - ``first-pass-2``
+     - 438.8 ps at SS, 271.4 ps at FF
+     - ``signoff-10``
    * - skew, flat
      - within 100 ps
-     - 43.0 ps at SS, 50.2 ps at FF
-     - ``first-pass-2``
+     - 39.6 ps at SS, 32.0 ps at FF
+     - ``signoff-10``
    * - top's port registers from the top's mean
      - within 50 ps
-     - 23.6 ps at SS, 32.6 ps at FF
-     - ``first-pass-2``
+     - 13.4 ps at SS, 9.6 ps at FF
+     - ``signoff-10``
    * - a slice's port registers from the slice's mean
      - within 50 ps
      - 17.3 ps at SS, 11.4 ps at FF
-     - ``first-pass-2``
-
-These are the 1.0 GHz grade's figures from its first full pass, not yet a
-release. Release 1.3 (0.9 GHz) gave 501.9 ps and 313.8 ps of insertion, 66.6
-and 45.7 ps of skew and port registers within 24.0 and 16.1 ps at SS
-(``signoff-9``).
+     - ``signoff-10``
 
 Reset and credits
 -----------------
@@ -336,10 +411,10 @@ netlist.
      - Flops in a chain
    * - slice N, 8
      - ``scan_in[8N+7:8N]``, ``scan_out[8N+7:8N]``
-     - seven of 1,243 and one of 1,242 (run ``signoff-9``)
+     - seven of 1,258 and one of 1,256 (run ``signoff-10``)
    * - top, 9
      - ``scan_in[40:32]``, ``scan_out[40:32]``
-     - eight of 1,201 and one of 1,198 (run ``signoff-9``)
+     - eight of 1,205 and one of 1,198 (run ``signoff-10``)
 
 .. list-table:: Test sequence
    :header-rows: 1
@@ -354,7 +429,7 @@ netlist.
      - 1
      - 1
      - 10 ns
-     - the longest chain, 1,243, a slice's (run ``signoff-9``)
+     - the longest chain, 1,258, a slice's (run ``signoff-10``)
    * - capture
      - 0
      - 1
@@ -408,7 +483,7 @@ timed.
      - 0
      - rises
    * - end of the capture pulse
-     - 0.5555
+     - 0.5
      - 0
      - falls
    * - return to shift
@@ -437,7 +512,7 @@ no chain and are only counted, and any other flop off the chains fails the
 check. The simulation has no delays, so it checks the function of the
 capture and not its timing.
 
-.. list-table:: Capture test (run ``signoff-9``)
+.. list-table:: Capture test (run ``signoff-10``)
    :header-rows: 1
 
    * - Level
@@ -452,27 +527,27 @@ capture and not its timing.
      - Mismatches
    * - slice
      - 8
-     - 9,943
+     - 10,062
      - 29
-     - 220 of 220
-     - 9,430
-     - 475
+     - 221 of 221
+     - 9,549
+     - 468
      - 513
      - 16
      - 0
    * - top with its slices
      - 41
-     - 50,578
+     - 51,086
      - 103
-     - 1,127 of 1,127
-     - 48,491
-     - 3,265
+     - 1,131 of 1,131
+     - 48,999
+     - 3,243
      - 2,087
      - 88
      - 0
 
 Every flop was clocked in at least one pattern, and every flop behind a
-clock gate (8,367 in the slice, 39,770 at the top) through an open gate.
+clock gate (8,435 in the slice, 40,056 at the top) through an open gate.
 
 Views
 -----
@@ -480,7 +555,9 @@ Views
 Each level's views are written from its final routed database. The ray core
 takes those of ``node_addresser``, and the slice's own are used inside the
 block. ``make handoff`` writes both levels' views and reads them back (run
-``handoff-6``).
+``handoff-7``, on the layouts of ``signoff-10``). The LEF, Liberty and SDC
+files of Release 2.0 are kept in the repository's ``views`` folder, and each
+level's sign-off checks that the views it builds equal them.
 
 .. list-table:: Views of ``node_addresser``
    :header-rows: 1
@@ -563,11 +640,11 @@ Release 1.2 was such a change of the Release 1.1 top. Its scripts found the
 registers whose next state changed, built the new logic on the released
 nets, took ten spares of the register port's groups and routed 23 nets, and
 the run record ``eco-1`` gives the figures. Release 1.3 carries that change
-in its RTL and is built on every layer, so all of its spares are free. A
-metal-only change of Release 1.3 follows the same steps, with its RTL and
-testbench changes kept as patches that the build applies to a copy of the
-Release 1.3 sources. It also gives ``REVISION`` a new value, as the next
-section states.
+in its RTL. Releases 1.3 and 2.0 are each built on every layer, so all of
+their spares are free. A metal-only change of either follows the same steps,
+with its RTL and testbench changes kept as patches that the build applies to
+a copy of that release's sources. It also gives ``REVISION`` a new value, as
+the next section states.
 
 Revision
 --------
@@ -612,23 +689,23 @@ and the totals are estimates too.
      - Power (mW)
      - Run
    * - standard cells of the four slices and the top
-     - 128.4
-     - ``signoff-9``
+     - 143.2
+     - ``signoff-10``
    * - 31 SRAMs (estimate)
      - 77.8
      - estimate
    * - block (estimate)
-     - 206.2, and 257.8 at 1.25 times
-     - ``signoff-9``
+     - 221.0, and 276.3 at 1.25 times
+     - ``signoff-10``
    * - block under the power virus, each cell at the larger of its virus and
        fill-mix power (estimate)
-     - 213.3, and 266.7 at 1.25 times
-     - ``signoff-9``
+     - 229.7, and 287.1 at 1.25 times
+     - ``signoff-10``
 
-At 0.7 V the block draws about 300 mA at the virus load. The virus run reads
+At 0.7 V the block draws about 320 mA at the virus load. The virus run reads
 every bank in every cycle (bank duty 1.000) and turns every bit of every
-return path in every cycle (run ``signoff-9``, bench). The fill mix draws
-36.7 mW in the cells (run ``signoff-9``), because most slots wait on fills.
-The sign-off command's figure for the block, 291.2 mW (run ``signoff-9``),
+return path in every cycle (run ``signoff-10``, bench). The fill mix draws
+42.4 mW in the cells (run ``signoff-10``), because most slots wait on fills.
+The sign-off command's figure for the block, 323.5 mW (run ``signoff-10``),
 counts each SRAM both by its view and by its estimate, so it is higher than
 the sum above.
