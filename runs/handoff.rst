@@ -304,3 +304,18 @@ same final databases as that run's clean clone), took 2 minutes 39 seconds::
 
 Each of the five broken views failed as it should. What the earlier sections
 leave unchecked holds here too; these views rest on the signed-off layouts.
+
+handoff-7
+---------
+
+``make handoff VIEW_STAGE=final`` in a clean clone of ``abc735c``, on the
+Release 2.0 layouts of ``signoff-10`` (given back by the tools for the same
+inputs), took 1 minute 42 seconds and read both levels back::
+
+    HANDOFF READ-BACK PASS traversal_slice in 5 s
+    HANDOFF READ-BACK PASS node_addresser in 6 s
+
+``make handoff-faults`` then failed on each of the five broken views as it
+should. The LEF, Liberty and SDC files are committed in ``views``, and the
+release runs ``release-9`` and ``release-10`` compared them with the views of
+this run (``rebuilt``, 7 of 7 items at each level).
