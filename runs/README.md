@@ -94,3 +94,13 @@ slices counted as macros at the top, or the die where the row says so.
 | `timing-profile-2` | `04fa2ac` on the `first-pass-2` layouts | slice, top, flat | `make timing-profile TIMING_PROFILE_RUN=first-pass-2`: no failing endpoint in any view or mode at SS, no hold miss at FF | +14.7 (slice), +13.3 (top), +7.1 (flat), layout tool's timer | 0 | +11.9 (slice), +13.0 (top, flat) | | | | [first-pass-profile.rst](first-pass-profile.rst) |
 | `ci-13` | `6a47e1e` | both | `.ci/run` from a clean clone with an empty HOME, beside `first-pass-2`: failed in `check-targets-faults`, whose two long-chain copies expected Release 1.3's chain lengths | | | | | | | |
 | `ci-14` | `5d8524b` | both | `.ci/run` from a clean clone with an empty HOME, alone: 5 passed, 0 failed in 13 min 40 s | | | | | | | |
+| `closure-0` | `3049e4a` | top | the `first-pass-2` layouts built again (tools gave back their results), measured on the flow's extraction: 2,483 hold buffers put in by the ECO round, flat skew 42.6 and 45.7 ps (SS, FF), 2 places under the clock rule | +19.1 (flow) | 0 | +13.1 (flow, FF) | | 0 (router) | | [release-2.0.rst](release-2.0.rst) |
+| `closure-1` | `1973a49` | top | AXI read registers beside their pins, hold buffer trim, strap keep-outs; routed: 360 hold buffers in the ECO round, flat skew 51.0 and 36.6 ps, no place under the clock rule | +50.2 (flow) | 0 | +10.8 (flow, FF) | | 0 (router) | | [release-2.0.rst](release-2.0.rst) |
+| `closure-slack-1` | `1973a49` | top | `signoff run --only slack,electrical` on `closure-1`: 2 passed | +53.6 | 0 | +10.4 | | | | [release-2.0.rst](release-2.0.rst) |
+| `closure-2` | `42ae06e` | top | group balance on the extracted wires (one stage on the east group); flat skew 38.8 and 27.0 ps, flat timing +35.9 and +10.8 ps on the flow's extraction | +51.4 (flow) | 0 | +10.8 (flow, FF) | | 0 (router) | | [release-2.0.rst](release-2.0.rst) |
+| `closure-slack-2` | `42ae06e` | top | `signoff run --only slack,electrical` on `closure-2`: 2 passed | +52.5 | 0 | +10.4 | | | | [release-2.0.rst](release-2.0.rst) |
+| `signoff-10` | `c9c4899` | both | `make signoff SIGNOFF_FLAGS=--record` from a clean clone: SIGNOFF PASS for `traversal_slice` (28 passed) and `node_addresser` (30 passed, frozen 4 of 4); every own check passes and every fault copy fails; flat skew 39.6 and 32.0 ps | +27.0 (slice), +52.5 (top), +43.9 (flat) | 0 | +11.7 (slice), +10.4 (top), +10.3 (flat, FF) | | 0 | 27,537 and 157,931 (die) | [release-2.0.rst](release-2.0.rst) |
+| `timing-profile-3` | `c9c4899` on the `signoff-10` layouts | slice, top, flat | `make timing-profile TIMING_PROFILE_RUN=signoff-10`: no failing endpoint in any view or mode at SS, no hold miss at FF | +14.7 (slice), +51.5 (top), +43.9 (flat), layout tool's timer | 0 | +11.9 (slice), +10.3 (top, flat) | | | | [release-2.0-profile.rst](release-2.0-profile.rst) |
+| `handoff-7` | `abc735c` on the `signoff-10` layouts | both | `make handoff` and `make handoff-faults`: both levels read back, the five broken views fail | | | | | | | [handoff.rst](handoff.rst) |
+| `release-9` | `abc735c`, layouts and record of `signoff-10` | slice | `signoff run --release -j 12`: SIGNOFF PASS, 30 passed, lock, committed views (7 of 7) and record (32 of 32) compared | +27.0 | 0 | +11.7 | | 0 | | [release-2.0.rst](release-2.0.rst) |
+| `release-10` | `abc735c`, layouts and record of `signoff-10` | top | `signoff run --release -j 12`: SIGNOFF PASS, 32 passed, lock, committed views (7 of 7) and record (32 of 32) compared | +52.5 | 0 | +10.4 | | 0 | | [release-2.0.rst](release-2.0.rst) |
