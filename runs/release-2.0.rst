@@ -266,8 +266,9 @@ the lock (3 of 3), the committed views (``rebuilt``, 7 of 7) and the record
 CI
 --
 
-``ci-15`` runs ``.ci/run`` alone, from a clean clone of the release commit
-with an empty HOME; its result is in the table of runs.
+``ci-15`` ran ``.ci/run`` alone, from a clean clone of the release commit
+``6219ae0`` with an empty HOME: ``ci: 5 passed, 0 failed`` in 18 min 34 s,
+within the 20 minutes aimed at.
 
 Closure
 -------

@@ -66,7 +66,7 @@ which adds the committed hand-off views and the renewed record
 | mutants | 85% caught, 70% in control | top 28 of 30, 20 of 20; slice 29 of 30, 17 of 20 | `signoff-10` |
 | cells | slice about 23,000, top 35,000 | slice 24,065, top 37,732 (logic); placed 37,701 and 60,786 | `signoff-10` |
 | power on the virus window | reported | 323.5 mW (sign-off) | `signoff-10` |
-| CI | about 20 minutes | 5 passed, 0 failed in 13 min 40 s, alone, at `5d8524b`; at the release commit, `ci-15` (runs/README.md) | `ci-14`, `ci-15` |
+| CI | about 20 minutes | 5 passed, 0 failed in 18 min 34 s, alone, at the release commit `6219ae0` | `ci-15` |
 
 What is closed: every item of the grade. Both levels pass every sign-off
 check at 1.000 ns from one clean run and from the release runs, with 20 ps
@@ -133,8 +133,8 @@ clock-gate test, the leaf tag and start gate proofs with their fault
 copies, the slice's flow through placement with its checks and an
 equivalence proof of the placed netlist, the early sign-off checks of both
 levels, and the fault inputs on which each of the project's own checks
-must fail. It passed alone in 13 min 40 s at `5d8524b` (`ci-14`), from a
-clean clone with an empty HOME; `ci-15` runs it at the release commit.
+must fail. It passed alone in 18 min 34 s at the release commit `6219ae0`
+(`ci-15`), from a clean clone with an empty HOME.
 
 `make signoff` builds the slice to GDS and signs it off, checks its power
 at the top, builds the top and signs it off, and then runs the project's

@@ -104,3 +104,4 @@ slices counted as macros at the top, or the die where the row says so.
 | `handoff-7` | `abc735c` on the `signoff-10` layouts | both | `make handoff` and `make handoff-faults`: both levels read back, the five broken views fail | | | | | | | [handoff.rst](handoff.rst) |
 | `release-9` | `abc735c`, layouts and record of `signoff-10` | slice | `signoff run --release -j 12`: SIGNOFF PASS, 30 passed, lock, committed views (7 of 7) and record (32 of 32) compared | +27.0 | 0 | +11.7 | | 0 | | [release-2.0.rst](release-2.0.rst) |
 | `release-10` | `abc735c`, layouts and record of `signoff-10` | top | `signoff run --release -j 12`: SIGNOFF PASS, 32 passed, lock, committed views (7 of 7) and record (32 of 32) compared | +52.5 | 0 | +10.4 | | 0 | | [release-2.0.rst](release-2.0.rst) |
+| `ci-15` | `6219ae0` | both | `.ci/run` from a clean clone with an empty HOME, alone, at the release commit: 5 passed, 0 failed in 18 min 34 s | | | | | | | [release-2.0.rst](release-2.0.rst) |
