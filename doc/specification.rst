@@ -327,11 +327,25 @@ Requests and credits
 The request register sends at most one request a cycle to the top, under a
 credit for the line's bank (two a bank). Every request takes a node-line
 credit when it issues, and a miss returns it. The slice grants the top delivery
-credits out of spare node-line credits, at most two outstanding and never more
-than the rays that wait on fills, and the top sends a fill delivery only against
-one. A node line therefore never leaves without a credit, and the return path
-never stalls. An error answer on the miss-response port needs no credit,
-because it carries no line.
+credits out of its node-line credits, at most two outstanding and never more
+than the rays that wait on fills. A delivery credit that is due takes the next
+free node-line credit ahead of any request: while one is due, a request issues
+only if another node-line credit is left. The top sends a fill delivery or an
+error answer on the miss-response port only against a delivery credit, and an
+error answer, which carries no line, gives its node-line credit back to the
+slice.
+
+A miss returns its credit in the cycle in which its ray starts to wait, and the
+credit goes to a delivery credit in the next cycle, so while any ray of a slice
+waits on a fill, a delivery credit of that slice is outstanding or on its way.
+Each delivery's credit comes back from the box-test unit once it takes the
+line, and goes to the next waiting ray first. Deliveries therefore go on
+whatever holds the lookups (an invalidate, an install or a full miss queue)
+and with any count of node-line credits from 1 to 63, and no delivery credit
+outlives the rays that it was granted for. A node line never leaves without a
+credit, and the return path never stalls. With few node-line credits, waiting
+rays take them ahead of hits, which lowers the slice's hit rate until the
+fills are delivered; with no ray waiting the requests have every credit.
 
 A request held back for want of a credit waits in one held-request register,
 which also carries the repeated lookups of woken rays, and alternates priority
@@ -616,7 +630,7 @@ block under the names ``bt_*`` (without the slice number), and these.
    * - ``dlv_credit``
      - out
      - 1
-     - one delivery credit
+     - one delivery credit, spent by a delivery or an error answer
    * - ``inv_start``
      - in
      - 1

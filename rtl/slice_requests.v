@@ -57,6 +57,25 @@ module slice_requests (
     assign bank_open[3] = (|bank_credits[3]) | req_credit[3];
     assign line_open = |line_credits;
 
+    // Delivery credits come out of line credits, at most two and no more
+    // than the rays that wait on fills, so that the top never holds a
+    // credit that no delivery or error answer can use. The count of waiting
+    // rays follows the response kinds, since every delivery and error has a
+    // waiter, to keep the waiter search off this path. A delivery credit
+    // that is due takes the next free line credit ahead of any request, and
+    // an error answer spends one as a delivery does and gives its line
+    // credit back, so a waiting ray has its credit within a bounded time
+    // whatever holds the lookups.
+    reg [1:0] deliveries_open;
+    reg [5:0] waiting_rays;
+    wire dlv_room;
+    wire dlv_grant;
+    wire request_open;
+
+    assign dlv_room = ~deliveries_open[1] & ({4'd0, deliveries_open} < waiting_rays);
+    assign dlv_grant = dlv_room & line_open;
+    assign request_open = (|line_credits[5:1]) | (line_credits[0] & ~dlv_room);
+
     // held request: a stalled pick or a woken ray, one at a time
     reg retry_valid;
     reg [RAYS-1:0] retry;
@@ -74,8 +93,8 @@ module slice_requests (
     // the bank bits are added apart, to keep the credit check off the
     // fan-out of the full sum
     assign pick_bank = next_base[1:0] + next_offset[1:0];
-    assign pick_ready = next_valid & bank_open[pick_bank] & line_open;
-    assign retry_ready = retry_valid & bank_open[retry_line[1:0]] & line_open;
+    assign pick_ready = next_valid & bank_open[pick_bank] & request_open;
+    assign retry_ready = retry_valid & bank_open[retry_line[1:0]] & request_open;
 
     // once a pick has gone ahead of the held request, the held request has
     // priority until it is sent, so that it cannot be starved
@@ -194,21 +213,6 @@ module slice_requests (
         req_slot <= send_retry ? retry_slot : next_slot;
     end
 
-    // delivery credits come out of spare line credits, at most two and no
-    // more than the rays that wait on fills, so that the top never holds a
-    // credit that no delivery can use. The count of waiting rays follows
-    // the response kinds, since every delivery and error has a waiter, to
-    // keep the waiter search off this path.
-    reg [1:0] deliveries_open;
-    reg [5:0] waiting_rays;
-    wire dlv_room;
-    wire dlv_spare;
-    wire dlv_grant;
-
-    assign dlv_room = ~deliveries_open[1] & ({4'd0, deliveries_open} < waiting_rays);
-    assign dlv_spare = (|line_credits[5:1]) | ~send;
-    assign dlv_grant = dlv_room & line_open & dlv_spare;
-
     always @(posedge clk) begin
         if (!rst_n) begin
             bank_credits[0] <= 2'd0;
@@ -224,8 +228,9 @@ module slice_requests (
             bank_credits[1] <= bank_credits[1] + {1'b0, req_credit[1]} - {1'b0, send && send_bank == 2'd1};
             bank_credits[2] <= bank_credits[2] + {1'b0, req_credit[2]} - {1'b0, send && send_bank == 2'd2};
             bank_credits[3] <= bank_credits[3] + {1'b0, req_credit[3]} - {1'b0, send && send_bank == 2'd3};
-            line_credits <= line_credits + {5'd0, line_ready} + {5'd0, miss_return} - {5'd0, send} - {5'd0, dlv_grant};
-            deliveries_open <= deliveries_open + {1'b0, dlv_grant} - {1'b0, delivery};
+            line_credits <= line_credits + {5'd0, line_ready} + {5'd0, miss_return} + {5'd0, wait_failed}
+                - {5'd0, send} - {5'd0, dlv_grant};
+            deliveries_open <= deliveries_open + {1'b0, dlv_grant} - {1'b0, delivery} - {1'b0, wait_failed};
             waiting_rays <= waiting_rays + {5'd0, wait_added} - {5'd0, wait_removed} - {5'd0, wait_failed};
             dlv_credit <= dlv_grant;
         end

@@ -178,7 +178,9 @@ module top_fill_scheduler (
     assign install_done = |install_go;
     assign deliver = want_deliver & ~hit_for & ~install_go;
 
-    assign error_send = {4{error_valid}} & error_waiting & ~response_taken;
+    // an error answer spends a delivery credit as a delivery does, so that no
+    // credit outlives the ray it was granted for
+    assign error_send = {4{error_valid}} & error_waiting & ~response_taken & credit_ok;
     assign lookup_clear = error_valid ? error_send : deliver;
 
     assign read = from_buffer;
@@ -224,7 +226,7 @@ module top_fill_scheduler (
             hold_delay1 <= slice_hold;
             hold_delay2 <= hold_delay1;
             for (i = 0; i < 4; i = i + 1) begin
-                credits[i] <= credits[i] + {1'b0, dlv_credit[i]} - {1'b0, deliver[i]};
+                credits[i] <= credits[i] + {1'b0, dlv_credit[i]} - {1'b0, deliver[i] | error_send[i]};
             end
         end
     end
