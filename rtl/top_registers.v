@@ -183,7 +183,7 @@ module top_registers (
     // read data
     // REVISION: bits [15:8] major and [7:0] minor release. Every later change
     // of the released layout changes this value.
-    localparam [31:0] REVISION = 32'h0000_0200;
+    localparam [31:0] REVISION = 32'h0000_0201;
     reg [31:0] read_value;
 
     always @(*) begin

@@ -34,7 +34,7 @@ package bench_pkg;
   localparam logic [11:0] TREELET_HI = 12'h804;
 
   // REVISION of this release: major 2, minor 0
-  localparam logic [31:0] RELEASE_REVISION = 32'h0000_0200;
+  localparam logic [31:0] RELEASE_REVISION = 32'h0000_0201;
 
   // box-test unit behaviour, shared with the reference model
   function automatic logic [2:0] order_key(logic [9:0] ray);
