@@ -292,7 +292,8 @@ When the node line leaves the block, the children's treelet is known from its
 header. If it differs from the ray's current treelet, the slice reads that
 treelet's descriptor during the round trip through the box-test unit. A hit
 result that arrives first waits for it. An invalid descriptor (valid bit clear)
-ends the ray with the error status.
+ends the ray with the error status. Leaf requests queued from the ray's earlier
+nodes are still sent, before its done record.
 
 The stack holds 16 entries: the current group and 15 more. A push onto a full
 stack drops the oldest entry, sets the ray's overflow flag and counts an
@@ -328,9 +329,9 @@ Credits that a receiver grants after reset are its queue depth.
      - ``RAYS``, and one more for each hit result processed
      - cycles 18 to 42, one a cycle
 
-The box-test unit must grant at least 12 node-line credits to sustain one line a
-cycle. A sender counts at most 63 credits. The AXI4 port uses the standard
-valid and ready handshake.
+A box-test unit may grant 1 to 63 node-line credits, and 12 or more sustain one
+line a cycle. A sender counts at most 63 credits. The AXI4 port uses the
+standard valid and ready handshake.
 
 Reset
 -----
@@ -383,8 +384,8 @@ A reset in the middle of traffic has this outcome, which the bench run
    * - AXI reads
      - Abandoned. ``axi_arvalid`` and ``axi_rready`` are low from L4, whether
        or not an address was accepted. After the reset, ARIDs are used again
-       from the first entry, and a beat of an earlier read would be taken as
-       the answer to a new one, so the L1 must be reset with the block.
+       from entry 0, and a beat of an earlier read would be taken as the
+       answer to a new one, so the L1 must be reset with the block.
    * - credits
      - Every count on both sides is zero. Grants start again as the credit
        table gives.
@@ -413,7 +414,8 @@ for exactly one cycle, the third after the cycle in which ``cfg_req`` was
 raised, and ``cfg_rdata`` is valid in that cycle. The requester lowers
 ``cfg_req`` in the cycle after ``cfg_ack`` and may raise it again one cycle
 later. An access to an unlisted address is acknowledged, reads 0 and writes
-nothing. A request may be raised in any cycle with ``rst_n`` high, cycle 1
+nothing. Bits that the table does not name read 0, and writes to them are
+ignored. A request may be raised in any cycle with ``rst_n`` high, cycle 1
 included.
 
 .. list-table:: Registers
@@ -428,10 +430,11 @@ included.
      - CONTROL
      - RW
      - bit 0 enable (reset 0): ray-start credits are granted only while 1.
-       Bit 1 invalidate: writing 1 starts a cache invalidate, and it reads 1
-       until the invalidate ends. Every write of CONTROL writes bit 0, so a
-       write that starts an invalidate sets bit 0 too to keep ray starts
-       enabled
+       Each write of CONTROL acts on the ray-start credits from the cycle of
+       its ``cfg_ack``. Bit 1 invalidate: writing 1 starts a cache
+       invalidate, and it reads 1 until the invalidate ends. Every write of
+       CONTROL writes bit 0, so a write that starts an invalidate sets bit 0
+       too to keep ray starts enabled
    * - 0x004
      - STATUS
      - R
@@ -492,10 +495,12 @@ later one. ``LINES`` and ``DONE`` take a transfer in the cycle in which it is at
 the pins. The other counters take their events inside the block, a few cycles
 after the transfers that cause them, so which side of a read or clear such an
 event falls on is free within those cycles. Rays in flight are the ray starts
-taken at the pins less the done records sent. Each miss issues an AXI read,
-joins a fill entry or parks, so at rest ``MISSES`` equals the AXI reads plus
-``MERGES`` plus ``PARKS``. The repeated lookup of a woken ray counts again in
-``HITS`` or ``MISSES``.
+taken at the pins less the done records sent. A ``STATUS`` read raised in cycle
+n counts the starts at the pins up to cycle n - 1 and the done records up to
+cycle n, so a start and a done record in one cycle n are seen as the done
+record alone. Each miss issues an AXI read, joins a fill entry or parks, so at
+rest ``MISSES`` equals the AXI reads plus ``MERGES`` plus ``PARKS``. The
+repeated lookup of a woken ray counts again in ``HITS`` or ``MISSES``.
 
 A write to TREELET_LO is held in a staging register, and a write to TREELET_HI
 writes the whole descriptor, its high word from the write and its low word from
@@ -557,13 +562,13 @@ error.
      - ``misses``
    * - An AXI error response on a line with waiters in several slices
      - ``ERRORS`` rises by 1 and nothing is installed. Every ray waiting on the
-       line, in every slice, ends with done status bit 0 set, sends no further
-       node line, and has its done record sent after its accepted leaf
-       requests. The order of those done records is free. Deliveries of other
-       lines wait until every waiter has its error. The failed entry is never
-       matched again, so a later miss of the line issues a new read. A miss
-       that meets the error beat either ends with the error or issues a new
-       read, and which one is free.
+       line, in every slice, ends with done status bit 0 set and sends no
+       further node line. Leaf requests queued from the ray's earlier nodes
+       are still sent, before its done record. The order of those done
+       records is free. Deliveries of other lines wait until every waiter has
+       its error. The failed entry is never matched again, so a later miss of
+       the line issues a new read. A miss that meets the error beat either
+       ends with the error or issues a new read, and which one is free.
      - ``misses``
 
 Sets of a bank
@@ -619,8 +624,10 @@ answers a hit or delivers a fill.
      - Bench runs
    * - A hit and a fill delivery for one slice in one cycle
      - The hit keeps its fixed latency, and the delivery is sent in a later
-       cycle. To make room, the block holds back that slice's next lookup for
-       one cycle. No line is lost or sent twice.
+       cycle. To make room, the block holds back that slice's lookups for a
+       cycle. No line is lost or sent twice. Later hits of the slice can be
+       delayed by more than one cycle for each delivery or install near them,
+       and the length of that delay is free.
      - ``virus``, ``misses``, ``treelet``, ``overflow``, ``registers``,
        ``reset``
    * - A hit and an install into the slice's own bank in one cycle
@@ -673,7 +680,9 @@ A write of 1 to ``CONTROL`` bit 1 stops new lookups. Misses already taken
 complete their fills. When no fill entry is in use and no lookup is in progress,
 all four banks clear their 128 sets, one a cycle, and lookups resume.
 ``CONTROL`` bit 1 and ``STATUS`` bit 16 read 1 from the write's ``cfg_ack``
-until the sweep has ended, and every line misses at its next lookup.
+until the sweep has ended, and every line misses at its next lookup. If no fill
+entry is in use and no lookup is in progress when the write is raised in cycle
+W, both bits read 0 in a read raised in cycle W + 133 or later.
 
 .. list-table::
    :header-rows: 1
@@ -732,5 +741,7 @@ Rays and records
      - not counted
    * - Ray start with every slot in use
      - The start waits in the block's start queue, which is why only 4
-       credits are granted.
+       credits are granted. A slot is freed once the slice has passed its
+       ray's done record to the top, so that record can reach the pins after
+       a new ray has taken the slot.
      - ``hits``, ``hits_random``, ``reset``

@@ -380,6 +380,11 @@ register holds a group and the primitive unit gives credits.
    * - 4
      - leaf request register (line = leaf base + offset), the ray's leaf flag
        cleared with its last leaf request
+   * - 5
+     - first register of the top's leaf path (``top_leaf_pipe``)
+   * - 6
+     - output register at the top's west edge, with the request at the block
+       pins (``primN_*``)
 
 A leaf is later only behind other leaves or for want of a credit. The group
 keeps its place in the queue until its last leaf is picked, so a new group
