@@ -542,6 +542,38 @@ flat-timing: scripts/flat_timing.tcl
 	cat $(FLAT_TIMING_DIR)/summary.txt; \
 	exit $$status
 
+# The port-register bar must fail a top port register 51 ps from its mean
+# and pass one at 49 ps, at 1.000 ns: copies of the check with the measured
+# spread replaced, in func mode at SS on the layouts that the build holds,
+# with the netlists and parasitics that make flat-timing took.
+FLAT_TIMING_FAULT_DIR = $(BUILD_DIR)/faults/flat_timing$(TOP_SUFFIX)
+define flat_timing_fault
+	@rm -rf $(FLAT_TIMING_FAULT_DIR)/$(1)
+	@mkdir -p $(FLAT_TIMING_FAULT_DIR)/$(1)
+	@cp $(FLAT_TIMING_DIR)/*.SS.source $(FLAT_TIMING_DIR)/*.v $(FLAT_TIMING_FAULT_DIR)/$(1)/ \
+	  || { echo "$(1): run make flat-timing first"; exit 1; }
+	@sed -e 's|^set root .*|set root $(abspath .)|' \
+	  -e 's|^set results .*|set results $(abspath $(FLAT_TIMING_FAULT_DIR))/$(1)|' \
+	  -e '/^set top_ports \[dict get/a set top_ports $(2)' scripts/flat_timing.tcl > $(FLAT_TIMING_FAULT_DIR)/$(1).tcl
+	@grep -qx 'set top_ports $(2)' $(FLAT_TIMING_FAULT_DIR)/$(1).tcl \
+	  || { echo "$(1): the copy does not set the spread"; exit 1; }
+	@CORNER=SS MODE=func TOP_LEVEL=$(TOP_LEVEL) $(PNR) $(FLAT_TIMING_FAULT_DIR)/$(1).tcl \
+	  > $(FLAT_TIMING_FAULT_DIR)/$(1).log 2>&1; true
+	@test -s $(FLAT_TIMING_FAULT_DIR)/$(1)/func_SS.txt \
+	  || { tail -5 $(FLAT_TIMING_FAULT_DIR)/$(1).log; echo "$(1): the check did not finish"; exit 1; }
+	@grep -m 1 'port-register bar' $(FLAT_TIMING_FAULT_DIR)/$(1).log
+endef
+
+flat-timing-faults: scripts/flat_timing.tcl
+	$(call flat_timing_fault,port_51,51.0)
+	@grep -q 'FAIL.*port registers' $(FLAT_TIMING_FAULT_DIR)/port_51/func_SS.txt \
+	  || { cat $(FLAT_TIMING_FAULT_DIR)/port_51/func_SS.txt; echo "port_51: passed a port register at 51 ps"; exit 1; }
+	@echo "port_51: fails as it should: $$(cat $(FLAT_TIMING_FAULT_DIR)/port_51/func_SS.txt)"
+	$(call flat_timing_fault,port_49,49.0)
+	@! grep -q 'port registers' $(FLAT_TIMING_FAULT_DIR)/port_49/func_SS.txt \
+	  || { cat $(FLAT_TIMING_FAULT_DIR)/port_49/func_SS.txt; echo "port_49: failed a port register at 49 ps"; exit 1; }
+	@echo "port_49: passes the port-register bar: $$(cat $(FLAT_TIMING_FAULT_DIR)/port_49/func_SS.txt)"
+
 # what each side of a partition crossing takes on the placed layouts, the
 # basis of the slice's port budgets
 PARTITION_BUDGETS_DIR = $(BUILD_DIR)/partition_budgets
@@ -614,7 +646,7 @@ flat-ir-faults: scripts/flat_ir.py
 	  $(BUILD_DIR)/$(FLAT_IR_FILL_TABLE) > $(FLAT_IR_FAULT_DIR)/table_scaled/$(FLAT_IR_FILL_TABLE),adds up to)
 	$(call flat_ir_fault,table_missing,,cannot read)
 
-.PHONY: scan-flush scan-flush-faults scan-capture scan-capture-faults flat-timing vt-share flat-ir
+.PHONY: scan-flush scan-flush-faults scan-capture scan-capture-faults flat-timing flat-timing-faults vt-share flat-ir
 .PHONY: flat-ir-power flat-ir-faults
 
 # timing profile
@@ -666,7 +698,7 @@ timing-profile: scripts/timing_profile.tcl scripts/timing_profile.py constraints
 # runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := four-state four-state-netlist four-state-netlist-faults scan-flush scan-flush-faults scan-capture \
-  scan-capture-faults flat-timing flat-skew vt-share flat-ir-power flat-ir flat-ir-faults targets-final \
+  scan-capture-faults flat-timing flat-timing-faults flat-skew vt-share flat-ir-power flat-ir flat-ir-faults targets-final \
   ndr-check ndr-check-faults
 
 signoff:

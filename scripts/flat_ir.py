@@ -21,7 +21,9 @@ SUPPLY_VOLTS = 0.7
 LIMIT_PCT = 3.0
 POWER_SCALE = 1.25
 ENVELOPE = "envelope"
-SRAM_MILLIWATTS = {"fakeram_256x128": 3.2, "fakeram_256x64": 1.8, "fakeram7_128x64": 1.4, "fakeram7_64x256": 2.6}
+# The SRAMs' powers are the grade's, read from each level's limits: an SRAM
+# of a slice copy takes the slice's figure, one of the top the top's.
+SRAMS = ("fakeram_256x128", "fakeram_256x64", "fakeram7_128x64", "fakeram7_64x256")
 PHYSICAL_CLASSES = {"CORE SPACER", "CORE WELLTAP", "CORE ANTENNACELL", "ENDCAP", "ENDCAP PRE", "ENDCAP POST"}
 STRAP_UM = 2.0
 PIXEL_UM = 2.0
@@ -250,19 +252,20 @@ def read_power(folder, workload, components, masters, level, layout):
     return table, window.removeprefix("activity is counted ")
 
 
-def write_power(path, top_components, slice_components, copies, masters, top_power, slice_power):
+def write_power(path, top_components, slice_components, copies, masters, top_power, slice_power, sram_mw):
     rows = []
     sram_watts = 0.0
     cell_watts = 0.0
-    for prefix, components, table in [("", top_components, top_power)] + [(f"{copy}/", slice_components, slice_power) for copy in copies]:
+    for prefix, level, components, table in [("", TOP, top_components, top_power)] + \
+            [(f"{copy}/", SLICE, slice_components, slice_power) for copy in copies]:
         for name, master, *_ in components:
             if master == SLICE or masters[master][2] in PHYSICAL_CLASSES:
                 continue
-            if master in SRAM_MILLIWATTS:
-                watts = SRAM_MILLIWATTS[master] / 1e3
+            if master.startswith("fakeram"):
+                if master not in sram_mw[level]:
+                    raise Failure(f"the {level} limits give no power for the SRAM {master}")
+                watts = sram_mw[level][master] / 1e3
                 sram_watts += watts
-            elif master.startswith("fakeram"):
-                raise Failure(f"no power figure for the SRAM {master}")
             else:
                 watts = table[plain(name)]
                 cell_watts += watts
@@ -307,6 +310,30 @@ def setting(files, keys):
     if len(found) > 1:
         raise Failure(f"{'.'.join(keys)} is given by both {found[0][0]} and {found[1][0]}")
     return found[0]
+
+
+# A table that several files of the chain add to, such as power.macro_mw:
+# their entries add up, and none may give an entry that another gives.
+def merged(files, keys):
+    entries = {}
+    origin = {}
+    for path, data in files:
+        value = data
+        for key in keys:
+            if not isinstance(value, dict) or key not in value:
+                break
+            value = value[key]
+        else:
+            if not isinstance(value, dict):
+                raise Failure(f"{path}: {'.'.join(keys)} is not a table")
+            for name, entry in value.items():
+                if name in entries:
+                    raise Failure(f"{'.'.join(keys)}.{name} is given by both {origin[name]} and {path}")
+                entries[name] = entry
+                origin[name] = path
+    if not entries:
+        raise Failure(f"{files[0][0]} and the files that it includes give no {'.'.join(keys)}")
+    return entries, sorted(set(origin.values()))
 
 
 # feed points
@@ -527,9 +554,18 @@ def main():
         if not layout_tool:
             raise Failure("PNR must name the layout tool")
         lefs = [platform / "lef" / f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")]
-        lefs += [platform / "lef" / f"{sram}.lef" for sram in SRAM_MILLIWATTS]
+        lefs += [platform / "lef" / f"{sram}.lef" for sram in SRAMS]
         masters = read_masters(lefs)
         chains = {level: configuration_chain(f"signoff/{level}.toml") for level in (SLICE, top_level)}
+        sram_mw = {}
+        for level, files in chains.items():
+            figures, configs = merged(files, ("power", "macro_mw"))
+            figures = {name: value for name, value in figures.items() if name in SRAMS}
+            if not figures or not all(isinstance(value, (int, float)) and value > 0 for value in figures.values()):
+                raise Failure(f"{', '.join(configs)}: power.macro_mw gives no positive SRAM figures")
+            sram_mw[TOP if level == top_level else SLICE] = figures
+            print(f"{level}: SRAM powers from {', '.join(configs)}: "
+                  + ", ".join(f"{name} {value} mW" for name, value in sorted(figures.items())))
         defaults = set()
         for level, files in chains.items():
             config, workload = setting(files, ("vars", "workload"))
@@ -580,7 +616,7 @@ def main():
         for workload in workloads:
             top_power, slice_power = tables[workload]
             cell_watts, sram_watts = write_power(work / workload / "power.tsv", top_components, slice_components,
-                                                 copies, masters, top_power, slice_power)
+                                                 copies, masters, top_power, slice_power, sram_mw)
             print(f"{workload}: cells {cell_watts * 1e3:.1f} mW, SRAMs {sram_watts * 1e3:.1f} mW, "
                   f"analysed at {POWER_SCALE} times: {(cell_watts + sram_watts) * POWER_SCALE * 1e3:.1f} mW")
 

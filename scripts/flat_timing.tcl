@@ -128,6 +128,12 @@ set ::clock_tree_built 1
 read_sdc [require $root/constraints/${top}_$mode.sdc]
 set_propagated_clock [all_clocks]
 
+# The port-register bar is 5% of the core period, whatever the mode.
+if {![info exists ::core_period]} {
+  error "the constraints set no core_period"
+}
+set port_bar [expr {0.05 * $::core_period}]
+
 # Drivers without parasitics are allowed only on nets that load nothing,
 # such as the unused carry outputs of full adders.
 set tag ${mode}_$corner
@@ -203,10 +209,11 @@ if {$sinks == 0} {
 set skew [expr {$latest - $late_min}]
 
 # port registers
-# Sign-off holds the registers on a level's port paths within 55 ps of the
-# mean arrival at that level's registers, each taken midway between its
-# early and late arrival. The same is measured here for the top and for
-# each slice copy, whose ports are its pins in the flat netlist.
+# Sign-off holds the registers on a level's port paths within 5% of the core
+# period (50 ps at 1.000 ns) of the mean arrival at that level's registers,
+# each taken midway between its early and late arrival. The same is
+# measured here for the top and for each slice copy, whose ports are its
+# pins in the flat netlist.
 proc register_clock {pin} {
   set inst [get_property $pin instance]
   if {![string match SDF* [get_property $inst ref_name]]} {
@@ -268,6 +275,7 @@ foreach level [concat $top $copies] {
 }
 set top_ports [dict get $port_spread $top]
 set slice_ports [tcl::mathfunc::max {*}[lmap copy $copies {dict get $port_spread $copy}]]
+puts [format "port-register bar: %.1f ps" $port_bar]
 
 set failures {}
 if {$setup < 0} {
@@ -282,7 +290,7 @@ if {$latest > 595} {
 if {$skew > 100} {
   lappend failures skew
 }
-if {max($top_ports, $slice_ports) > 55} {
+if {max($top_ports, $slice_ports) > $port_bar} {
   lappend failures "port registers"
 }
 if {$unannotated > 0} {
