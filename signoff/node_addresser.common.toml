@@ -59,10 +59,10 @@ reason = "every read is one beat, OKAY and EXOKAY are both good, and registers a
 [power]
 workload = "test=$workload"
 # each slice at the virus power that the slice's own sign-off power check
-# measured at 1.000 ns (63.246 mW, grade-trial-4), rounded up, so that the
-# top counts it even where its build holds no whole slice run; make
-# slice-power fails if a slice run measures more
-macro_mw.traversal_slice = 64.0
+# measured at 1.000 ns on the Release 2.1 slice (64.817 mW, run power-11),
+# rounded up, so that the top counts it even where its build holds no whole
+# slice run; make slice-power fails if a slice run measures more
+macro_mw.traversal_slice = 65.0
 # the steady window of the workload, after the rays have filled every slot
 from_ns = "${workload}_from_ns"
 to_ns = "${workload}_to_ns"
