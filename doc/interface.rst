@@ -444,7 +444,7 @@ included.
      - REVISION
      - R
      - release of the layout, bits [15:8] major and bits [7:0] minor,
-       0x0000_0200. Writes are acknowledged and ignored. The value changes
+       0x0000_0201. Writes are acknowledged and ignored. The value changes
        with every released layout, as the Integration document, section
        Revision, states
    * - 0x010
