@@ -55,20 +55,24 @@ synth: $(LEVELS:%=$(BUILD_DIR)/%/synth/netlist.v)
 # layout through placement
 # Each stage reads the database of the one before it and saves its own.
 FLOW_COMMON := flow/common.tcl $(CONSTRAINTS)
-LAYOUT_INPUTS_$(SLICE) := $(BUILD_DIR)/$(SLICE)/synth/netlist.v $(wildcard flow/$(SLICE)/*.tcl) constraints/$(SLICE).sdc
+SLICE_STAGE_SCRIPTS := flow/$(SLICE)/eco.tcl
+LAYOUT_INPUTS_$(SLICE) := $(BUILD_DIR)/$(SLICE)/synth/netlist.v $(filter-out $(SLICE_STAGE_SCRIPTS),$(wildcard flow/$(SLICE)/*.tcl)) \
+  constraints/$(SLICE).sdc
 TOP_STAGE_SCRIPTS := flow/$(TOP)/clock.tcl flow/$(TOP)/clock_groups.tcl flow/$(TOP)/global_place.tcl flow/$(TOP)/eco.tcl
 LAYOUT_INPUTS_$(TOP) := $(BUILD_DIR)/$(TOP)/synth/netlist.v $(filter-out $(TOP_STAGE_SCRIPTS),$(wildcard flow/$(TOP)/*.tcl)) \
   flow/$(TOP)/release-1.2.pins.def constraints/$(TOP).sdc \
   $(BUILD_DIR)/$(SLICE)/views/$(SLICE).lef $(BUILD_DIR)/$(SLICE)/views/$(SLICE)_slow.lib
 
 STAGE_INPUTS_global_place := flow/spares.tcl
-STAGE_INPUTS_eco := flow/rule_spacing.tcl
+STAGE_INPUTS_eco := flow/rule_spacing.tcl flow/hold_trim.tcl
 # the top's own steps, each read only from its stage on: the trunk, the AXI
 # read registers beside their pins, and the group balance and hold buffer
 # trim on the extracted wires
 STAGE_INPUTS_$(TOP)_cts := flow/$(TOP)/clock.tcl flow/$(TOP)/clock_groups.tcl
 STAGE_INPUTS_$(TOP)_global_place := flow/$(TOP)/global_place.tcl
 STAGE_INPUTS_$(TOP)_eco := flow/$(TOP)/eco.tcl flow/$(TOP)/clock_groups.tcl
+# the slice's hold buffer trim on the extracted wires
+STAGE_INPUTS_$(SLICE)_eco := flow/$(SLICE)/eco.tcl
 
 # stage LEVEL NUMBER_NAME SCRIPT PREVIOUS
 define layout_stage
