@@ -5,8 +5,8 @@ The node addresser turns box-test results into node-line addresses for one GPU
 ray core. It keeps up to 4 x ``RAYS`` rays in flight (``RAYS`` = 25), walks each
 ray's compressed 8-wide BVH, holds node lines in a 64 KB cache of four banks,
 and fetches misses from the ray core's L1 over an AXI4 read port. It is built
-in ASAP7 for 1.0 GHz (1.000 ns, the grade of Release 2.0; Release 1.3 is the
-0.9 GHz grade at 1.111 ns) as one hardened partition, ``traversal_slice``,
+in ASAP7 for 1.0 GHz (1.000 ns, the grade of Releases 2.0 and 2.1; Release 1.3
+is the 0.9 GHz grade at 1.111 ns) as one hardened partition, ``traversal_slice``,
 placed four times (``u_slice0`` to ``u_slice3``) around the top logic of
 ``node_addresser``. What is seen at the ports is specified in the interface
 document. This document covers the structure behind them.
@@ -21,8 +21,10 @@ levels, clock, modes and port prefixes as Release 1.3. Scan shift stays at
 OCV and hold also at FF. The block's port budgets keep their shares of the
 period: box-test 400 ps (40%), dispatcher and primitive unit 450 ps (45%),
 register port and reset 500 ps (50%), AXI 550 ps (55%). ``REVISION`` reads
-0x0000_0200. This section is the grade's plan. What it changes is stated
-again in the sections that it touches.
+0x0000_0200. Release 2.1 is the grade with the slices' delivery credits
+repaired (section Requests and credits), laid out anew on every layer, and
+reads 0x0000_0201. This section is the grade's plan. What it changes is
+stated again in the sections that it touches.
 
 Why the pipeline changes
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1206,10 +1208,13 @@ Drop budget
 
 Static drop scales with current, so 3% of 0.7 V at 1.25 times virus power is
 2.4% at virus power. That is shared out as 1.8% for the top, from the bumps
-to the slice pins, and 0.6% for a slice, from its pins to its cells. The SRAMs
-count at 3.2 mW per 256x128, 1.8 mW per 256x64, 1.4 mW per 128x64 and 2.6 mW
-per 64x256, 77.8 mW in all. These are estimates, because the SRAM views have
-no power model.
+to the slice pins, and 0.6% for a slice, from its pins to its cells. At
+1.0 GHz the SRAMs count at 3.556 mW per 256x128, 2.0 mW per 256x64, 1.556 mW
+per 128x64 and 2.889 mW per 64x256, 86.4 mW in all: the 0.9 GHz estimates
+(3.2, 1.8, 1.4 and 2.6 mW, 77.8 mW in all) scaled with the clock. The
+sign-off limits of each level give them, and every drop analysis, the flat
+one included, reads them there. They are estimates, because the SRAM views
+have no power model.
 
 M5 straps at half the M6 pitch keep the rails and the via stacks short
 between straps. At 5.4 um the virus load read 0.82% in the slice, among the
@@ -1453,9 +1458,10 @@ of its inputs has changed.
      - ``global_route.tcl``
    * - detailed route
      - ``detail_route.tcl``
-   * - ECO on the extracted wires, the top's group balance and hold buffer
-       trim, rule spacing
-     - ``eco.tcl``, ``node_addresser/eco.tcl``, ``node_addresser/clock_groups.tcl``,
+   * - ECO on the extracted wires, the top's group balance, hold buffer
+       trim at both levels, rule spacing
+     - ``eco.tcl``, ``hold_trim.tcl``, ``traversal_slice/eco.tcl``,
+       ``node_addresser/eco.tcl``, ``node_addresser/clock_groups.tcl``,
        ``rule_spacing.tcl``
    * - fillers, placement check, final database and netlist
      - ``finish.tcl``
@@ -1481,6 +1487,17 @@ every corner. A buffer whose driver would then reach over 10 um stays,
 because it also serves as a repeater. The step sizes gates for 50 ps of
 setup without new buffers, routes and extracts again, and mends hold only
 if a miss is left.
+
+The slice's own ECO step trims its hold buffer chains in the same way, on
+every path whatever its setup slack, while 10 ps of hold slack remains. Its
+repair on the global routes put in 3,372 hold buffers on the Release 2.1
+placement (1,226 on Release 2.0's), mostly on scan paths between ray slots,
+and left the final slice at 53.4% of its core, over the 52.5% that the
+outline allows. On the extracted wires the trim takes out about 3,700 of
+some 10,700 hold buffers and leaves 52.3%. The 10 ps stand above the 5 ps
+that sign-off asks of the level, because sign-off read the slice's hold
+about 1 ps under the flow's, and flat timing 1.4 ps under the slice's own
+(Release 2.0).
 
 The registers that the AXI read channel's inputs drive share one clock
 gate. At the top they are placed 60 um inside their east pins after global
@@ -1672,6 +1689,15 @@ step places the AXI read registers beside their pins, its ECO step balances
 the sink groups and trims hold buffers on the extracted wires, and the rule
 spacing passes keep rule nets off supply shapes (section Layout flow). No
 file under ``rtl/`` changed, and the slice's layout stayed as it was.
+
+Release 2.1 changes the RTL for three failing tests of the credits bench
+(``make own-test-credits``), each of which lost a ray with legal input: a
+fill delivery starved behind hits with two node-line credits, an invalidate
+that waited on such a delivery for ever, and a delivery credit left in the
+top by an AXI error. The slice's request unit and the top's fill scheduler
+now follow the rule of section Requests and credits, and ``REVISION`` reads
+0x0000_0201. No other RTL changed, and both levels were laid out anew on
+every layer with the flow of Release 2.0.
 
 Verification
 ------------

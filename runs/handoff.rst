@@ -319,3 +319,19 @@ inputs), took 1 minute 42 seconds and read both levels back::
 should. The LEF, Liberty and SDC files are committed in ``views``, and the
 release runs ``release-9`` and ``release-10`` compared them with the views of
 this run (``rebuilt``, 7 of 7 items at each level).
+
+handoff-8
+---------
+
+``make handoff VIEW_STAGE=final`` at ``0083555``, on the Release 2.1 layouts
+of ``repair-2`` (the layouts that ``signoff-12`` built again from
+``d3ab498`` and signed off), read both levels back::
+
+    HANDOFF READ-BACK PASS traversal_slice in 5 s
+    HANDOFF READ-BACK PASS node_addresser in 8 s
+
+``make handoff-faults`` then failed on each of the five broken views as it
+should (``sdc_port``, ``sdc_port_shift``, ``lef_pin``, ``liberty_cut``,
+``untimed_output``). The LEF, Liberty and SDC files are committed in
+``views`` at ``d3ab498``; the top's LEF equals Release 2.0's. The clean run
+``signoff-12`` compared them with the views that it wrote (``rebuilt``).

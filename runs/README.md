@@ -105,3 +105,16 @@ slices counted as macros at the top, or the die where the row says so.
 | `release-9` | `abc735c`, layouts and record of `signoff-10` | slice | `signoff run --release -j 12`: SIGNOFF PASS, 30 passed, lock, committed views (7 of 7) and record (32 of 32) compared | +27.0 | 0 | +11.7 | | 0 | | [release-2.0.rst](release-2.0.rst) |
 | `release-10` | `abc735c`, layouts and record of `signoff-10` | top | `signoff run --release -j 12`: SIGNOFF PASS, 32 passed, lock, committed views (7 of 7) and record (32 of 32) compared | +52.5 | 0 | +10.4 | | 0 | | [release-2.0.rst](release-2.0.rst) |
 | `ci-15` | `6219ae0` | both | `.ci/run` from a clean clone with an empty HOME, alone, at the release commit: 5 passed, 0 failed in 18 min 34 s | | | | | | | [release-2.0.rst](release-2.0.rst) |
+| `credits-1` | `ab93a9c` | both | `make own-test-credits` on the RTL of `8037af6` (before the delivery-credit repair) and of `60c1138`: all three cases fail before (no node line within 200 cycles of the R beat; `CONTROL` bit 1 still 1 after 1,000 cycles; no AR for the second ray) and pass after, in 3 s together | | | | | | | [release-2.1.rst](release-2.1.rst) |
+| `repair-0` | `8610899` | both | the repaired RTL laid out on every layer with the flow of Release 2.0 (synthesis 24,162 slice cells); flow timer slice +19.6 / +14.0 (FF), top +49.5 / +13.6; flat on the flow's extraction setup +42.2, hold +14.0, skew 44.7 and 41.8 ps, mean insertion 497.1 ps (SS); slice at 53.4% of its core (`make targets-final` missed) | +19.6 (slice, flow), +49.5 (top, flow) | 0 | +14.0 (slice, FF, flow) | | 0 (router) | 14,207 (slice) | [release-2.1.rst](release-2.1.rst) |
+| `repair-slack-1`, `repair-slack-2` | `8610899` on `repair-0` | slice, top | `signoff run --only slack,electrical`: 2 passed at each level | +23.4 (slice), +41.7 (top) | 0 | +13.0 (slice), +12.9 (top) | | | | [release-2.1.rst](release-2.1.rst) |
+| `power-11` | `8610899` on `repair-0` | slice | `signoff run --only power`: 64.817 mW at the virus load, over the 64.0 mW that the top counted for a slice | | | | | | | [release-2.1.rst](release-2.1.rst) |
+| `ref-2.0` | `8037af6` | slice | Release 2.0's slice built again for comparison (tools gave back their results): tree latency 277.8 to 305.9 ps at CTS, depth 6 to 8, 860 tree buffers; 8,032 hold buffers, 1,226 of them from the repair on the global routes; final design area 13,960 um2 (`repair-0`: 306.1 to 324.8 ps, depth 7 to 8, 993 tree buffers, 10,741 and 3,372 hold buffers, 14,207 um2) | +19.8 (flow) | 0 | +13.5 (FF, flow) | | | 13,960 | [release-2.1.rst](release-2.1.rst) |
+| `signoff-11` | `8ad22f9` | slice | `make signoff SIGNOFF_FLAGS=--record` from a clean clone, stopped by hand during the top's sign-off once `make targets-final` showed the slice at 53.4%: slice SIGNOFF PASS, 29 passed, slice power 64.817 mW against 65.000 mW | +23.4 | 0 | +13.0 | | 0 | | [release-2.1.rst](release-2.1.rst) |
+| `repair-1` | `0083555` with the trim keeping 15 ps | slice | slice hold buffer trim on the extracted wires keeping 15 ps of hold at FF: 1,677 buffers out, 53.0% of the core | +19.6 (flow) | 0 | +13.2 (FF, flow) | | 0 (router) | 14,079 | [release-2.1.rst](release-2.1.rst) |
+| `repair-2` | `0083555` | both | the trim keeping 10 ps: 3,718 buffers out, 52.3%; the top laid out again on the new slice views: flow timer +49.6 / +13.7; flat on the flow's extraction setup +42.0, hold +9.0, skew 75.4 and 68.7 ps (late east fill registers behind a 207 um leaf net), mean insertion 496.6 ps (SS) | +19.6 (slice, flow), +49.6 (top, flow) | 0 | +8.6 (slice, FF, flow) | | 0 (router) | 13,915 (slice) | [release-2.1.rst](release-2.1.rst) |
+| `repair-3` | `0083555` with a trial step | top | `repair_clock_tree` in the top's ECO step ahead of the group balance: its one round was undone (skew 99.1 ps, hold -26.9 ps), layout unchanged; the step was not kept | | | | | | | [release-2.1.rst](release-2.1.rst) |
+| `repair-slack-3` | `0083555` on `repair-2` | slice | `signoff run --only slack,electrical`: 2 passed | +26.5 | 0 | +6.9 | | | | [release-2.1.rst](release-2.1.rst) |
+| `handoff-8` | `0083555` on the `repair-2` layouts | both | `make handoff` and `make handoff-faults`: both levels read back, the five broken views fail; the LEF, Liberty and SDC files committed in `views/` at `d3ab498` | | | | | | | [handoff.rst](handoff.rst) |
+| `signoff-12` | `d3ab498` | both | `make signoff SIGNOFF_FLAGS=--record` from a clean clone, in one piece (148 min): SIGNOFF PASS for `traversal_slice` (29 passed, rebuilt 7 of 7) and `node_addresser` (31 passed, frozen 4 of 4, rebuilt 7 of 7); every own check passes and every fault copy fails; flat timing (sign-off parasitics) setup +49.7, hold +8.1; flat skew 75.1 and 69.8 ps; flat drop 1.14% VDD, 1.29% VSS at the grade's SRAM powers (86.5 mW) | +26.5 (slice), +58.8 (top) | 0 | +6.9 (slice), +12.7 (top) | | 0 | 27,537 and 157,931 (die) | [release-2.1.rst](release-2.1.rst) |
+| `ci-16` | `d3ab498` | both | `.ci/run` from a clean clone with an empty HOME, alone after `signoff-12`: 5 passed, 0 failed in 24 min 34 s (over the 20-minute aim) | | | | | | | [release-2.1.rst](release-2.1.rst) |
