@@ -7,8 +7,8 @@ line from a 64 KB four-bank node cache, fetches misses from the ray core's L1
 over an AXI4 read port, and hands node lines back to the box-test units and
 leaf requests to the primitive unit. It is built in ASAP7 as one hardened partition, the traversal slice (25 ray
 slots), placed four times around the top logic, with 31 SRAM macros in all.
-Release 2.0 is the 1.0 GHz grade, the product; Release 1.3, at 0.9 GHz,
-still builds from its own commit.
+Release 2.1 is the 1.0 GHz grade, the product; Release 2.0 builds from
+`6219ae0`, and Release 1.3, at 0.9 GHz, from its own commit.
 
 ![Routed top of Release 2.0: four slices around the spine](runs/node_addresser_routed_release_2_0.png)
 
@@ -17,6 +17,38 @@ routed-picture-node_addresser`), without its supply meshes: the four slices
 as their abstracts, the spine with the crossbars across the middle.
 
 ## Status
+
+**Release 2.1** (1.000 ns) repairs the slices' delivery credits: a fill
+delivery starved behind hits with few node-line credits, an invalidate could
+hang on such a delivery, and an AXI error left a delivery credit in the top
+(Specification, section Requests and credits; `make own-test-credits`, which
+fails on Release 2.0's RTL). It is laid out anew on every layer and reads
+`REVISION` 0x0000_0201. Its figures come from `signoff-12`, one `make signoff
+SIGNOFF_FLAGS=--record` in a clean clone of `d3ab498`: SIGNOFF PASS for the
+slice (29 passed) and the top (31 passed, frozen 4 of 4), every own check
+passed ([runs/release-2.1.rst](runs/release-2.1.rst)). The table below
+still gives Release 2.0's figures where the record names `signoff-10`;
+Release 2.1's differ as follows:
+
+- setup / hold: slice +26.5 / +6.9 ps, top +58.8 / +12.7 ps; flat +49.7 /
+  +8.1 ps (sign-off parasitics).
+- flat drop at the grade's SRAM powers (86.5 mW): 1.14% VDD, 1.29% VSS
+  ([VDD](runs/ir_vdd_envelope_release_2_1.png),
+  [VSS](runs/ir_vss_envelope_release_2_1.png)); top share 1.245% / 1.076%,
+  slice 0.311% / 0.293%.
+- port registers from their mean (bar 50 ps, now derived from the period):
+  top 28.6 ps SS, 31.3 ps FF; slices 8.2 and 5.6 ps.
+- hit line at edge 10 and 1.000 lines per slice per cycle on hits (bench),
+  as in Release 2.0.
+- slice utilization 52.32%, SLVT share 4.60%, sign-off power 330.1 mW.
+- Open: flat skew 75.1 ps SS and 69.8 ps FF misses its aims (64.5 and 44.1
+  ps; limit 100 ps met), and the mean insertion, 495.7 ps at SS, is 19.6 ps
+  above Release 1.3's; the top's port-register mean moved from 438.8 to
+  465.9 ps at SS, so partners clocked to it must follow. CI took 24 min 34 s
+  (`ci-16`), over the 20-minute aim.
+- Scripts of earlier metal-only changes stay in `eco/` outside the build
+  and CI: `eco1` runs at `4de5adb` (Release 1.2) and `rehearsal` at
+  `cd591bc` (on Release 1.3's top).
 
 **Release 2.0** (1.000 ns, 1.0 GHz) is a drop-in for the ray core: the same
 function, ports, pins, outline, macros, levels, clock, modes and port
