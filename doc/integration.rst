@@ -7,7 +7,12 @@ traversal slice around a spine of top logic, takes its supply from the bump
 array over it, and registers every port in the first or last flop behind the
 pin. Its ports and their protocols are specified in the Interface document.
 
-Release 2.0 is the block's 1.0 GHz grade. Every figure below names the run
+Release 2.1 is the block's 1.0 GHz grade: Release 2.0 with the slices'
+delivery credits repaired, ``REVISION`` 0x0000_0201, the same pins and
+outline. Its sign-off is run ``signoff-12``; its clock moved (mean insertion
+495.7 ps at SS, the top's port registers' mean 465.9 ps at SS and 288.9 ps
+at FF) and its SRAMs count at 86.5 mW (run record Release 2.1). Figures
+below that name ``signoff-10`` are Release 2.0's. Every figure below names the run
 that gave it, and most come from run ``signoff-10``, which signed off both
 levels of Release 2.0, laid out anew from commit ``c9c4899``. Release 1.3,
 the 0.9 GHz grade, still builds from commit ``649a56e``, and the Integration
@@ -669,8 +674,10 @@ its major number, or a full-layer release starts a new major number at minor
 
 Release 2.0, the 1.0 GHz grade, is a full-layer release and starts major
 number 2, so it reads 0x0000_0200. Release 1.3 stays the 0.9 GHz grade at
-0x0000_0103. A metal-only change of Release 2.0 reads 0x0000_0201 while no
-layout has been given 2.1, and a metal-only change of Release 1.3 reads
+0x0000_0103. Release 2.1, the repair of the slices' delivery credits, is a
+full-layer release that takes the next minor number, 0x0000_0201. A
+metal-only change of Release 2.1 reads 0x0000_0202 while no layout has been
+given 2.2, and a metal-only change of Release 1.3 reads
 0x0000_0104 while no layout has been given 1.4. Otherwise each takes the
 minor number after the highest one given out in its major number.
 
@@ -691,7 +698,7 @@ and the totals are estimates too.
    * - standard cells of the four slices and the top
      - 143.2
      - ``signoff-10``
-   * - 31 SRAMs (estimate)
+   * - 31 SRAMs (estimate, 86.5 at Release 2.1's grade figures)
      - 77.8
      - estimate
    * - block (estimate)
