@@ -7,27 +7,26 @@ traversal slice around a spine of top logic, takes its supply from the bump
 array over it, and registers every port in the first or last flop behind the
 pin. Its ports and their protocols are specified in the Interface document.
 
-Release 2.1 is the block's 1.0 GHz grade: Release 2.0 with the slices'
-delivery credits repaired, ``REVISION`` 0x0000_0201, the same pins and
-outline. Its sign-off is run ``signoff-12``; its clock moved (mean insertion
-495.7 ps at SS, the top's port registers' mean 465.9 ps at SS and 288.9 ps
-at FF) and its SRAMs count at 86.5 mW (run record Release 2.1). Figures
-below that name ``signoff-10`` are Release 2.0's. Every figure below names the run
-that gave it, and most come from run ``signoff-10``, which signed off both
-levels of Release 2.0, laid out anew from commit ``c9c4899``. Release 1.3,
-the 0.9 GHz grade, still builds from commit ``649a56e``, and the Integration
-document of that commit gives its figures.
+Release 2.1 is the block's 1.0 GHz grade, ``REVISION`` 0x0000_0201. Every
+figure below names the run that gave it, and most come from run
+``signoff-12``, which signed off both levels of Release 2.1, laid out anew
+from commit ``d3ab498``. Release 1.3, the 0.9 GHz grade, still builds from
+commit ``649a56e``, and the Integration document of that commit gives its
+figures.
 
 Changes from Release 1.3
 ------------------------
 
-Release 2.0 is built on every layer. It keeps the function, ports, pins,
+Release 2.1 is built on every layer. It keeps the function, ports, pins,
 outline, layers, bumps and supply grid of Release 1.3, which are those of
 Release 1.2, and the sign-off finds the top's ports, pins, pin order and
-outline equal to Release 1.2's (run ``signoff-10``). The ray core places it
+outline equal to Release 1.2's (run ``signoff-12``). The ray core places it
 as it places Release 1.3 and takes its new views (section Views). The new port
 between the top and each slice (``dlv_valid`` with ``dlv_entry``) is internal
-and adds no pin.
+and adds no pin. A slice gives a fill delivery that is due its node-line
+credit ahead of new requests (Specification, section Requests and credits),
+so with few node-line credits a slice's hits wait on its deliveries, within
+what the Interface document, section Return port of a slice, leaves free.
 
 .. list-table:: Changes at the pins
    :header-rows: 1
@@ -35,7 +34,7 @@ and adds no pin.
 
    * - Item
      - Release 1.3
-     - Release 2.0
+     - Release 2.1
    * - ``clk`` period in function and capture
      - 1.111 ns
      - 1.000 ns
@@ -59,17 +58,17 @@ and adds no pin.
      - 400 ps
    * - mean clock insertion over the flops and SRAMs, flat
      - 476.1 ps at SS (``signoff-9``)
-     - 471.9 ps at SS, 292.5 ps at FF (``signoff-10``)
+     - 495.7 ps at SS, 309.0 ps at FF (``signoff-12``)
    * - ``REVISION`` (0x008)
      - 0x0000_0103
-     - 0x0000_0200
+     - 0x0000_0201
    * - ``axi_arvalid`` of a miss with no miss ahead of it, counted from the
        edge that launches its hit result
      - edge 11
      - edge 12
    * - node lines a second on hits, each slice on its own bank
      - 3.6 x 10^9 (``signoff-9``)
-     - 4.0 x 10^9 (``signoff-10``)
+     - 4.0 x 10^9 (``signoff-12``)
 
 The budgets keep their shares of the period and still count from the mean
 clock arrival at the top's port registers, so the time left in the block
@@ -79,7 +78,7 @@ clock arrival, which section Clock gives.
 
 The hit path keeps its cycles. A node line still leaves 10 cycles after its
 hit result, and a slice still sends one line a cycle on hits (bench run
-``hits``, ``signoff-10``). The leaf queue now picks from a front register,
+``hits``, ``signoff-12``). The leaf queue now picks from a front register,
 but a leaf request leaves in the same cycle as before, and groups follow one
 another without an idle cycle. A fill delivery leaves the same number of
 cycles after its R beat, because its fill entry now reaches the slice a cycle
@@ -257,24 +256,24 @@ are.
    * - flat, 1.25 times the power virus (the worse of the virus and the
        fill mix at each cell)
      - 3%
-     - 1.06% VDD, 1.28% VSS
-     - ``signoff-10``
+     - 1.14% VDD, 1.29% VSS, with the SRAMs at 86.5 mW (section Power)
+     - ``signoff-12``
    * - top share, virus load
      - 1.8%
-     - 1.209% VDD, 1.080% VSS
-     - ``signoff-10``
+     - 1.245% VDD, 1.076% VSS
+     - ``signoff-12``
    * - top share, fill mix
      - 1.8%
-     - 1.193% VDD, 0.988% VSS
-     - ``signoff-10``
+     - 1.211% VDD, 1.003% VSS
+     - ``signoff-12``
    * - slice share, virus load
      - 0.6%
-     - 0.378% VDD, 0.351% VSS
-     - ``signoff-10``
+     - 0.311% VDD, 0.293% VSS
+     - ``signoff-12``
    * - slice share, fill mix
      - 0.6%
-     - 0.300% VDD, 0.291% VSS
-     - ``signoff-10``
+     - 0.294% VDD, 0.291% VSS
+     - ``signoff-12``
 
 Clock
 -----
@@ -297,28 +296,29 @@ plus the block's mean arrival at those registers (below) at the same corner.
      - Run
    * - insertion, ``clk`` pin to any flop or SRAM, flat
      - at most 595 ps
-     - 490.3 ps at SS, 308.1 ps at FF
-     - ``signoff-10``
+     - 545.3 ps at SS, 357.1 ps at FF
+     - ``signoff-12``
    * - mean insertion over the flops and SRAMs, flat
      - near Release 1.3's 476.1 ps at SS
-     - 471.9 ps at SS, 292.5 ps at FF
-     - ``signoff-10``
+     - 495.7 ps at SS, 309.0 ps at FF; missed, 19.6 ps above Release
+       1.3's at SS
+     - ``signoff-12``
    * - mean arrival at the top's port registers, the budgets' reference
      - reported
-     - 438.8 ps at SS, 271.4 ps at FF
-     - ``signoff-10``
+     - 465.9 ps at SS, 288.9 ps at FF
+     - ``signoff-12``
    * - skew, flat
-     - within 100 ps
-     - 39.6 ps at SS, 32.0 ps at FF
-     - ``signoff-10``
+     - within 100 ps; aim 64.5 ps at SS and 44.1 ps at FF
+     - 75.1 ps at SS, 69.8 ps at FF; limit met, aims missed
+     - ``signoff-12``
    * - top's port registers from the top's mean
      - within 50 ps
-     - 13.4 ps at SS, 9.6 ps at FF
-     - ``signoff-10``
+     - 28.6 ps at SS, 31.3 ps at FF
+     - ``signoff-12``
    * - a slice's port registers from the slice's mean
      - within 50 ps
-     - 17.3 ps at SS, 11.4 ps at FF
-     - ``signoff-10``
+     - 8.2 ps at SS, 5.6 ps at FF
+     - ``signoff-12``
 
 Reset and credits
 -----------------
@@ -416,10 +416,10 @@ netlist.
      - Flops in a chain
    * - slice N, 8
      - ``scan_in[8N+7:8N]``, ``scan_out[8N+7:8N]``
-     - seven of 1,258 and one of 1,256 (run ``signoff-10``)
+     - seven of 1,258 and one of 1,256 (run ``signoff-12``)
    * - top, 9
      - ``scan_in[40:32]``, ``scan_out[40:32]``
-     - eight of 1,205 and one of 1,198 (run ``signoff-10``)
+     - eight of 1,205 and one of 1,198 (run ``signoff-12``)
 
 .. list-table:: Test sequence
    :header-rows: 1
@@ -434,7 +434,7 @@ netlist.
      - 1
      - 1
      - 10 ns
-     - the longest chain, 1,258, a slice's (run ``signoff-10``)
+     - the longest chain, 1,258, a slice's (run ``signoff-12``)
    * - capture
      - 0
      - 1
@@ -517,7 +517,7 @@ no chain and are only counted, and any other flop off the chains fails the
 check. The simulation has no delays, so it checks the function of the
 capture and not its timing.
 
-.. list-table:: Capture test (run ``signoff-10``)
+.. list-table:: Capture test (run ``signoff-12``)
    :header-rows: 1
 
    * - Level
@@ -560,8 +560,9 @@ Views
 Each level's views are written from its final routed database. The ray core
 takes those of ``node_addresser``, and the slice's own are used inside the
 block. ``make handoff`` writes both levels' views and reads them back (run
-``handoff-7``, on the layouts of ``signoff-10``). The LEF, Liberty and SDC
-files of Release 2.0 are kept in the repository's ``views`` folder, and each
+``handoff-8``, on the Release 2.1 layouts, which ``signoff-12`` built
+again from ``d3ab498`` and signed off). The LEF,
+Liberty and SDC files of Release 2.1 are kept in the repository's ``views`` folder, and each
 level's sign-off checks that the views it builds equal them.
 
 .. list-table:: Views of ``node_addresser``
@@ -645,8 +646,9 @@ Release 1.2 was such a change of the Release 1.1 top. Its scripts found the
 registers whose next state changed, built the new logic on the released
 nets, took ten spares of the register port's groups and routed 23 nets, and
 the run record ``eco-1`` gives the figures. Release 1.3 carries that change
-in its RTL. Releases 1.3 and 2.0 are each built on every layer, so all of
-their spares are free. A metal-only change of either follows the same steps,
+in its RTL. Releases 1.3 and 2.1 are each built on every layer, and no
+spare of Release 2.1 is used (run ``signoff-12``), so all of their spares
+are free. A metal-only change of either follows the same steps,
 with its RTL and testbench changes kept as patches that the build applies to
 a copy of that release's sources. It also gives ``REVISION`` a new value, as
 the next section states.
@@ -696,23 +698,24 @@ and the totals are estimates too.
      - Power (mW)
      - Run
    * - standard cells of the four slices and the top
-     - 143.2
-     - ``signoff-10``
-   * - 31 SRAMs (estimate, 86.5 at Release 2.1's grade figures)
-     - 77.8
+     - 148.4
+     - ``signoff-12``
+   * - 31 SRAMs (the specification's 1.0 GHz estimates, section Drop
+       budget, summed over the macros)
+     - 86.5
      - estimate
    * - block (estimate)
-     - 221.0, and 276.3 at 1.25 times
-     - ``signoff-10``
+     - 234.8, and 293.5 at 1.25 times
+     - ``signoff-12``
    * - block under the power virus, each cell at the larger of its virus and
        fill-mix power (estimate)
-     - 229.7, and 287.1 at 1.25 times
-     - ``signoff-10``
+     - 243.2, and 304.0 at 1.25 times
+     - ``signoff-12``
 
-At 0.7 V the block draws about 320 mA at the virus load. The virus run reads
+At 0.7 V the block draws about 335 mA at the virus load. The virus run reads
 every bank in every cycle (bank duty 1.000) and turns every bit of every
-return path in every cycle (run ``signoff-10``, bench). The fill mix draws
-42.4 mW in the cells (run ``signoff-10``), because most slots wait on fills.
-The sign-off command's figure for the block, 323.5 mW (run ``signoff-10``),
+return path in every cycle (run ``signoff-12``, bench). The fill mix draws
+45.6 mW in the cells (run ``signoff-12``), because most slots wait on fills.
+The sign-off command's figure for the block, 330.1 mW (run ``signoff-12``),
 counts each SRAM both by its view and by its estimate, so it is higher than
 the sum above.

@@ -33,7 +33,7 @@ package bench_pkg;
   localparam logic [11:0] TREELET_LO = 12'h800;
   localparam logic [11:0] TREELET_HI = 12'h804;
 
-  // REVISION of this release: major 2, minor 0
+  // REVISION of this release: major 2, minor 1
   localparam logic [31:0] RELEASE_REVISION = 32'h0000_0201;
 
   // box-test unit behaviour, shared with the reference model
